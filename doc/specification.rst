@@ -1,0 +1,695 @@
+============================
+Parinacota-DPU specification
+============================
+
+Parinacota-DPU is a BF16 dot-product cluster for an AI training accelerator,
+built on ASAP7 for a core clock of 850 MHz. The top level, ``dpu_cluster``,
+takes weights and activations from the network interface on a 256-bit operand
+link, stages the activations in a double buffer and broadcasts one vector of
+eight BF16 values per cycle to four copies of the tile partition ``dpu_tile``.
+Each tile multiplies the vector by its stationary weights, reduces the eight
+products of each output column in carry-save form and adds the result, without
+normalizing, into a 96-bit redundant accumulator record. Row sums are parked in
+two-port SRAM between rows. At drain the top reads each parked sum, rounds it
+into an FP32 head and an FP32 tail with ties toward zero, and sends both out on
+a 128-bit result link. A 32-bit register port on its own 100 MHz clock starts
+jobs and reports status.
+
+The tile is hardened once and placed four times. The cluster holds 46 SRAM
+macros, ten in each tile and six at the top. The number of output columns per
+tile is the package parameter ``dpu_pkg::COLUMNS``, and only ``COLUMNS = 2`` is
+built. Ports, pin order, link formats, registers and resets as seen from
+outside are specified in the interface document (``interface.rst``).
+
+
+Operation
+=========
+
+A job loads weights, runs one to 16 passes and then drains. Every pass begins
+with a weight load of 256 entries per tile and then streams R rows (1 to 128)
+of KC chunks (1 to 256), a chunk being eight consecutive elements of K. For
+each row, every tile starts from the row's parked record, or from the identity
+record in the first pass of a job, adds one chunk per cycle and parks the
+record again after the row's last chunk. Weights are single-buffered, so a K
+above 2,048 is split into passes with a weight load each.
+
+In the last pass the top drains each row as soon as all four tiles have written
+it back, one sum per cycle through a shared normalizer, and the sums leave on
+the result link in row order. The first broadcast of a new job waits until
+every row of the previous job has been drained, although its weight load may go
+ahead.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - unit
+     - level
+     - function
+   * - ``op_rx``
+     - top
+     - Operand link skid buffer. Routes weight beats to the broadcast and
+       activation beats to ``act_buf``.
+   * - ``act_buf``
+     - top
+     - Four ``fakeram_256x64`` in two banks of 256 vectors of 128 bits. Even
+       vectors are held in one bank and odd vectors in the other.
+   * - ``job_seq``
+     - top
+     - Job, pass, row and chunk counters, weight-load addressing, broadcast
+       control and drain control.
+   * - ``bcast``
+     - top
+     - Register stage driving vector, chunk, row, flags and weight writes to
+       the four tiles.
+   * - ``drain_norm``
+     - top
+     - Drain reads of written-back rows, carry-propagate add, special values,
+       leading-zero count, shift, and head and tail rounding, one sum per
+       cycle.
+   * - ``res_buf``
+     - top
+     - Result FIFO in two ``fakeram_256x64`` (even and odd sums, 64 bits
+       each) feeding the result link.
+   * - ``reg_port``
+     - top
+     - Four-phase handshake in ``cfg_clk``, synchronized into ``clk``.
+       Register file in ``clk``.
+   * - ``wt_store``
+     - tile
+     - Four ``fakeram_256x64``, 256 entries of 16 BF16 weights (8 per
+       column), written by weight beats and read by chunk index.
+   * - ``mul``
+     - tile
+     - 16 BF16 multipliers with exact 16-bit significand products.
+   * - ``align_csa``
+     - tile
+     - Per column, the largest exponent of eight products, alignment and
+       reduction to a sum word and a carry word.
+   * - ``acc_loop``
+     - tile
+     - Per column, exponent compare, carry fold, alignment of both redundant
+       words and 4:2 compression in one cycle.
+   * - ``acc_store``
+     - tile
+     - 128 rows of 192 bits on six ``fakeregfile_64x64``, in two row banks
+       (row bit 6) of three 64-bit slices. Four-cycle read pipeline with the
+       bank mux inside it, and the write-back port.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_sp_256x64``, ``sram_2p_64x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. The simulation models of both macros are the project's own.
+They overwrite the whole word on a write and return X when a read and a write
+meet on one address, because the kit's models OR new data into the old word and
+give ``fakeregfile_64x64`` single-port pins that do not match its LEF and
+Liberty. The write mask is tied to all ones. ``fakeregfile_128x64`` has been
+withdrawn from the memory release. The build removes it from the macro list,
+and a check fails if any netlist of either level names it.
+
+
+Number formats and arithmetic
+=============================
+
+The results are defined bit for bit by the steps in this section, and the
+reference model repeats them in the same order.
+
+Inputs and products
+-------------------
+
+A BF16 value has a sign s, an 8-bit exponent field e and a 7-bit fraction f.
+Its significand is m = {e != 0, f} and its effective exponent ee = max(e, 1),
+so a finite value is m x 2^(ee - 134) and subnormals count at their value. A
+NaN has e = 255 and f != 0, an infinity e = 255 and f = 0, and a zero e = 0
+and f = 0.
+
+The product of an activation a and a weight w (``mul``) has the sign sa ^ sw.
+It is NaN when a or w is NaN, or when one is infinite and the other zero. It is
+infinite when a or w is infinite and it is not NaN. A finite product has the
+exact 16-bit significand p = ma x mw and the 9-bit exponent pe = ee_a + ee_w,
+with pe = 0 when p = 0. NaN and infinite products also carry p = 0 and pe = 0.
+The value of a product is p x 2^(pe - 268), and a finite product with p = 0 and
+sign 1 is a negative zero.
+
+Chunks
+------
+
+For each column, ``align_csa`` takes the eight products i = 0 to 7 of one
+chunk and forms the chunk exponent E_c = max(pe_i). The steps are as follows,
+with every word 28 bits wide and every addition modulo 2^28::
+
+    sh_i  = E_c - pe_i
+    a_i   = (p_i << 7) >> sh_i           23 bits unsigned, 0 when sh_i >= 23
+    neg_i = sign_i & (a_i != 0)
+    t_i   = neg_i ? ~zext28(a_i) : zext28(a_i)
+    n     = number of neg_i set
+
+    FA(x, y, z) = (x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1)
+
+    (s0, c0) = FA(t0, t1, t2)
+    (s1, c1) = FA(t3, t4, t5)
+    (s2, c2) = FA(t6, t7, n)
+    (s3, c3) = FA(s0, c0, s1)
+    (s4, c4) = FA(c1, s2, c2)
+    (s5, c5) = FA(s3, c3, s4)
+    (cs, cc) = FA(s5, c5, c4)
+
+    cs'[27:26] = cs[27:26] + cc[27:26]   modulo 4
+    cs'[25:0]  = cs[25:0]
+    cc'        = {2'b00, cc[25:0]}
+
+Adding n completes the negation of the inverted terms, because ~a = -a - 1.
+The chunk value is (cs' read as signed + cc' read as unsigned) x
+2^(E_c - 275), which equals the sum of the signed terms a_i. Bits shifted out
+in the alignment are dropped. The chunk carries four flags. c_nan is set when
+any product is NaN, c_pinf when any product is +inf, c_ninf when any product
+is -inf, and c_nzero when all eight products are negative zeros.
+
+Accumulator record
+------------------
+
+Each column keeps one 96-bit record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - bits
+     - field
+     - meaning
+   * - 95
+     - nan
+     - some term was NaN
+   * - 94
+     - pinf
+     - some term was +inf
+   * - 93
+     - ninf
+     - some term was -inf
+   * - 92
+     - nzero
+     - every term so far was a negative zero
+   * - 91:82
+     - E
+     - exponent, 10 bits, bit 91 always 0
+   * - 81:41
+     - C
+     - carry word, 41 bits, signed
+   * - 40:0
+     - S
+     - sum word, 41 bits, signed
+
+The value of a record is (S + C) x 2^(E - 275). The identity record is a
+negative zero, with nzero = 1 and every other bit 0. A row record is the 192-bit
+word {column 1 record, column 0 record}. In ``acc_store``, slice k holds bits
+[64k+63:64k] of the row record, row bit 6 selects the bank and row bits [5:0]
+give the macro address.
+
+Accumulate step
+---------------
+
+``acc_loop`` adds one chunk (E_c, cs', cc' and flags) to a record (E, S, C and
+flags) in every cycle. All record words are 41 bits and additions are modulo
+2^41::
+
+    1. fold     S'[40:39] = S[40:39] + C[40:39]   modulo 4
+                S'[38:0]  = S[38:0]
+                C'        = {2'b00, C[38:0]}
+    2. align    d = E_c - E   (signed)
+                d > 0:   E_new = E_c   Sa = S' >>> d   Ca = C' >> d
+                         X = sext41(cs')   Y = zext41(cc')
+                d <= 0:  E_new = E     Sa = S'   Ca = C'
+                         X = sext41(cs') >>> -d   Y = zext41(cc') >> -d
+    3. 4:2      (u, v) = FA(Sa, Ca, X)    (S_new, C_new) = FA(u, v, Y)
+    4. flags    nan |= c_nan   pinf |= c_pinf   ninf |= c_ninf   nzero &= c_nzero
+
+A shift by 41 or more gives all sign bits for ``>>>`` and zero for ``>>``. The
+base record of a row's first chunk is the identity in the first pass of a job
+and the parked record otherwise. The model asserts after every step that S'
+(signed) plus C' (unsigned) equals the exact value of the record and that its
+magnitude is below 2^38 units of 2^(E - 275).
+
+Drain
+-----
+
+``drain_norm`` reads a record as V = (S + C) modulo 2^41, taken as a signed
+41-bit number, and x = V x 2^(E - 275). RTZ(y) is the FP32 value nearest to y,
+subnormals included, with a tie going to the value of smaller magnitude. The
+first row of the table that applies gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - record
+     - head
+     - tail
+   * - nan, or pinf and ninf
+     - 32'h7FC00000
+     - 32'h7FC00000
+   * - pinf
+     - 32'h7F800000
+     - 32'h7F800000
+   * - ninf
+     - 32'hFF800000
+     - 32'hFF800000
+   * - V = 0, nzero
+     - 32'h80000000
+     - 32'h80000000
+   * - V = 0
+     - 32'h00000000
+     - 32'h00000000
+   * - RTZ(x) beyond the largest finite FP32
+     - infinity with the sign of x
+     - same as head
+   * - RTZ(x) is zero
+     - zero with the sign of x
+     - same as head
+   * - otherwise
+     - RTZ(x)
+     - RTZ(x - head), a zero tail taking the sign of the head
+
+These are the rules of augmentedAddition in "Augmented Arithmetic Operations
+Proposed for IEEE-754 2018" (Sections III and IV, Table II), applied to the
+exact sum held in the record. The sum is formed in a fixed order, so equal
+inputs give equal bits in every run.
+
+
+Word widths and the carry fold
+==============================
+
+A carry-save adder drops its top carry, so each redundant word is only correct
+modulo its width. Shifting two wrapped words one at a time is not a shift of
+their sum. Both folds therefore move the top bits of the carry word into the
+sum word before anything is shifted. This section shows that the widths above
+keep every word exact for 16 passes of 256 chunks.
+
+Chunk words
+-----------
+
+A significand is at most 255, so a product has p <= 255 x 255 = 65,025. With
+the 7 guard bits a term is a_i <= 65,025 x 2^7 = 8,323,200 < 2^23, which fits
+the 23-bit term. Alignment only shifts right, so every term stays within this
+bound and
+
+    \|chunk\| <= 8 x 8,323,200 = 66,585,600 < 2^26 = 67,108,864.
+
+The tree gives cs + cc congruent to the chunk modulo 2^28. The chunk fold keeps
+that congruence and leaves 0 <= cc' < 2^26. The difference chunk - cc' then
+lies strictly between -2^27 and 2^26, inside the signed 28-bit range, so cs'
+read as signed 28 bits equals chunk - cc' with no wrap. Both words of the chunk
+are exact integers and their sign extension to 41 bits keeps their values.
+
+Record words
+------------
+
+Let V be the value of a record in units of 2^(E - 275), and M = 66,585,600 the
+bound on a chunk in its own units. In one accumulate step at most one side is
+shifted right, both of its words by the same amount, and each shift floors its
+word. Two floors together lose less than 2 units of the result's exponent.
+When d > 0 the record is scaled down by at least a factor of 2 and loses less
+than 2 units, and the chunk is added unshifted. When d <= 0 the record is kept and the chunk
+contributes less than M + 2 in magnitude. In both cases a step adds less than
+M + 2 to \|V\|. A row starts from zero in the first pass and takes at most 16 x
+256 = 4,096 chunks over a job, so
+
+    \|V\| <= 4,096 x (66,585,600 + 2) = 272,734,625,792 < 2^38 = 274,877,906,944.
+
+This is within 0.8% of 2^38, which is the bound that the model asserts. The
+words need only \|V\| < 2^39, so a factor of 2 is left in hand.
+
+The record fold keeps S + C modulo 2^41 and leaves 0 <= C' < 2^39. Since
+\|V\| < 2^39, the difference S' = V - C' lies strictly between -2^40 and
+2^39, inside the signed 41-bit range. S' read as signed therefore equals
+V - C', and S' + C' = V holds as an equation of integers. The arithmetic shift
+of S' and the logical shift of C' are then true floors of exact values, which
+is what the loss bound above assumes. Without the fold, a shift applied to a
+wrapped word gives a wrong sum (finding R1 of the design review).
+
+The 4:2 compressor again works modulo 2^41, and its output needs no bound of its
+own, because the next fold restores an exact pair.
+
+Truncation
+----------
+
+The result is not the exact dot product. Each alignment drops less than 2 units
+of the current exponent, and each product term drops its bits below one unit
+of its chunk exponent. What is dropped depends only on the two words and the shift,
+and these follow from the inputs and the fixed order of the hardware (pass 0
+chunk 0 first, then chunk by chunk and pass by pass, with the products of a
+chunk reduced by the fixed tree above). Stalls, back-pressure, drain timing
+and the tile that holds a column do not enter, so the result is reproducible
+bit for bit, and the model reproduces it by doing the same word operations.
+
+Drain add
+---------
+
+After every step S + C is congruent to V modulo 2^41 and \|V\| < 2^38. A 41-bit
+add that drops its carry out gives V modulo 2^41, and read as a signed 41-bit
+number it is V itself, so the drain needs no fold and its add is exact.
+
+
+Pipeline
+========
+
+Tile pipeline
+-------------
+
+Every tile input is registered at S0 inside the tile, every tile output comes
+from a register, and the top registers its side of every top-to-tile wire too.
+Cycle k is the clock period that follows the k-th rising edge after the beat is
+captured into S0 at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - cycle
+     - work
+   * - S0
+     - 0
+     - Input register (``bc_*``, ``wt_we``, ``dr_req``, ``dr_row`` and the
+       reset).
+   * - S1
+     - 1
+     - Weight read at entry ``bc_chunk``, or weight write of ``bc_data`` when
+       ``wt_we``. Row-switch read for ``bc_first`` outside the first pass, or
+       a drain read. The macros sample the addresses at edge 2.
+   * - S2
+     - 2
+     - Weight data out. Multiply, first half.
+   * - S3
+     - 3
+     - Multiply, second half. Largest exponent of each column.
+   * - S4
+     - 4
+     - Alignment and carry-save tree, chunk fold.
+   * - S5
+     - 5
+     - Accumulate loop, one chunk per cycle per column. Takes the parked
+       record read at S1.
+   * - S6
+     - 6
+     - Write-back register for a row's last chunk.
+   * - S7
+     - 7
+     - Drives the write port. The macro writes at edge 8, and ``wb_done`` is
+       high in cycle 8.
+
+The row-switch read is issued in cycle 1 and used in cycle 5, 4 cycles later.
+The macro samples the row at edge 2. Its data passes the bank mux in cycle 2
+and is registered at edge 3, and registers carry it alongside the chunk to the
+loop. A row with one chunk is read, accumulated and written back like any
+other, so row switches cost no cycle. A drain request captured at edge 0 uses
+the same read path, and ``dr_valid`` and ``dr_data`` are high in cycle 3. The
+RTL asserts these latencies. The tile designer may move other stage
+boundaries only if the row-switch read stays at 4 cycles from issue to use and
+the top is changed to match.
+
+Top path
+--------
+
+``op_rx`` registers each accepted beat. A weight beat goes through ``bcast`` to
+its tile as a weight write. An activation beat is written into ``act_buf``,
+one half in each of two cycles, and ``job_seq`` reads one vector per cycle and
+drives it through ``bcast`` with its row, chunk and flags. In the last pass
+``job_seq`` counts ``wb_done`` from each tile, issues drain reads for rows that
+all four tiles have written back, and ``drain_norm`` turns each record into a
+head and a tail that are queued in ``res_buf``.
+
+
+Hazards
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - hazard
+     - how it is avoided
+   * - row-switch read against its own row's write-back
+     - Rows within a pass are distinct. Between passes lies a weight load of
+       1,024 beats, at least 1,024 cycles, while a write-back lands 8 cycles
+       after its last chunk. The first pass of a job reads no parked record.
+   * - drain read against a row-switch read
+     - Both use the one read port at S1. The top does not assert ``dr_req``
+       in a beat with ``bc_valid`` and ``bc_first``.
+   * - drain read against the write-back of the same row (R2)
+     - A row is drained only after all four tiles have pulsed ``wb_done`` for
+       it in the last pass. Write-backs are reported in row order, so a count
+       per tile suffices.
+   * - read and write of one address in a two-port macro (R3)
+     - The write port writes a row whose last chunk has just left the loop.
+       The read port reads either a row of the current pass that has not yet
+       been written in it, or a row that has been reported written. The two addresses
+       differ, and the macro model returns X if they ever meet.
+   * - read and write of a single-port macro in one cycle
+     - ``wt_we`` and ``bc_valid`` are not asserted together, so a weight
+       macro is either read or written. ``act_buf`` and ``res_buf`` follow the
+       two rules below.
+   * - ``act_buf`` bank conflict
+     - In every cycle one bank is read for the broadcast and the other is
+       written. An arriving half waits at most one cycle for its bank.
+   * - ``res_buf`` access
+     - The even and odd macros alternate between a write cycle and a read
+       cycle in opposite phases. A sum is written into one macro while the
+       other is read, so a beat is read over two cycles.
+   * - weight write against weight read
+     - The weight load of the next pass, or of the next job, is not driven to
+       the tiles before the last vector of the current pass has been
+       broadcast. The tiles keep the order of the broadcast bus, so the last
+       weight read precedes the first weight write at S1. ``op_ready`` stays
+       low for weight beats until then.
+   * - new job against an unfinished drain
+     - The weight load of the new job proceeds, and its first broadcast waits
+       until every row of the previous job has been drained, because the
+       first pass overwrites parked rows.
+
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+``pass_cycles`` runs from the first activation beat accepted to the last
+result beat accepted, for a job of one pass with 128 rows and K = 2,048
+(KC = 256), with ``op_valid`` and ``res_ready`` high throughout. Its bound is
+33,024 cycles.
+
+* Broadcast. 128 x 256 = 32,768 vectors at one per cycle with no bubble at a
+  row switch. A bubble of 4 cycles per row would add 512 cycles and break the
+  bound.
+* Supply. The 16,384 activation beats arrive at one beat per two cycles, which
+  is one vector per cycle and keeps pace with the broadcast.
+* Lead-in. From the first accepted beat to the first broadcast the beat passes
+  the skid register, one ``act_buf`` write and read and the ``bcast``
+  register. The bound allows 128 cycles.
+* Tail. After the last broadcast come 8 cycles to ``wb_done``, the drain
+  request, 3 cycles of drain read, the normalizer pipeline, 8 sums at one per
+  cycle and 4 beats at one per two cycles. About 30 of the 128 cycles are
+  fixed, which leaves about 90 for the normalizer and the buffer.
+* Drain during the pass. A row of 256 chunks takes 256 cycles and its drain
+  takes 8, so the drain keeps up with every row of 8 chunks or more. Shorter
+  rows queue in ``acc_store`` until the drain reaches them. Draining all 128
+  rows after the pass instead would add 1,024 cycles.
+
+Buffers
+-------
+
+``act_buf`` holds 512 vectors in four 256x64 macros, two per 128-bit bank.
+Because one bank is read and the other written in every cycle, an accepted beat
+is stored in two cycles, one half per bank, so the fill rate is one beat per two
+cycles and matches the broadcast. The ring lets the link run up to 256 beats
+ahead of the broadcast, for example while a new job's first pass waits for the
+previous drain.
+
+``res_buf`` holds 256 beats, 64 rows of results, in two 256x64 macros. It takes
+one sum per cycle from the normalizer and gives one beat per two cycles to the
+link, so a row's 8 sums enter in 8 cycles and leave in 8 cycles. When
+``res_ready`` is low, the buffer fills, the drain stops and finished rows wait
+in ``acc_store``.
+
+Link and loop timing
+--------------------
+
+At 1.176 ns with 35 ps of setup uncertainty, the 530 ps input delay of the
+links leaves about 610 ps from pin to register. ``op_data``, ``op_kind``,
+``op_valid`` and ``res_ready`` therefore go into registers with no more logic
+in front of them than buffering and an enable. The 470 ps output delay leaves
+about 670 ps for clock-to-output and wire, and ``op_ready``, ``res_valid`` and
+``res_data`` come straight from registers. The register port has 5 ns each way
+at 10 ns and is not critical.
+
+The accumulate loop (exponent compare, fold, alignment of both words and 4:2)
+has about 1,000 ps of logic at the slow corner after derates and uncertainty.
+LVT cells meet it and RVT cells do not, so SLVT cells are used only where LVT
+falls short, within the 28% share. Macro timing comes from the kit's
+placeholder Liberty, so every figure that includes a macro access is an
+estimate.
+
+Area
+----
+
+These estimates are set again from the first synthesis.
+
+* Tile cells. 26,000 cells at about 0.13 um2 each, plus 20% for scan, clock
+  tree and repair, are 4,100 um2.
+* Tile macros. A ``fakeram_256x64`` is 16.72 x 42.0 um (702 um2) and a
+  ``fakeregfile_64x64`` 8.36 x 28.0 um (234 um2), so 4 x 702 + 6 x 234 =
+  4,212 um2.
+* Tile core. At 53% utilization the core is about 15,700 um2, for example
+  90 x 178 um (aspect 1.98).
+* Top. About 14,000 cells (2,200 um2 with the same allowance) and six
+  256x64 macros (4,212 um2) come to about 6,400 um2.
+* Die. Four tiles of 90 um and three channels of 10 um are 390 um wide. With a
+  strip about 70 um tall for the top, the die is about 400 x 250 um, 1.6 times
+  as wide as tall.
+
+Pins
+----
+
+The tile takes every signal on its south edge. Its ports give 486 signal pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - group
+     - pins
+   * - ``bc_data``
+     - 256
+   * - ``bc_valid``, ``bc_first``, ``bc_last``, ``bc_pass_first``, ``wt_we``,
+       ``bc_chunk``, ``bc_row``
+     - 20
+   * - ``clk``, ``rst_n``
+     - 2
+   * - ``dr_req``, ``dr_row``, ``wb_done``, ``dr_valid``, ``dr_data``
+     - 202
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 6
+   * - total
+     - 486
+
+On a 90 um edge that is one pin per 0.185 um. Placed every third M5 track
+(0.144 um) they take 70 um. The top's south edge carries 391 pins (259 for the
+operand link, 2 for ``clk`` and ``rst_n`` and 130 for the result link), which
+take 56 um at the same pitch in the middle of the 400 um edge. The west edge
+carries 73 register-port pins and 22 test pins.
+
+Top-to-tile hold
+----------------
+
+1,140 top-to-tile wires (285 per tile) end in tile input registers. With a
+stock clock tree the tile registers are clocked about 85 ps after the top's,
+and the paths then need about 50 ps of added delay each, which shows that such
+a path has about 35 ps of hold margin of its own at the fast corner. The top's
+tree therefore reaches each tile's ``clk`` pin early by that tile's own
+insertion delay at each corner, as its timing view gives it. The residual skew
+between a top register and a tile input register is budgeted at 30 ps at each
+corner, and hold buffers at the top are budgeted at one for every ten
+top-to-tile wires. Flat timing across the hierarchy at the fast corner checks
+both.
+
+
+Floorplan
+=========
+
+Top floorplan
+-------------
+
+The four tiles stand in one row along the north edge, ``u_tile0`` to
+``u_tile3`` from west to east, each in R0, with plain channels of 10 um between
+them. The top logic fills a strip about 70 um tall along the south edge. Both
+links have their pins in the middle of the south edge, the operand link west of
+the result link with ``clk`` and ``rst_n`` between them, in the order given in
+the interface document. ``act_buf`` and ``bcast`` sit above the operand pins,
+``drain_norm`` and ``res_buf`` above the result pins. The register port, the
+reset synchronizers and the test ports are on the west edge. A tile takes its
+signals on its south edge in the order of the top's buses, so the top's wires
+run straight north into it.
+
+Tile floorplan
+--------------
+
+The macros stand in two columns along the west and east edges, with their pins
+facing a central logic spine. Each column holds two weight macros in the south
+half, next to ``mul``, and three accumulator macros in the north half, next to
+``acc_loop``, which is 2 x 42 + 3 x 28 = 168 um of the 178 um height and keeps
+10 um for halos. Both macros have their pins on their own west edge (M4), so
+the west column is mirrored (MY) and the east column is placed in R0. The
+drain bus runs back down the spine to the south edge. A tile that must grow
+grows in width, to stay within an aspect of 1:2.
+
+
+Clocks, resets and test
+=======================
+
+``clk`` (850 MHz, 1.176 ns) enters on the south edge and ``cfg_clk``
+(100 MHz, asynchronous to ``clk``) on the west edge. The modes are ``func`` and
+``shift``, and in ``shift`` both clocks run at 100 MHz. Setup uncertainty is
+35 ps and hold uncertainty 8 ps. Timing is signed off at SS, 0.63 V, 100 C with
+5% OCV, and hold also at FF. Every top-to-tile path is register to register,
+and the tile's clock is balanced as described under top-to-tile hold.
+
+The only clock-domain crossings are in ``reg_port``. The request and the
+acknowledge cross through ``sync_2ff``, and the address, write data and read
+data are held stable while the flag that qualifies them is high.
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` in
+each domain that uses it. ``rst_n`` is released in ``clk``, ``cfg_rst_n`` in
+``cfg_clk`` and also in ``clk`` for the core-side flags of the register port.
+Every other register has a synchronous reset. The tiles get the core reset as a
+registered signal from the top. Reset opens every clock gate, so a synchronous
+reset reaches registers whose functional enable is low. What each reset does at
+the ports is given in the interface document.
+
+Full scan covers both levels, with ten chains that do not mix clock domains.
+``test_mode`` bypasses the reset synchronizers. The ``clock_gate`` wrapper
+places an ASAP7 ICG with its test enable on ``scan_en``, and it gates the
+weight store, the datapath of an idle tile, the accumulators and the buffers.
+Macro clocks are gated with the macro enables.
+
+
+Power grid and IR drop
+======================
+
+Tiles have M1 and M2 rails and M5 and M6 straps, and their supply pins are the
+M6 straps. The top adds M7, M8 and M9 straps over the whole die and joins the
+tiles' M6 pins from M7. The cluster is fed from the chip's bumps, each rail on
+a 40 um square array offset by half a pitch from the other rail, which gives
+about 60 pads per rail on the die. A pad is 16 um wide, and the M8 and M9 straps
+are close enough that several of each rail pass under every pad. The sources
+in the power analysis are the points where M9 straps pass under a pad, not
+every strap.
+
+The static drop limit of 2% per rail is shared out between the levels, because
+their drops add. The tile is allowed 0.5% (3.2 mV at 0.63 V) and the top 1.5%
+(9.5 mV).
+
+Each ``fakeram_256x64`` counts at 4 mW and each ``fakeregfile_64x64`` at 3 mW,
+and these figures are the whole power of a macro. A tile's macros take
+4 x 4 + 6 x 3 = 34 mW and the top's own 6 x 4 = 24 mW, so the 46 macros take
+160 mW, about 1.6 W/mm2 over the die. The kit's placeholder Liberty charges
+internal power on every clock edge of a macro, so the build strips it from a
+run-time copy of the macros' Liberty for the power analysis, to avoid counting
+macro power twice.
+
+
+Size and COLUMNS
+================
+
+``COLUMNS`` sets the output columns per tile. Values of 1 to 3 were accepted,
+2 was planned, and only 2 is built, because it alone gives 256-bit weight beats
+and 46 macros. The cell counts of the first synthesis of both levels and the
+choice of ``COLUMNS = 2`` made from them are recorded in this section.
+
+
+Freeze
+======
+
+The RTL is not frozen yet.
