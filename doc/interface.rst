@@ -1,0 +1,678 @@
+========================
+Parinacota-DPU interface
+========================
+
+``dpu_cluster`` connects to the cluster's network interface through two
+valid/ready links on its south edge, a 256-bit operand link that brings
+weights and activations and a 128-bit result link that returns the sums. Both
+run on ``clk`` at 850 MHz. A 32-bit register port with a four-phase handshake
+on ``cfg_clk`` (100 MHz, asynchronous to ``clk``) sits on the west edge with
+the test ports. The arithmetic that defines the sums is given in the
+specification (``specification.rst``).
+
+
+Ports
+=====
+
+dpu_cluster
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 10 63
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 850 MHz (1.176 ns).
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low. Asserted asynchronously and released through
+       a synchronizer in ``clk``.
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock, 100 MHz, asynchronous to ``clk``.
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - Register-port reset, active low.
+   * - ``op_valid``
+     - in
+     - 1
+     - ``clk``
+     - Operand beat valid.
+   * - ``op_ready``
+     - out
+     - 1
+     - ``clk``
+     - Operand beat ready, from a register.
+   * - ``op_kind``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a weight beat, 0 for an activation beat.
+   * - ``op_data``
+     - in
+     - 256
+     - ``clk``
+     - Operand beat payload.
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Result beat valid, from a register.
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - Result beat ready.
+   * - ``res_data``
+     - out
+     - 128
+     - ``clk``
+     - Result beat payload, from a register.
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - Request of the four-phase handshake.
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 1 for a write, 0 for a read.
+   * - ``cfg_addr``
+     - in
+     - 4
+     - ``cfg_clk``
+     - Word address.
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - Write data.
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - Acknowledge, from a register.
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - Read data, from a register, valid while ``cfg_ack`` is high after a
+       read.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan modes. Bypasses the reset synchronizers.
+   * - ``scan_in``
+     - in
+     - 10
+     -
+     - Scan chain inputs, numbered as in `Scan chains`_.
+   * - ``scan_out``
+     - out
+     - 10
+     -
+     - Scan chain outputs, same numbering.
+
+dpu_tile
+--------
+
+The tile runs on ``clk`` alone. Every input is registered at S0 inside the
+tile and every output comes from a register. The cycle timing of the tile's
+ports is given with the pipeline in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 71
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, already synchronized and registered by the top, used
+       synchronously.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - As at the top.
+   * - ``scan_in``
+     - in
+     - 2
+     - Tile scan chains 0 and 1.
+   * - ``scan_out``
+     - out
+     - 2
+     - Tile scan chains 0 and 1, tied to 0 in the RTL.
+   * - ``bc_valid``
+     - in
+     - 1
+     - An activation vector is broadcast in this beat.
+   * - ``bc_first``
+     - in
+     - 1
+     - First chunk of a row. Outside the first pass it starts the row-switch
+       read of the parked record.
+   * - ``bc_last``
+     - in
+     - 1
+     - Last chunk of a row. The record is written back after it.
+   * - ``bc_pass_first``
+     - in
+     - 1
+     - First pass of a job. The row starts from the identity record instead
+       of the parked one.
+   * - ``bc_chunk``
+     - in
+     - 8
+     - Chunk index, which is the weight entry to read. With ``wt_we`` it is
+       the weight entry to write.
+   * - ``bc_row``
+     - in
+     - 7
+     - Row index.
+   * - ``bc_data``
+     - in
+     - 256
+     - Activation vector in bits [127:0] with ``bc_valid``, the whole weight
+       entry with ``wt_we``.
+   * - ``wt_we``
+     - in
+     - 1
+     - Write ``bc_data`` into weight entry ``bc_chunk``. Not asserted together
+       with ``bc_valid``.
+   * - ``dr_req``
+     - in
+     - 1
+     - Drain read of row ``dr_row``. Not asserted in a beat with ``bc_valid``
+       and ``bc_first``.
+   * - ``dr_row``
+     - in
+     - 7
+     - Row to drain.
+   * - ``wb_done``
+     - out
+     - 1
+     - One-cycle pulse for every completed write-back of a row, in row order.
+   * - ``dr_valid``
+     - out
+     - 1
+     - Drain data valid.
+   * - ``dr_data``
+     - out
+     - 192
+     - Row record of the requested row, {column 1 record, column 0 record}.
+
+
+Pin order
+=========
+
+The network interface is held to the south-edge order of the cluster. Pins are
+listed from west to east, and bus bits in ascending order.
+
+.. list-table:: dpu_cluster, south edge
+   :header-rows: 1
+   :widths: 20 80
+
+   * - position
+     - pin
+   * - 0 to 255
+     - ``op_data[0]`` to ``op_data[255]``
+   * - 256
+     - ``op_kind``
+   * - 257
+     - ``op_valid``
+   * - 258
+     - ``op_ready``
+   * - 259
+     - ``clk``
+   * - 260
+     - ``rst_n``
+   * - 261 to 388
+     - ``res_data[0]`` to ``res_data[127]``
+   * - 389
+     - ``res_valid``
+   * - 390
+     - ``res_ready``
+
+The 391 pins sit in the middle of the edge. The west edge carries, from south
+to north and with bus bits in ascending order, ``cfg_clk``, ``cfg_rst_n``,
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+``cfg_rdata``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. The
+north and east edges have no signal pins.
+
+A tile takes every signal on its south edge, in the order of the top's buses,
+so that the top's wires run straight north. The broadcast bus comes first,
+data bits in order and then its control, followed by the clock and reset, the
+drain signals and the test pins.
+
+.. list-table:: dpu_tile, south edge
+   :header-rows: 1
+   :widths: 20 80
+
+   * - position
+     - pin
+   * - 0 to 255
+     - ``bc_data[0]`` to ``bc_data[255]``
+   * - 256
+     - ``bc_valid``
+   * - 257
+     - ``bc_first``
+   * - 258
+     - ``bc_last``
+   * - 259
+     - ``bc_pass_first``
+   * - 260
+     - ``wt_we``
+   * - 261 to 268
+     - ``bc_chunk[0]`` to ``bc_chunk[7]``
+   * - 269 to 275
+     - ``bc_row[0]`` to ``bc_row[6]``
+   * - 276
+     - ``clk``
+   * - 277
+     - ``rst_n``
+   * - 278
+     - ``dr_req``
+   * - 279 to 285
+     - ``dr_row[0]`` to ``dr_row[6]``
+   * - 286
+     - ``wb_done``
+   * - 287
+     - ``dr_valid``
+   * - 288 to 479
+     - ``dr_data[0]`` to ``dr_data[191]``
+   * - 480
+     - ``scan_en``
+   * - 481
+     - ``test_mode``
+   * - 482, 483
+     - ``scan_in[0]``, ``scan_in[1]``
+   * - 484, 485
+     - ``scan_out[0]``, ``scan_out[1]``
+
+
+Operand link
+============
+
+A beat is transferred at a rising edge of ``clk`` at which ``op_valid`` and
+``op_ready`` are both high. ``op_ready`` comes from a register and depends on
+internal state only, so there is no path from ``op_valid`` or ``op_kind`` to
+``op_ready``. The sender need not hold ``op_valid`` until a transfer, and
+``op_kind`` and ``op_data`` are sampled only at a transfer.
+
+``op_ready`` is low while the core is in reset and while the cluster is idle,
+that is from reset or from the transfer of a job's last beat until the next
+START. While a job expects further beats, ``op_ready`` may still be low for a
+while, for example when ``act_buf`` is full, or when the weight beats of the
+next pass wait until the last vector of the current pass has been broadcast.
+
+A vector is eight BF16 values, element j in bits [16j+15:16j].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - beat
+     - payload
+   * - activation (``op_kind`` = 0)
+     - Activation beat m of a pass holds vector 2m in ``op_data[127:0]`` and
+       vector 2m+1 in ``op_data[255:128]``. The pass streams vectors
+       n = r x KC + c for row r and chunk c, n = 0 to R x KC - 1, and element
+       j of vector n is a[r][8c+j]. When R x KC is odd the upper half of the
+       last beat is ignored.
+   * - weight (``op_kind`` = 1)
+     - Weight beat b = 0 to 1,023 of a load goes to tile t = b[9:8], entry
+       e = b[7:0]. Bits [128 col + 16j + 15 : 128 col + 16j] hold weight
+       w[8e+j][2t+col], for k index 8e+j and output column g = 2t+col.
+
+Throughout a job the cluster expects beats in a fixed order (see `Job
+sequence`_). A beat whose ``op_kind`` is not the kind expected next is
+transferred and discarded. It sets STATUS.KIND_ERR and advances nothing, so the
+next beat is expected to be of the same kind as before.
+
+
+Result link
+===========
+
+A beat is transferred at a rising edge of ``clk`` at which ``res_valid`` and
+``res_ready`` are both high. ``res_valid`` and ``res_data`` come from registers.
+Once ``res_valid`` is high it stays high, with ``res_data`` stable, until the
+beat is transferred. The only exception is a core reset, which drops
+``res_valid`` and discards the beat. ``res_valid`` is low while the core is in
+reset. ``res_ready`` may change in any cycle.
+
+Every sum is 64 bits, {tail[31:0], head[31:0]}, with the head in the low half.
+A job returns 4 x R beats, rows r = 0 to R-1 in order and four beats per row.
+Beat q of row r holds output columns 2q and 2q+1, which are the two columns of
+tile q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``res_data`` bits
+     - content of beat q of row r
+   * - [31:0]
+     - head of column 2q
+   * - [63:32]
+     - tail of column 2q
+   * - [95:64]
+     - head of column 2q+1
+   * - [127:96]
+     - tail of column 2q+1
+
+Output column g of row r is the sum over every pass p and every k of
+a_p[r][k] x w_p[k][g], where a_p and w_p are the activations and weights of
+pass p, formed in the fixed order of the hardware and converted as the
+specification gives.
+
+
+Register port
+=============
+
+Handshake
+---------
+
+The port uses a four-phase request and acknowledge on ``cfg_clk``.
+
+1. The host drives ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` and then raises
+   ``cfg_req``. It holds all four stable until it sees ``cfg_ack`` high.
+2. The port performs the access and raises ``cfg_ack``. After a read,
+   ``cfg_rdata`` holds the read data for as long as ``cfg_ack`` is high.
+3. The host drops ``cfg_req``.
+4. The port drops ``cfg_ack``. The host waits for ``cfg_ack`` low before its
+   next request.
+
+``cfg_rdata`` is unspecified after a write and while ``cfg_ack`` is low.
+
+Inside the port, ``cfg_req`` is registered in ``cfg_clk`` and passes a
+two-register synchronizer into ``clk``. The core performs the access in one
+``clk`` cycle, loads a read-data holding register and sets a core-side
+acknowledge flag. The flag passes a two-register synchronizer back into
+``cfg_clk`` and drives the ``cfg_ack`` register, while ``cfg_rdata`` is taken
+from the holding register, which is stable by then. The fall of ``cfg_req``
+travels the same way and clears the flag. Outside a reset, ``cfg_ack`` is high
+within 6 ``cfg_clk`` cycles of the edge that first samples ``cfg_req`` high,
+and low within 6 cycles of the edge that first samples it low. A whole access
+therefore takes at most 12 ``cfg_clk`` cycles plus the host's own reaction.
+
+Registers
+---------
+
+Every register is 32 bits and unused bits read 0. All registers except ID are
+reset to 0 by the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 10 14 58
+
+   * - addr
+     - name
+     - access
+     - bits
+     - description
+   * - 0
+     - CTRL
+     - W
+     - [0] START
+     - Writing 1 starts a job if STATUS.BUSY is 0, and is ignored otherwise.
+       Reads 0.
+   * - 1
+     - ROWS
+     - RW
+     - [6:0]
+     - R - 1, rows per pass.
+   * - 2
+     - CHUNKS
+     - RW
+     - [7:0]
+     - KC - 1, chunks per row (K = 8 x KC per pass).
+   * - 3
+     - PASSES
+     - RW
+     - [3:0]
+     - P - 1, passes per job.
+   * - 4
+     - STATUS
+     - R, W1C
+     - [0] BUSY
+     - From START until the last activation beat of the last pass has been
+       broadcast.
+   * -
+     -
+     -
+     - [1] DRAIN
+     - Some row of a started job has not yet been read by the drain.
+   * -
+     -
+     -
+     - [2] KIND_ERR
+     - A beat of the wrong kind was discarded. Sticky, cleared by writing 1.
+   * - 5
+     - JOBS
+     - R
+     - [15:0]
+     - Jobs whose last sum has entered the result buffer since the core
+       reset. Wraps from 65,535 to 0.
+   * - 6
+     - ID
+     - R
+     - [31:0]
+     - 32'h5044_5055.
+   * - 7 to 15
+     -
+     -
+     -
+     - Read 0, writes ignored.
+
+Writes to read-only registers and bits are ignored.
+
+
+Job sequence
+============
+
+1. The host writes ROWS, CHUNKS and PASSES, reads STATUS.BUSY = 0 and writes
+   CTRL.START. The START latches R, KC and P and sets BUSY and DRAIN.
+2. For each pass p = 0 to P-1 the network interface sends one weight load of
+   exactly 1,024 weight beats and then ceil(R x KC / 2) activation beats. The
+   activations of pass p are multiplied by the weights of load p.
+3. BUSY falls once the last activation beat of the last pass has been
+   broadcast. A new START is accepted from then on.
+4. In the last pass each row is drained as soon as all four tiles have written
+   it back, and its four result beats follow in row order. DRAIN falls when
+   the drain has read the job's last row, and JOBS counts up when the job's
+   last sum has entered the result buffer.
+
+The results of one job leave before those of the next. A job is identified on
+the result link only by its order and its 4 x R beats.
+
+
+Contention
+==========
+
+The table gives the outcome wherever two requests can meet on one register,
+one resource or one row, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ROWS, CHUNKS or PASSES written during a job
+     - The value is stored and reads back, but only the next START uses it.
+   * - START while BUSY = 1
+     - Ignored, with no error.
+   * - START in the ``clk`` cycle in which BUSY falls
+     - The order is free, and the START may or may not start a job. A host
+       reads BUSY = 0 before it writes START.
+   * - KIND_ERR cleared in the cycle in which a wrong-kind beat sets it
+     - The bit stays set.
+   * - STATUS or JOBS read in the cycle in which it changes
+     - The order is free. The read returns the value before or after the
+       change.
+   * - beat of the wrong kind during a job
+     - Transferred, discarded, KIND_ERR set, and nothing advances.
+   * - beat offered while the cluster is idle
+     - Not transferred, because ``op_ready`` is low.
+   * - drain read against the write-back of the same row
+     - The row is drained only after all four tiles have reported its
+       write-back in the last pass, so the drain returns the final sum.
+   * - drain read against a row-switch read in a tile
+     - The row-switch read takes the cycle and the drain read follows later.
+       Neither delays the broadcast.
+   * - new job against an unfinished drain of the previous job
+     - The new job's weight load proceeds. Its first broadcast waits until
+       every row of the previous job has been drained.
+   * - ``res_ready`` low while rows finish
+     - The result buffer fills, the drain stops and finished rows wait in the
+       accumulator SRAM. The broadcast of the current job goes on, and only
+       the first broadcast of the next job waits.
+
+
+Resets
+======
+
+No port transfers anything while the logic behind it is in reset. A reset ends
+at the ``clk`` or ``cfg_clk`` edge at which its synchronized copy is released
+(see `Reset release`_).
+
+Core reset alone
+----------------
+
+A low ``rst_n`` takes effect at the first rising edge of ``clk`` after it
+falls, so ``clk`` must run. From that edge ``op_ready`` and ``res_valid`` are
+low, the job, ``act_buf``, ``res_buf`` and the register file are cleared, and
+the tiles are cleared through their registered reset. Every beat of the
+interrupted job is lost, including one transferred at that edge, and so is a
+result beat not yet transferred. The network interface starts again with a new
+job.
+
+A register request that the core side has not yet acknowledged stays
+unacknowledged until the core reset ends, and is then performed on the cleared
+register file. An access that the core side has already acknowledged completes
+with its data, because the core-side acknowledge flag and the read-data holding
+register are not cleared by the core reset. They are cleared only by the
+register-port reset and by the handshake.
+
+After the core reset ends the cluster is idle, with ``op_ready`` and
+``res_valid`` low until a START and its results. A register request in the
+first ``cfg_clk`` cycle after the end of the reset is served normally.
+
+Register-port reset alone
+-------------------------
+
+A low ``cfg_rst_n`` clears the ``cfg_clk`` logic of the port, with ``cfg_ack``
+low from the next ``cfg_clk`` edge, and its copy in ``clk`` clears the
+core-side acknowledge flag and holding register. The request in progress is
+abandoned. A write may or may not have taken effect, and read data is lost.
+The core, the register file and the job carry on, and both links are not
+affected.
+
+While the port is in reset ``cfg_req`` is ignored. A request sampled in the
+first ``cfg_clk`` cycle after the reset ends is served normally, and a
+``cfg_req`` that is held high across the end of the reset is served as a new
+request.
+
+
+Integration notes
+=================
+
+Clocks
+------
+
+``clk`` enters at position 259 of the south edge, between the two links, and
+``cfg_clk`` on the west edge. In scan shift both run at 100 MHz with
+``scan_en`` and ``test_mode`` high. The links and the register port are timed
+against their own clocks as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``op_*``, ``res_*``
+     - ``clk``
+     - 530 ps
+     - 470 ps
+   * - ``cfg_*``
+     - ``cfg_clk``
+     - 5 ns
+     - 5 ns
+
+Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
+10 fF.
+
+Reset release
+-------------
+
+``rst_n`` is released inside the cluster at the second rising edge of ``clk``
+after it rises, or the third when the first edge falls in the synchronizer's
+sampling window. The tiles follow two ``clk`` cycles later, through the top's
+reset register and their own input register. No broadcast can reach a tile in
+that time, because a job needs a START through the register port first.
+``cfg_rst_n`` is released at the second or third rising edge of ``cfg_clk``,
+and its copy in ``clk`` at the second or third edge of ``clk``. With
+``test_mode`` high the synchronizers are bypassed and both resets follow their
+pins.
+
+Scan chains
+-----------
+
+The chains do not mix clock domains and shift at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - chain
+     - registers
+   * - 0
+     - ``cfg_clk`` registers of the top
+   * - 1
+     - ``clk`` registers of the top
+   * - 2 + 2t + c
+     - tile ``u_tile<t>`` chain c (t = 0 to 3, c = 0 or 1), so chains 2 and 3
+       are in ``u_tile0`` and chains 8 and 9 in ``u_tile3``
+
+In the RTL the top's chains 0 and 1 are tied to 0 and the tile chains pass
+through the tiles, whose ``scan_out`` is tied to 0. The chains are inserted in
+synthesis.
+
+Tiles and macros
+----------------
+
+The tiles ``u_tile0`` to ``u_tile3`` are placed from west to east, and tile t
+computes output columns 2t and 2t+1. Each tile holds four ``fakeram_256x64``
+and six ``fakeregfile_64x64``, and the top holds six ``fakeram_256x64``. A
+tile's supply pins are its M6 straps.
