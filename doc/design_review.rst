@@ -1,0 +1,119 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Every finding
+below was fixed in the plan, and the specification and interface documents
+describe the fixed design. Bench runs are named as selected with
+``+test=NAME``, and items marked planned have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The 4:2 compressor drops its top carry, so the sum and carry words are
+       right only modulo their width. In a 12-bit example a value of 509
+       held as -1,539 and -2,048 reads -1,794 instead of 254 once a larger
+       exponent shifts both words by one. A model that copies the hardware
+       copies the error.
+     - The loop folds the top bits of the carry word into the sum word
+       before any alignment, and the specification proves the widths for 16
+       passes of 256 chunks.
+     - model tests (assertion after every step), r1_wrap, passes16
+   * - R2
+     - high
+     - With R = 1 and KC = 1 the write-back lands about 8 cycles after the
+       broadcast, and a drain read issued right after the pass reaches the
+       SRAM first and returns the old sum.
+     - Each tile pulses ``wb_done`` for every write-back, and a row is
+       drained only after all four tiles have reported it.
+     - short_rows (R = 1 with KC = 1, 2 and 256, R = 2 with KC = 1 to 3),
+       backpressure
+   * - R3
+     - medium
+     - The kit's model of ``fakeregfile_64x64`` has single-port pins, so a
+       wrapper written to the LEF does not elaborate. Both kit models OR a
+       write into the old word, so the second write-back of a row is wrong.
+     - Own models with the Liberty pins, plain overwrite and X when a read
+       and a write meet on one address. The write mask is tied to all ones.
+     - short_rows (KC = 1, a write-back and a read of another row of the
+       same bank in one cycle), sign-off gatesim of both levels (planned)
+   * - R4
+     - high
+     - A row-banked double buffer fills its first bank in 256 cycles, and
+       256 + 32,768 + 1,024 cycles of drain use up the earlier bound of
+       34,048 with nothing left for latency.
+     - Even and odd banks trade read and write every cycle, and in the last
+       pass each row is drained as soon as it is written back. The bound is
+       33,024.
+     - workload (``FIGURE pass_cycles``, held by the sign-off goal)
+   * - R5
+     - high
+     - The core side acknowledges a read, ``rst_n`` falls before the host
+       samples ``cfg_ack``, and the synchronous reset clears the acknowledge
+       and the read data. The host then reads 0, or the access runs twice.
+     - An access acknowledged on the core side completes with its data, and
+       the core reset only holds off new requests.
+     - reset_core (``rst_n`` edge swept across every ``clk`` cycle of a read
+       and a write, access in the first cycle after the reset), reset_cfg,
+       regs
+   * - R6
+     - high
+     - A synchronous reset does not reach registers behind a closed clock
+       gate. Idle tiles keep X in their valid and last flags, and a result
+       FIFO stalled by ``res_ready`` low keeps its pointers and sends stale
+       beats after the reset.
+     - Reset opens every clock gate.
+     - reset_core (reset while ``res_ready`` is low with sums queued, no
+       control output unknown after the reset), sign-off gatesim (planned)
+   * - R7
+     - medium
+     - +0 activations against negative weights give -0 products, for which
+       augmented addition gives a head and tail of -0, but a record with no
+       sign of zero drains +0.
+     - The record carries a negative-zero flag. It starts as -0 and keeps
+       the flag only while every term is -0.
+     - zeros (rows of all -0, mixed +0 and -0, exact cancellation, across
+       passes), specials, model tests
+   * - R8
+     - high
+     - The macros alone take 160 mW on about 400 x 250 um. With one source
+       point per bump at a 40 um pitch, a drop of 2.7% measured at 50 um and
+       1.6 W/mm2 scales to about 1.7 to 2.2%, above the top's 1.5%.
+     - The sources are the points where M9 straps pass under each 16 um pad,
+       and the M8 and M9 straps are close enough that several cross every
+       pad.
+     - sign-off ir at the top and the tile (planned), with the sum of both
+       drops held to 2%
+   * - R9
+     - high
+     - The placeholder Liberty charges 1.345 pJ on each edge of each macro
+       clock and sign-off adds the stated 4 or 3 mW, so the macros would
+       count about 330 mW instead of 160.
+     - The stated figures are the whole power of a macro. The build strips
+       internal power from a run-time copy of the macros' Liberty, and macro
+       clocks are gated with their enables.
+     - sign-off power at each level (planned), macro share checked against
+       4 and 3 mW per instance
+   * - R10
+     - medium
+     - Every top-to-tile wire runs register to register. In a stock tree the
+       tile registers are clocked about 85 ps after the top's, so each of
+       the 1,140 endpoints needs about 50 ps of added delay, thousands of
+       hold buffers at the tiles' pin rows.
+     - The top's tree reaches each tile's ``clk`` pin early by the tile's own
+       insertion delay at each corner. The residual skew and the hold buffers
+       are budgeted in the specification.
+     - slack at FF (flat timing, planned with the first full pass), with the
+       top's hold-buffer count
+
+A later change of the architecture is reviewed in the same way and added to
+this table.
