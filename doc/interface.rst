@@ -328,10 +328,16 @@ internal state only, so there is no path from ``op_valid`` or ``op_kind`` to
 ``op_kind`` and ``op_data`` are sampled only at a transfer.
 
 ``op_ready`` is low while the core is in reset and while the cluster is idle,
-that is from reset or from the transfer of a job's last beat until the next
-START. While a job expects further beats, ``op_ready`` may still be low for a
-while, for example when ``act_buf`` is full, or when the weight beats of the
-next pass wait until the last vector of the current pass has been broadcast.
+from reset or from the end of a job's last beat until the next START. While a
+job expects further beats, ``op_ready`` may still be low for a while, for
+example when ``act_buf`` is full, or when the weight beats of the next pass
+wait until the last vector of the current pass has been broadcast.
+
+Because ``op_ready`` comes from a register and the link has a skid buffer of
+two beats, at most one beat can be transferred after the last beat of a job,
+before ``op_ready`` falls. That beat is held and taken as the first beat of the
+next job. A weight beat then starts the next job's weight load, and an
+activation beat is discarded with KIND_ERR when the next START is written.
 
 A vector is eight BF16 values, element j in bits [16j+15:16j].
 
@@ -412,16 +418,17 @@ The port uses a four-phase request and acknowledge on ``cfg_clk``.
 
 ``cfg_rdata`` is unspecified after a write and while ``cfg_ack`` is low.
 
-Inside the port, ``cfg_req`` is registered in ``cfg_clk`` and passes a
-two-register synchronizer into ``clk``. The core performs the access in one
-``clk`` cycle, loads a read-data holding register and sets a core-side
-acknowledge flag. The flag passes a two-register synchronizer back into
-``cfg_clk`` and drives the ``cfg_ack`` register, while ``cfg_rdata`` is taken
-from the holding register, which is stable by then. The fall of ``cfg_req``
-travels the same way and clears the flag. Outside a reset, ``cfg_ack`` is high
-within 6 ``cfg_clk`` cycles of the edge that first samples ``cfg_req`` high,
-and low within 6 cycles of the edge that first samples it low. A whole access
-therefore takes at most 12 ``cfg_clk`` cycles plus the host's own reaction.
+Inside the port, ``cfg_req`` passes a two-register synchronizer into ``clk``.
+The core performs the access in the ``clk`` cycle in which the synchronized
+request is high and its acknowledge flag is low, using ``cfg_addr``, ``cfg_we``
+and ``cfg_wdata`` as the host holds them. In that cycle it loads a read-data
+holding register and sets the flag. The flag passes a two-register
+synchronizer into ``cfg_clk`` and then the ``cfg_ack`` register, and
+``cfg_rdata`` is loaded from the holding register as ``cfg_ack`` rises. The
+fall of ``cfg_req`` travels the same way and clears the flag. Outside a reset,
+``cfg_ack`` rises within 6 ``cfg_clk`` cycles of the rise of ``cfg_req`` and
+falls within 6 cycles of its fall, so a whole access takes at most 12
+``cfg_clk`` cycles plus the host's own reaction.
 
 Registers
 ---------
@@ -542,6 +549,9 @@ one resource or one row, or states that the order is free.
      - Transferred, discarded, KIND_ERR set, and nothing advances.
    * - beat offered while the cluster is idle
      - Not transferred, because ``op_ready`` is low.
+   * - beat offered right after the last beat of a job
+     - At most one is transferred, and it is taken as the first beat of the
+       next job (see `Operand link`_).
    * - drain read against the write-back of the same row
      - The row is drained only after all four tiles have reported its
        write-back in the last pass, so the drain returns the final sum.

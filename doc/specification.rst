@@ -455,15 +455,17 @@ Hazards
      - In every cycle one bank is read for the broadcast and the other is
        written. An arriving half waits at most one cycle for its bank.
    * - ``res_buf`` access
-     - The even and odd macros alternate between a write cycle and a read
-       cycle in opposite phases. A sum is written into one macro while the
-       other is read, so a beat is read over two cycles.
+     - The even sum of a beat waits in a register for the odd one, and the
+       pair is written into both macros in one cycle. A beat is read from
+       both macros only in a cycle without a write. Sums arrive at most one
+       per cycle, so at least every second cycle is free for a read.
    * - weight write against weight read
      - The weight load of the next pass, or of the next job, is not driven to
        the tiles before the last vector of the current pass has been
        broadcast. The tiles keep the order of the broadcast bus, so the last
-       weight read precedes the first weight write at S1. ``op_ready`` stays
-       low for weight beats until then.
+       weight read precedes the first weight write at S1. Until then the
+       weight beats wait in the ``op_rx`` skid buffer, and ``op_ready`` falls
+       when it is full.
    * - new job against an unfinished drain
      - The weight load of the new job proceeds, and its first broadcast waits
        until every row of the previous job has been drained, because the
@@ -508,9 +510,11 @@ cycles and matches the broadcast. The ring lets the link run up to 256 beats
 ahead of the broadcast, for example while a new job's first pass waits for the
 previous drain.
 
-``res_buf`` holds 256 beats, 64 rows of results, in two 256x64 macros. It takes
-one sum per cycle from the normalizer and gives one beat per two cycles to the
-link, so a row's 8 sums enter in 8 cycles and leave in 8 cycles. When
+``res_buf`` holds 256 beats, 64 rows of results, in two 256x64 macros, one for
+the even and one for the odd sum of each beat. It takes one sum per cycle from
+the normalizer and writes a pair every second cycle, which leaves the other
+cycles for reads, so it gives up to one beat per two cycles to the link. A
+row's 8 sums enter in 8 cycles and leave in 8 cycles. When
 ``res_ready`` is low, the buffer fills, the drain stops and finished rows wait
 in ``acc_store``.
 
