@@ -368,9 +368,9 @@ Result link
 ===========
 
 A beat is transferred at a rising edge of ``clk`` at which ``res_valid`` and
-``res_ready`` are both high. ``res_valid`` and ``res_data`` come from registers.
-Once ``res_valid`` is high it stays high, with ``res_data`` stable, until the
-beat is transferred. The only exception is a core reset, which drops
+``res_ready`` are both high. ``res_valid`` and ``res_data`` come from
+registers. Once ``res_valid`` is high it stays high, with ``res_data`` stable,
+until the beat is transferred. The only exception is a core reset, which drops
 ``res_valid`` and discards the beat. ``res_valid`` is low while the core is in
 reset. ``res_ready`` may change in any cycle.
 

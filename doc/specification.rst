@@ -203,10 +203,10 @@ Each column keeps one 96-bit record.
      - sum word, 41 bits, signed
 
 The value of a record is (S + C) x 2^(E - 275). The identity record is a
-negative zero, with nzero = 1 and every other bit 0. A row record is the 192-bit
-word {column 1 record, column 0 record}. In ``acc_store``, slice k holds bits
-[64k+63:64k] of the row record, row bit 6 selects the bank and row bits [5:0]
-give the macro address.
+negative zero, with nzero = 1 and every other bit 0. A row record is the
+192-bit word {column 1 record, column 0 record}. In ``acc_store``, slice k
+holds bits [64k+63:64k] of the row record, row bit 6 selects the bank and row
+bits [5:0] give the macro address.
 
 Accumulate step
 ---------------
@@ -224,7 +224,8 @@ flags) in every cycle. All record words are 41 bits and additions are modulo
                 d <= 0:  E_new = E     Sa = S'   Ca = C'
                          X = sext41(cs') >>> -d   Y = zext41(cc') >> -d
     3. 4:2      (u, v) = FA(Sa, Ca, X)    (S_new, C_new) = FA(u, v, Y)
-    4. flags    nan |= c_nan   pinf |= c_pinf   ninf |= c_ninf   nzero &= c_nzero
+    4. flags    nan |= c_nan     pinf |= c_pinf
+                ninf |= c_ninf   nzero &= c_nzero
 
 A shift by 41 or more gives all sign bits for ``>>>`` and zero for ``>>``. The
 base record of a row's first chunk is the identity in the first pass of a job
@@ -309,12 +310,12 @@ Record words
 Let V be the value of a record in units of 2^(E - 275), and M = 66,585,600 the
 bound on a chunk in its own units. In one accumulate step at most one side is
 shifted right, both of its words by the same amount, and each shift floors its
-word. Two floors together lose less than 2 units of the result's exponent.
-When d > 0 the record is scaled down by at least a factor of 2 and loses less
-than 2 units, and the chunk is added unshifted. When d <= 0 the record is kept and the chunk
-contributes less than M + 2 in magnitude. In both cases a step adds less than
-M + 2 to \|V\|. A row starts from zero in the first pass and takes at most 16 x
-256 = 4,096 chunks over a job, so
+word. Two floors together lose less than 2 units of the result's exponent. When
+d > 0 the record is scaled down by at least a factor of 2 and loses less than 2
+units, and the chunk is added unshifted. When d <= 0 the record is kept and the
+chunk contributes less than M + 2 in magnitude. In both cases a step adds less
+than M + 2 to \|V\|. A row starts from zero in the first pass and takes at most
+16 x 256 = 4,096 chunks over a job, so
 
     \|V\| <= 4,096 x (66,585,600 + 2) = 272,734,625,792 < 2^38 = 274,877,906,944.
 
@@ -329,20 +330,21 @@ of S' and the logical shift of C' are then true floors of exact values, which
 is what the loss bound above assumes. Without the fold, a shift applied to a
 wrapped word gives a wrong sum (finding R1 of the design review).
 
-The 4:2 compressor again works modulo 2^41, and its output needs no bound of its
-own, because the next fold restores an exact pair.
+The 4:2 compressor again works modulo 2^41, and its output needs no bound of
+its own, because the next fold restores an exact pair.
 
 Truncation
 ----------
 
 The result is not the exact dot product. Each alignment drops less than 2 units
-of the current exponent, and each product term drops its bits below one unit
-of its chunk exponent. What is dropped depends only on the two words and the shift,
-and these follow from the inputs and the fixed order of the hardware (pass 0
-chunk 0 first, then chunk by chunk and pass by pass, with the products of a
-chunk reduced by the fixed tree above). Stalls, back-pressure, drain timing
-and the tile that holds a column do not enter, so the result is reproducible
-bit for bit, and the model reproduces it by doing the same word operations.
+of the current exponent, and each product term drops its bits below one unit of
+its chunk exponent. What is dropped depends only on the two words and the
+shift, and these follow from the inputs and the fixed order of the hardware
+(pass 0 chunk 0 first, then chunk by chunk and pass by pass, with the products
+of a chunk reduced by the fixed tree above). Stalls, back-pressure, drain
+timing and the tile that holds a column do not enter, so the result is
+reproducible bit for bit, and the model reproduces it by doing the same word
+operations.
 
 Drain add
 ---------
@@ -445,8 +447,8 @@ Hazards
    * - read and write of one address in a two-port macro (R3)
      - The write port writes a row whose last chunk has just left the loop.
        The read port reads either a row of the current pass that has not yet
-       been written in it, or a row that has been reported written. The two addresses
-       differ, and the macro model returns X if they ever meet.
+       been written in it, or a row that has been reported written. The two
+       addresses differ, and the macro model returns X if they ever meet.
    * - read and write of a single-port macro in one cycle
      - ``wt_we`` and ``bc_valid`` are not asserted together, so a weight
        macro is either read or written. ``act_buf`` and ``res_buf`` follow the
@@ -505,10 +507,10 @@ Buffers
 
 ``act_buf`` holds 512 vectors in four 256x64 macros, two per 128-bit bank.
 Because one bank is read and the other written in every cycle, an accepted beat
-is stored in two cycles, one half per bank, so the fill rate is one beat per two
-cycles and matches the broadcast. The ring lets the link run up to 256 beats
-ahead of the broadcast, for example while a new job's first pass waits for the
-previous drain.
+is stored in two cycles, one half per bank, so the fill rate is one beat per
+two cycles and matches the broadcast. The ring lets the link run up to 256
+beats ahead of the broadcast, for example while a new job's first pass waits
+for the previous drain.
 
 ``res_buf`` holds 256 beats, 64 rows of results, in two 256x64 macros, one for
 the even and one for the odd sum of each beat. It takes one sum per cycle from
@@ -666,10 +668,10 @@ Tiles have M1 and M2 rails and M5 and M6 straps, and their supply pins are the
 M6 straps. The top adds M7, M8 and M9 straps over the whole die and joins the
 tiles' M6 pins from M7. The cluster is fed from the chip's bumps, each rail on
 a 40 um square array offset by half a pitch from the other rail, which gives
-about 60 pads per rail on the die. A pad is 16 um wide, and the M8 and M9 straps
-are close enough that several of each rail pass under every pad. The sources
-in the power analysis are the points where M9 straps pass under a pad, not
-every strap.
+about 60 pads per rail on the die. A pad is 16 um wide, and the M8 and M9
+straps are close enough that several of each rail pass under every pad. The
+sources in the power analysis are the points where M9 straps pass under a pad,
+not every strap.
 
 The static drop limit of 2% per rail is shared out between the levels, because
 their drops add. The tile is allowed 0.5% (3.2 mV at 0.63 V) and the top 1.5%
