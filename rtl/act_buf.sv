@@ -1,0 +1,103 @@
+module act_buf
+  import dpu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 rd_en,
+  input  logic                 rd_bank,
+  input  logic [7:0]           rd_addr,
+  output logic [VEC_BITS-1:0]  rd_data,
+
+  input  logic                 wr_even,
+  input  logic                 wr_odd,
+  input  logic [7:0]           wr_addr,
+  input  logic [BEAT_BITS-1:0] wr_data
+);
+
+  logic                rd_even;
+  logic                rd_odd;
+  logic                ce_even;
+  logic                ce_odd;
+  logic [7:0]          addr_even;
+  logic [7:0]          addr_odd;
+  logic [VEC_BITS-1:0] even_data;
+  logic [VEC_BITS-1:0] odd_data;
+  logic                rd_bank_q;
+
+  assign rd_even = rd_en & ~rd_bank;
+  assign rd_odd = rd_en & rd_bank;
+
+  // even vectors
+  assign ce_even = rd_even | wr_even;
+  assign addr_even = wr_even ? wr_addr : rd_addr;
+
+  sram_sp_256x64 u_even_lo (
+    .clk     (clk),
+    .rst     (~rst_n),
+    .scan_en (scan_en),
+    .ce      (ce_even),
+    .we      (wr_even),
+    .addr    (addr_even),
+    .wdata   (wr_data[63:0]),
+    .rdata   (even_data[63:0])
+  );
+
+  sram_sp_256x64 u_even_hi (
+    .clk     (clk),
+    .rst     (~rst_n),
+    .scan_en (scan_en),
+    .ce      (ce_even),
+    .we      (wr_even),
+    .addr    (addr_even),
+    .wdata   (wr_data[127:64]),
+    .rdata   (even_data[127:64])
+  );
+
+  // odd vectors
+  assign ce_odd = rd_odd | wr_odd;
+  assign addr_odd = wr_odd ? wr_addr : rd_addr;
+
+  sram_sp_256x64 u_odd_lo (
+    .clk     (clk),
+    .rst     (~rst_n),
+    .scan_en (scan_en),
+    .ce      (ce_odd),
+    .we      (wr_odd),
+    .addr    (addr_odd),
+    .wdata   (wr_data[191:128]),
+    .rdata   (odd_data[63:0])
+  );
+
+  sram_sp_256x64 u_odd_hi (
+    .clk     (clk),
+    .rst     (~rst_n),
+    .scan_en (scan_en),
+    .ce      (ce_odd),
+    .we      (wr_odd),
+    .addr    (addr_odd),
+    .wdata   (wr_data[255:192]),
+    .rdata   (odd_data[127:64])
+  );
+
+  // read data select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_bank_q <= 1'b0;
+    end else if (rd_en) begin
+      rd_bank_q <= rd_bank;
+    end
+  end
+
+  assign rd_data = rd_bank_q ? odd_data : even_data;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_even && wr_even)) else $error("act_buf: even bank read and written in one cycle");
+      assert (!(rd_odd && wr_odd)) else $error("act_buf: odd bank read and written in one cycle");
+      assert (!(wr_even && wr_odd)) else $error("act_buf: both banks written in one cycle");
+    end
+  end
+
+endmodule

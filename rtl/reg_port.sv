@@ -1,0 +1,148 @@
+module reg_port
+  import dpu_pkg::*;
+(
+  input  logic                  cfg_clk,
+  input  logic                  cfg_rst_n,
+  input  logic                  cfg_req,
+  input  logic                  cfg_we,
+  input  logic [3:0]            cfg_addr,
+  input  logic [31:0]           cfg_wdata,
+  output logic                  cfg_ack,
+  output logic [31:0]           cfg_rdata,
+
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  cfg_rst_core_n,
+
+  output logic                  start,
+  output logic [ROW_BITS-1:0]   rows_m1,
+  output logic [CHUNK_BITS-1:0] chunks_m1,
+  output logic [PASS_BITS-1:0]  passes_m1,
+  input  logic                  busy,
+  input  logic                  draining,
+  input  logic                  kind_error,
+  input  logic                  job_done
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5044_5055;
+
+  localparam logic [3:0] ADDR_CTRL = 4'd0;
+  localparam logic [3:0] ADDR_ROWS = 4'd1;
+  localparam logic [3:0] ADDR_CHUNKS = 4'd2;
+  localparam logic [3:0] ADDR_PASSES = 4'd3;
+  localparam logic [3:0] ADDR_STATUS = 4'd4;
+  localparam logic [3:0] ADDR_JOBS = 4'd5;
+  localparam logic [3:0] ADDR_ID = 4'd6;
+
+  logic        req_sync;
+  logic        core_up;
+  logic        ack_flag;
+  logic [31:0] read_hold;
+  logic        access;
+  logic        write;
+  logic [31:0] read_value;
+  logic        kind_sticky;
+  logic [15:0] jobs;
+  logic        ack_sync;
+
+  // core side of the handshake
+  sync_2ff u_sync_req (
+    .clk   (clk),
+    .rst_n (cfg_rst_core_n),
+    .d     (cfg_req),
+    .q     (req_sync)
+  );
+
+  // The core reset asserts asynchronously, so it is resampled before it gates
+  // the acknowledge flag, which it never clears.
+  sync_2ff u_sync_core (
+    .clk   (clk),
+    .rst_n (cfg_rst_core_n),
+    .d     (rst_n),
+    .q     (core_up)
+  );
+
+  // The acknowledge flag and the read data are cleared only by the register
+  // port reset and the handshake, so a core reset cannot cut short an access
+  // that has been acknowledged. A new access waits for the core reset to end.
+  assign access = req_sync & ~ack_flag & core_up;
+  assign write = access & cfg_we;
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_core_n) begin
+      ack_flag <= 1'b0;
+      read_hold <= '0;
+    end else begin
+      if (access) begin
+        ack_flag <= 1'b1;
+        read_hold <= read_value;
+      end else if (!req_sync) begin
+        ack_flag <= 1'b0;
+      end
+    end
+  end
+
+  // register file
+  always_comb begin
+    case (cfg_addr)
+      ADDR_ROWS: read_value = 32'(rows_m1);
+      ADDR_CHUNKS: read_value = 32'(chunks_m1);
+      ADDR_PASSES: read_value = 32'(passes_m1);
+      ADDR_STATUS: read_value = {29'd0, kind_sticky, draining, busy};
+      ADDR_JOBS: read_value = {16'd0, jobs};
+      ADDR_ID: read_value = ID_VALUE;
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_m1 <= '0;
+      chunks_m1 <= '0;
+      passes_m1 <= '0;
+      kind_sticky <= 1'b0;
+      jobs <= '0;
+    end else begin
+      if (write && cfg_addr == ADDR_ROWS) begin
+        rows_m1 <= cfg_wdata[ROW_BITS-1:0];
+      end
+      if (write && cfg_addr == ADDR_CHUNKS) begin
+        chunks_m1 <= cfg_wdata[CHUNK_BITS-1:0];
+      end
+      if (write && cfg_addr == ADDR_PASSES) begin
+        passes_m1 <= cfg_wdata[PASS_BITS-1:0];
+      end
+      // a new error wins over a clear in the same cycle
+      if (kind_error) begin
+        kind_sticky <= 1'b1;
+      end else if (write && cfg_addr == ADDR_STATUS && cfg_wdata[2]) begin
+        kind_sticky <= 1'b0;
+      end
+      jobs <= jobs + {15'd0, job_done};
+    end
+  end
+
+  assign start = write & (cfg_addr == ADDR_CTRL) & cfg_wdata[0];
+
+  // register port side
+  sync_2ff u_sync_ack (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .d     (ack_flag),
+    .q     (ack_sync)
+  );
+
+  // read data is taken when the acknowledge arrives and shown with it
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack <= ack_sync;
+      if (ack_sync && !cfg_ack) begin
+        cfg_rdata <= read_hold;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,125 @@
+module res_buf
+  import dpu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                sum_valid,
+  input  logic                sum_col,
+  input  logic                sum_last,
+  input  logic [63:0]         sum_data,
+
+  output logic                res_valid,
+  input  logic                res_ready,
+  output logic [RES_BITS-1:0] res_data,
+
+  output logic                beat_read,
+  output logic                job_done
+);
+
+  logic [63:0]         pair_low;
+  logic                write;
+  logic                read;
+  logic [8:0]          write_ptr;
+  logic [8:0]          read_ptr;
+  logic [7:0]          addr;
+  logic [63:0]         even_data;
+  logic [63:0]         odd_data;
+  logic                in_flight;
+  logic                skid_valid;
+  logic [RES_BITS-1:0] skid_data;
+  logic                load_out;
+  logic [1:0]          held;
+
+  // pairs of sums
+  always_ff @(posedge clk) begin
+    if (sum_valid && !sum_col) begin
+      pair_low <= sum_data;
+    end
+  end
+
+  assign write = sum_valid & sum_col;
+
+  // The write of a pair takes its cycle, and a read goes only where two
+  // output registers will be free for it, whatever res_ready does.
+  assign held = {1'b0, res_valid} + {1'b0, skid_valid} + {1'b0, in_flight};
+  assign read = ~write & (write_ptr != read_ptr) & (held <= 2'd1);
+  assign addr = write ? write_ptr[7:0] : read_ptr[7:0];
+
+  sram_sp_256x64 u_even (
+    .clk     (clk),
+    .rst     (~rst_n),
+    .scan_en (scan_en),
+    .ce      (write | read),
+    .we      (write),
+    .addr    (addr),
+    .wdata   (pair_low),
+    .rdata   (even_data)
+  );
+
+  sram_sp_256x64 u_odd (
+    .clk     (clk),
+    .rst     (~rst_n),
+    .scan_en (scan_en),
+    .ce      (write | read),
+    .we      (write),
+    .addr    (addr),
+    .wdata   (sum_data),
+    .rdata   (odd_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      in_flight <= 1'b0;
+      job_done <= 1'b0;
+    end else begin
+      if (write) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (read) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      in_flight <= read;
+      job_done <= write & sum_last;
+    end
+  end
+
+  assign beat_read = read;
+
+  // registered result link with one skid entry
+  assign load_out = ~res_valid | res_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data <= '0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load_out) begin
+        res_valid <= skid_valid | in_flight;
+        res_data <= skid_valid ? skid_data : {odd_data, even_data};
+        skid_valid <= skid_valid & in_flight;
+      end else begin
+        skid_valid <= skid_valid | in_flight;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_flight) begin
+      skid_data <= {odd_data, even_data};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write && (write_ptr[7:0] == read_ptr[7:0]) && (write_ptr[8] != read_ptr[8])))
+        else $error("res_buf: write into a full buffer");
+      assert (!(in_flight && skid_valid && !load_out)) else $error("res_buf: skid overrun");
+    end
+  end
+
+endmodule
