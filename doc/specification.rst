@@ -34,10 +34,10 @@ record again after the row's last chunk. Weights are single-buffered, so a K
 above 2,048 is split into passes with a weight load each.
 
 In the last pass the top drains each row as soon as all four tiles have written
-it back, one sum per cycle through a shared normalizer, and the sums leave on
-the result link in row order. The first broadcast of a new job waits until
-every row of the previous job has been drained, although its weight load may go
-ahead.
+it back, one sum per cycle through the normalizer common to all tiles, and the
+sums leave on the result link in row order. The first broadcast of a new job
+waits until every row of the previous job has been drained, although its weight
+load may go ahead.
 
 
 Units
@@ -673,7 +673,7 @@ straps are close enough that several of each rail pass under every pad. The
 sources in the power analysis are the points where M9 straps pass under a pad,
 not every strap.
 
-The static drop limit of 2% per rail is shared out between the levels, because
+The static drop limit of 2% per rail is divided between the levels, because
 their drops add. The tile is allowed 0.5% (3.2 mV at 0.63 V) and the top 1.5%
 (9.5 mV).
 
