@@ -79,7 +79,7 @@ module acc_loop
 
     logic [EXP_BITS-1:0] held_exp;
     logic [EXP_BITS-1:0] compare_exp;
-    logic [EXP_BITS:0]   up;
+    logic [EXP_BITS-1:0] up;
     logic [EXP_BITS:0]   down;
     logic                raise_next;
     logic [5:0]          record_shift_next;
@@ -135,7 +135,7 @@ module acc_loop
       end
     end
 
-    // alignment, by amounts settled a cycle ahead; 63 and 31 places clear the words
+    // alignment
     assign chunk_sum_wide = {{(W-CW){chunk_sum[col][CW-1]}}, chunk_sum[col]};
     assign chunk_carry_wide = {{(W-CW){1'b0}}, chunk_carry[col]};
     assign sum_a = $signed(base_sum) >>> record_shift;
@@ -162,10 +162,12 @@ module acc_loop
 
     assign record[col] = {state_flags, state_exp, state_carry, state_sum};
 
-    // compare of the next chunk with the exponent it will meet
+    // The shift amounts of the next chunk are set here, a cycle early, from the
+    // exponent it will meet, to keep the compare out of the loop. Amounts are
+    // capped at 63 and 31 places, which already clear either word.
     assign held_exp = chunk_valid ? next_exp : state_exp;
     assign compare_exp = load_start ? start_exp_next : held_exp;
-    assign up = {2'b00, next_chunk_exp[col]} - {1'b0, compare_exp};
+    assign up = {1'b0, next_chunk_exp[col]} - compare_exp;
     assign down = {1'b0, compare_exp} - {2'b00, next_chunk_exp[col]};
     assign raise_next = down[EXP_BITS];
     assign record_shift_next = ~raise_next ? '0 : (|up[EXP_BITS-1:6]) ? '1 : up[5:0];

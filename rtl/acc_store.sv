@@ -109,7 +109,7 @@ module acc_store
     end
   end
 
-  // bank select and retiming register, shared by both kinds of read
+  // bank select and retiming register
   assign read_word = bank_data[read_bank2];
 
   clock_gate u_cg_read (

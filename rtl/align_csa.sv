@@ -98,7 +98,7 @@ module align_csa
 
     assign max_exp = (max_quad[0] > max_quad[1]) ? max_quad[0] : max_quad[1];
 
-    // shift amounts; anything past the 23-bit window clears the term
+    // shift amounts, capped past the 23-bit window
     for (genvar i = 0; i < LANES; i++) begin : g_shift
       assign distance[i] = max_exp - product_exp[col][i];
       assign shift_next[i] = (|distance[i][PEXP_BITS-1:SHIFT_BITS]) ? '1 : distance[i][SHIFT_BITS-1:0];
@@ -124,7 +124,7 @@ module align_csa
     for (genvar i = 0; i < LANES; i++) begin : g_term
       assign aligned[i] = {product_q[i], {GUARD_BITS{1'b0}}} >> shift_q[i];
 
-      // nonzero test from the shift amount, beside the shifter
+      // nonzero test beside the shifter
       for (genvar k = 0; k < 16; k++) begin : g_kept
         assign kept[i][k] = product_q[i][k] & ((k + GUARD_BITS) >= shift_q[i]);
       end
@@ -142,7 +142,8 @@ module align_csa
 
     assign count_word = {{(CW-4){1'b0}}, negative_count};
 
-    // carry-save tree in the fixed order of the reference model
+    // The tree order is fixed, because the words, not only their sum, are
+    // carried into the loop.
     assign s0 = term[0] ^ term[1] ^ term[2];
     assign c0 = majority(term[0], term[1], term[2]) << 1;
     assign s1 = term[3] ^ term[4] ^ term[5];
@@ -158,7 +159,7 @@ module align_csa
     assign cs = s5 ^ c5 ^ c4;
     assign cc = majority(s5, c5, c4) << 1;
 
-    // fold the top two bits of the carry word into the sum word
+    // fold of the top carry bits
     always_ff @(posedge chunk_clk) begin
       chunk_exp[col] <= exp_q;
       chunk_sum[col] <= {cs[CW-1:CW-2] + cc[CW-1:CW-2], cs[CW-3:0]};
