@@ -1,0 +1,35 @@
+# synthesis, place and route and simulation commands; the root Makefile includes this file
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+THREADS ?= 8
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+NLDM := $(ASAP7)/lib/NLDM
+VTS := LVT RVT SLVT
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+cell_lib = $(wildcard $(NLDM)/asap7sc7p5t_$(1)_$(2)_SS_nldm_*.lib*)
+CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),$(call cell_lib,$(group),$(vt))))
+
+# registers in LVT only; DFFHQx4 and the weak x1p and xp cells are barred, and
+# scan registers come from the scan swap after the floorplan
+DONT_USE := DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*
+
+# the layout may size and buffer with every Vt, but never with the barred cells
+LAYOUT_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+
+# $(call synthesize,TOP,OUT,RTL,SDC,MACRO_LIST,BLACKBOXES,BLOCK_LIBS,RESETS)
+define synthesize
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$$(awk '{print $$3}' $(5)) $(7)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(6)" SYNTH_RESETS="$(8)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+	grep -A3 -i "^cells\|registers" $(2)/synth.log | head -20 || true
+endef
+
+# $(call pnr,SCRIPT,LOG) with the stage's variables in the environment
+define pnr
+	$(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
