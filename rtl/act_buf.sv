@@ -10,6 +10,7 @@ module act_buf
   input  logic [7:0]           rd_addr,
   output logic [VEC_BITS-1:0]  rd_data,
 
+  input  logic                 even_writable,
   input  logic                 wr_even,
   input  logic                 wr_odd,
   input  logic [7:0]           wr_addr,
@@ -29,9 +30,10 @@ module act_buf
   assign rd_even = rd_en & ~rd_bank;
   assign rd_odd = rd_en & rd_bank;
 
-  // even vectors
+  // The address select follows the bank phase alone, so the queue head
+  // decoding reaches only the enables.
   assign ce_even = rd_even | wr_even;
-  assign addr_even = wr_even ? wr_addr : rd_addr;
+  assign addr_even = even_writable ? wr_addr : rd_addr;
 
   sram_sp_256x64 u_even_lo (
     .clk     (clk),
@@ -55,9 +57,8 @@ module act_buf
     .rdata   (even_data[127:64])
   );
 
-  // odd vectors
   assign ce_odd = rd_odd | wr_odd;
-  assign addr_odd = wr_odd ? wr_addr : rd_addr;
+  assign addr_odd = even_writable ? rd_addr : wr_addr;
 
   sram_sp_256x64 u_odd_lo (
     .clk     (clk),
@@ -96,7 +97,8 @@ module act_buf
     if (rst_n) begin
       assert (!(rd_even && wr_even)) else $error("act_buf: even bank read and written in one cycle");
       assert (!(rd_odd && wr_odd)) else $error("act_buf: odd bank read and written in one cycle");
-      assert (!(wr_even && wr_odd)) else $error("act_buf: both banks written in one cycle");
+      assert (!(wr_even && !even_writable)) else $error("act_buf: even bank written out of phase");
+      assert (!(wr_odd && even_writable)) else $error("act_buf: odd bank written out of phase");
     end
   end
 

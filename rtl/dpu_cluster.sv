@@ -112,6 +112,7 @@ module dpu_cluster
   logic                  ab_rd_en;
   logic                  ab_rd_bank;
   logic [7:0]            ab_rd_addr;
+  logic                  ab_even_writable;
   logic                  ab_wr_even;
   logic                  ab_wr_odd;
   logic [7:0]            ab_wr_addr;
@@ -146,6 +147,7 @@ module dpu_cluster
     .ab_rd_en      (ab_rd_en),
     .ab_rd_bank    (ab_rd_bank),
     .ab_rd_addr    (ab_rd_addr),
+    .ab_even_writable (ab_even_writable),
     .ab_wr_even    (ab_wr_even),
     .ab_wr_odd     (ab_wr_odd),
     .ab_wr_addr    (ab_wr_addr),
@@ -175,6 +177,7 @@ module dpu_cluster
     .rd_bank (ab_rd_bank),
     .rd_addr (ab_rd_addr),
     .rd_data (act_data),
+    .even_writable (ab_even_writable),
     .wr_even (ab_wr_even),
     .wr_odd  (ab_wr_odd),
     .wr_addr (ab_wr_addr),

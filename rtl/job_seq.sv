@@ -20,6 +20,7 @@ module job_seq
   output logic                  ab_rd_en,
   output logic                  ab_rd_bank,
   output logic [7:0]            ab_rd_addr,
+  output logic                  ab_even_writable,
   output logic                  ab_wr_even,
   output logic                  ab_wr_odd,
   output logic [7:0]            ab_wr_addr,
@@ -282,6 +283,7 @@ module job_seq
   assign ab_rd_en = rd_fire;
   assign ab_rd_bank = rd_vec[0];
   assign ab_rd_addr = rd_vec[8:1];
+  assign ab_even_writable = phase;
   assign ab_wr_even = write_even;
   assign ab_wr_odd = write_odd;
   assign ab_wr_addr = wr_beat[7:0];
