@@ -1,0 +1,98 @@
+include tools/flow.mk
+
+TILE := build/dpu_tile
+TOP := build/dpu_cluster
+
+TILE_RTL := rtl/dpu_pkg.sv rtl/dpu_tile.sv rtl/wt_store.sv rtl/mul.sv rtl/align_csa.sv \
+  rtl/acc_loop.sv rtl/acc_store.sv rtl/sram_sp_256x64.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv
+TOP_RTL := rtl/dpu_pkg.sv rtl/dpu_cluster.sv rtl/op_rx.sv rtl/act_buf.sv rtl/job_seq.sv rtl/bcast.sv \
+  rtl/drain_norm.sv rtl/res_buf.sv rtl/reg_port.sv rtl/sram_sp_256x64.sv rtl/clock_gate.sv \
+  rtl/sync_2ff.sv rtl/reset_sync.sv rtl/dpu_tile.sv
+TILE_VIEW := $(wildcard $(TILE)/views/dpu_tile.lib)
+
+.PHONY: all macros synth synth-tile synth-top floorplan scan grid place check-tile \
+  check-targets check-withdrawn ci-flow early-tile early-top picture clean
+
+all: place
+
+# memory list
+macros: build/macros/dpu_tile.macros build/macros/dpu_cluster.macros
+
+build/macros/dpu_tile.macros: scripts/macro_list.py
+	python3 scripts/macro_list.py --use fakeram_256x64 fakeregfile_64x64 --out $@
+
+build/macros/dpu_cluster.macros: scripts/macro_list.py
+	python3 scripts/macro_list.py --use fakeram_256x64 --out $@
+
+# synthesis
+synth: synth-tile synth-top
+synth-tile: $(TILE)/synth/dpu_tile.v
+synth-top: $(TOP)/synth/dpu_cluster.v
+
+$(TILE)/synth/dpu_tile.v: $(TILE_RTL) constraints/dpu_tile.func.sdc tools/synth.tcl build/macros/dpu_tile.macros
+	$(call synthesize,dpu_tile,$(TILE)/synth,$(TILE_RTL),constraints/dpu_tile.func.sdc,build/macros/dpu_tile.macros,,,rst_n)
+
+# the tile stays a black box at the top: its ports come from the RTL until the
+# hardened view exists
+$(TOP)/synth/dpu_cluster.v: $(TOP_RTL) constraints/dpu_cluster.func.sdc tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
+	$(call synthesize,dpu_cluster,$(TOP)/synth,$(TOP_RTL),constraints/dpu_cluster.func.sdc,build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
+
+# tile layout, one database per stage
+$(TILE)/pnr/%: export FLOW_LEVEL = dpu_tile
+$(TILE)/pnr/%: export FLOW_BUILD = $(TILE)/pnr
+$(TILE)/pnr/%: export FLOW_MACROS = build/macros/dpu_tile.macros
+$(TILE)/pnr/%: export FLOW_NETLIST = $(TILE)/synth/dpu_tile.v
+$(TILE)/pnr/%: export FLOW_SDC = constraints/dpu_tile.func.sdc
+$(TILE)/pnr/%: export FLOW_DONT_USE = $(LAYOUT_DONT_USE)
+TILE_FLOW := flow/setup.tcl flow/dpu_tile.tcl
+
+floorplan: $(TILE)/pnr/1_floorplan.odb
+scan: $(TILE)/pnr/2_scan.odb
+grid: $(TILE)/pnr/3_grid.odb
+place: $(TILE)/pnr/4_place.odb
+check-tile: $(TILE)/pnr/check.log
+
+$(TILE)/pnr/1_floorplan.odb: $(TILE)/synth/dpu_tile.v flow/floorplan.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+	mkdir -p $(@D)
+	$(call pnr,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(TILE)/pnr/2_scan.odb: $(TILE)/pnr/1_floorplan.odb flow/scan.tcl $(TILE_FLOW)
+	$(call pnr,flow/scan.tcl,$(@D)/scan.log)
+
+$(TILE)/pnr/3_grid.odb: $(TILE)/pnr/2_scan.odb flow/grid.tcl $(TILE_FLOW)
+	$(call pnr,flow/grid.tcl,$(@D)/grid.log)
+
+$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def: $(TILE)/pnr/3_grid.odb flow/place.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+	$(call pnr,flow/place.tcl,$(@D)/place.log)
+	grep -E "^(wns|tns|Design area)" $(@D)/place.log
+
+$(TILE)/pnr/check.log: $(TILE)/pnr/4_place.odb flow/check.tcl
+	$(call pnr,flow/check.tcl,$(@D)/check.run.log)
+	mv $(@D)/check.run.log $@
+
+# project checks on the placed tile
+check-targets: $(TILE)/pnr/placed.def
+	FLOW_LEVEL=dpu_tile FLOW_BUILD=$(TILE)/pnr FLOW_MACROS=build/macros/dpu_tile.macros \
+	  openroad -threads $(THREADS) -exit scripts/check_targets.tcl
+
+check-withdrawn: $(TILE)/synth/dpu_tile.v
+	python3 scripts/check_withdrawn.py $(wildcard $(TILE)/synth/dpu_tile.v $(TOP)/synth/dpu_cluster.v)
+
+ci-flow: check-tile check-targets check-withdrawn early-tile
+
+# sign-off before routing
+early-tile: $(TILE)/pnr/placed.def
+	signoff run signoff/dpu_tile.toml --early $< --out build/signoff_early_tile
+
+early-top: $(TOP)/synth/dpu_cluster.v
+	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top
+
+picture: doc/figures/dpu_tile_placed.png
+
+doc/figures/dpu_tile_placed.png: $(TILE)/pnr/placed.def scripts/picture.tcl
+	mkdir -p $(@D)
+	FLOW_LEVEL=dpu_tile FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl
+
+clean:
+	rm -rf $(TILE) $(TOP) build/macros

@@ -1,0 +1,34 @@
+# floorplan
+set utilization 0.53
+set max_aspect 2.0
+set column_gap 1.08
+set die_margin 2.16
+set tap_distance 25.0
+set macro_halo 2.0
+
+# macros, by master, from south to north in each column
+set weight_macro fakeram_256x64
+set accumulator_macro fakeregfile_64x64
+
+# pins, west to east along the south edge; the top drives the tile in this order
+set pin_order {
+  bc_data bc_valid bc_first bc_last bc_pass_first wt_we bc_chunk bc_row
+  clk rst_n
+  dr_req dr_row wb_done dr_valid dr_data
+  scan_en test_mode scan_in scan_out
+}
+set pin_layers {M3 M5}
+set pin_tracks {4 3}
+
+# grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+
+# placement
+set place_density 0.62
+set signal_layers M2-M6
+set scan_chains {clk {0 1}}
+set scan_band 10.8

@@ -1,0 +1,262 @@
+# floorplan and scan targets of the placed tile, from its DEF and the flow's settings
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+source [file dirname [info script]]/../flow/$level.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_list [open $::env(FLOW_MACROS)]
+foreach line [split [string trim [read $macro_list]] "\n"] {
+  read_lef [lindex $line 1]
+}
+close $macro_list
+read_def $::env(FLOW_BUILD)/placed.def
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+# a miss listed in signoff/pending under its key is reported and passes
+set pending {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    dict set pending [lindex $line 0] 1
+  }
+  close $stream
+}
+set failures {}
+proc fail {text {key ""}} {
+  if {$key ne "" && [dict exists $::pending $key]} {
+    puts "targets: pending $key: $text"
+    return
+  }
+  lappend ::failures $text
+}
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# utilization and aspect; the core is the box around the rows and macros,
+# since a DEF keeps no core of its own
+set boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core_box [list \
+  [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+  [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+  [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+  [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+lassign $core_box core_xmin core_ymin core_xmax core_ymax
+set core_width [um [expr {$core_xmax - $core_xmin}]]
+set core_height [um [expr {$core_ymax - $core_ymin}]]
+set placed 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set used [expr {$placed / ($core_width * $core_height)}]
+set aspect [expr {$core_height / $core_width}]
+puts [format "targets: core %.2f x %.2f um, aspect 1:%.2f, utilization %.1f%%" $core_width $core_height $aspect [expr {100 * $used}]]
+if {abs($used - $utilization) > 0.02} {
+  fail [format "utilization %.1f%%, not within 2 points of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]] \
+    ${level}_utilization
+}
+if {$aspect < 1.0 || $aspect > 2.0} {
+  fail [format "aspect 1:%.2f is outside 1:1 to 1:2" $aspect]
+}
+
+# macros face the spine, and keep their halo free of cells
+set centre [expr {($core_xmin + $core_xmax) / 2}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  set on_west [expr {([$box xMin] + [$box xMax]) / 2 < $centre}]
+  set wanted [expr {$on_west ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $wanted} {
+    fail "[$inst getName] is [$inst getOrient], its pins face away from the spine"
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      fail "[$inst getName] lies in the halo of [$macro getName]"
+    }
+  }
+}
+
+# signal pins on the south edge only, routing and supplies within the tile's layers
+set die [$block getDieArea]
+set top_routing [[[ord::get_db] getTech] findLayer [lindex [split $signal_layers -] 1]]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
+        fail "[$bterm getName] is on [$layer getName], above [$top_routing getName]"
+      }
+      if {[$bterm getSigType] eq "SIGNAL" && [$box yMin] != [$die yMin]} {
+        fail "[$bterm getName] is not on the south edge"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > [$top_routing getRoutingLevel]} {
+        fail "supply [$net getName] uses [[$box getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# scan chains: every register on exactly one chain, one clock net root per chain
+proc clock_root {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      return ""
+    }
+    set iterm [[$driver getInst] findITerm CLK]
+  }
+}
+set registers 0
+set chained 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^DFF} $name]} {
+    fail "[$inst getName] is no scan register"
+  }
+  if {[regexp {^SDF} $name]} {
+    incr registers
+  }
+}
+# the next register on a chain, through the buffers and inverters that repair added
+proc next_on_chain {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $inst $net]
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  list "" $net
+}
+
+proc reaches_port {net name} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+dict for {domain chains} $scan_chains {
+  foreach chain $chains {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set roots {}
+    set seen {}
+    while 1 {
+      lassign [next_on_chain $net] next
+      if {$next eq "" || [dict exists $seen [$next getName]]} {
+        break
+      }
+      dict set seen [$next getName] 1
+      dict set roots [clock_root [$next findITerm CLK]] 1
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    set reaches_out [reaches_port $net "scan_out\[$chain\]"]
+    if {!$reaches_out} {
+      fail "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {[dict keys $roots] ne [list $domain]} {
+      fail "chain $chain mixes clocks: [dict keys $roots]"
+    }
+    puts "targets: chain $chain on $domain, $length registers"
+    incr chained $length
+  }
+}
+if {$chained != $registers} {
+  fail "$chained of $registers scan registers are on a chain"
+}
+
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    puts "targets: $failure"
+  }
+  puts "targets: FAILED, [llength $failures] faults"
+  exit 1
+}
+puts "targets: passed"

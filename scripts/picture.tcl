@@ -1,0 +1,14 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_list [open $::env(FLOW_MACROS)]
+foreach line [split [string trim [read $macro_list]] "\n"] {
+  read_lef [lindex $line 1]
+}
+close $macro_list
+read_def $::env(FLOW_DEF)
+
+save_image -resolution 0.1 $::env(FLOW_IMAGE)
