@@ -1,0 +1,299 @@
+from fractions import Fraction
+
+import pytest
+
+import dpu_model as model
+import exact_ref
+import dot_cases
+from dot_cases import POSITIVE_ZERO, build_row, diagonal_job
+from dpu_model import LANES, OUTPUTS, bf16
+
+TWO = Fraction(2)
+QNAN = (0x7FC00000, 0x7FC00000)
+PINF = (0x7F800000, 0x7F800000)
+NINF = (0xFF800000, 0xFF800000)
+PZERO = (0x00000000, 0x00000000)
+NZERO = (0x80000000, 0x80000000)
+NEUTRAL = (0x8000, 0x0000)
+
+
+def fp32(value):
+    return exact_ref.fp32_bits(int(value < 0), abs(Fraction(value)))
+
+
+def dot(pairs):
+    # one row; every column gets the same pairs, padded with -0 products that change nothing
+    pairs = list(pairs) + [NEUTRAL] * (-len(pairs) % LANES)
+    chunks = len(pairs) // LANES
+    weights = [[weight] * OUTPUTS for _, weight in pairs] + [[0] * OUTPUTS] * (LANES * (256 - chunks))
+    activations = [[activation for activation, _ in pairs]]
+    results = model.run_job(1, chunks, [weights], [activations])[0]
+    assert len(set(results)) == 1
+    assert results[0] == exact_ref.exact_dot(pairs)
+    return results[0]
+
+
+def target_results(targets):
+    rows, chunks, weights, activations = diagonal_job([build_row(targets)])
+    records = model.dot_records(rows, chunks, weights, activations)[0]
+    assert all(record.lossless for record in records)
+    results = [model.drain(record) for record in records]
+    assert results == exact_ref.reference_results(rows, chunks, weights, activations)[0]
+    return results
+
+
+def one(value):
+    return bf16(int(value < 0), 127, 0) if value else 0
+
+
+# augmented addition, exceptional and signed-zero rows
+
+NAN_A = 0x7FC1
+NAN_B = 0xFFA0
+INF = 0x7F80
+BIG = bf16(0, 190, 0x40)
+
+
+@pytest.mark.parametrize("pairs, expected", [
+    ([(NAN_A, one(1)), (NAN_B, one(1))], QNAN),
+    ([(INF, one(1)), (NAN_A, one(1))], QNAN),
+    ([(INF, one(-1)), (NAN_A, one(1))], QNAN),
+    ([(NAN_B, one(1)), (INF, one(1))], QNAN),
+    ([(INF, one(1)), (INF, one(1))], PINF),
+    ([(INF, one(1)), (INF, one(-1))], QNAN),
+    ([(INF, one(-1)), (INF, one(1))], QNAN),
+    ([(INF, one(-1)), (INF, one(-1))], NINF),
+    ([(BIG, BIG), (BIG, BIG)], PINF),
+    ([(BIG, BIG ^ 0x8000), (BIG ^ 0x8000, BIG)], NINF),
+    ([(0, one(1)), (0, one(1))], PZERO),
+    ([(0, one(1)), (0, one(-1))], PZERO),
+    ([(0x8000, one(1)), (0x8000, one(-1))], PZERO),
+    ([(0x8000, one(1)), (0, one(-1))], NZERO),
+])
+def test_exceptional_and_zero_rows(pairs, expected):
+    assert dot(pairs) == expected
+
+
+def test_infinity_times_zero_is_nan():
+    assert dot([(INF, 0), (one(1), one(1))]) == QNAN
+    assert dot([(0x8000, INF ^ 0x8000)]) == QNAN
+
+
+def test_overflow_threshold():
+    largest = (2 ** 24 - 1) * TWO ** 104
+    results = target_results([largest, largest + TWO ** 103, largest + TWO ** 103 + TWO ** 102,
+                              -(largest + TWO ** 103), TWO ** 128, -TWO ** 128, largest + TWO ** 102,
+                              -largest])
+    assert results[0] == (0x7F7FFFFF, 0)
+    assert results[1] == (0x7F7FFFFF, fp32(TWO ** 103))
+    assert results[2] == PINF
+    assert results[3] == (0xFF7FFFFF, fp32(-TWO ** 103))
+    assert results[4] == PINF
+    assert results[5] == NINF
+
+
+# ties toward zero: x = T * 2^E with T odd and y half an ulp of x, same sign
+
+def tie_even_split(total):
+    negative = total < 0
+    magnitude = abs(total)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if TWO ** exponent > magnitude:
+        exponent -= 1
+    quantum = TWO ** (exponent - 23)
+    below = (magnitude // quantum) * quantum
+    head = below if (below / quantum) % 2 == 0 else below + quantum
+    sign = -1 if negative else 1
+    return fp32(sign * head), fp32(sign * (magnitude - head))
+
+
+@pytest.mark.parametrize("significand, scale, sign", [
+    ((1 << 23) + 1, 0, 1),
+    ((1 << 23) + 1, -40, -1),
+    ((1 << 24) - 1, 17, 1),
+    ((1 << 24) - 1, -3, -1),
+    (0xB4D3E7, -100, 1),
+    (0xC00001, 90, -1),
+])
+def test_ties_toward_zero(significand, scale, sign):
+    x = sign * significand * TWO ** scale
+    y = sign * TWO ** (scale - 1)
+    head, tail = target_results([x + y] + [POSITIVE_ZERO] * 7)[0]
+    assert (head, tail) == (fp32(x), fp32(y))
+    assert (head, tail) != tie_even_split(x + y)
+
+
+def test_tie_with_even_significand_goes_down():
+    x = ((1 << 23) + 2) * TWO ** 5
+    y = -TWO ** 4
+    assert target_results([x + y] + [POSITIVE_ZERO] * 7)[0] == (fp32(x + 2 * y), fp32(-y))
+    assert target_results([x - y] + [POSITIVE_ZERO] * 7)[0] == (fp32(x), fp32(-y))
+
+
+# carry-save wrap at full width (design review R1)
+
+def accumulate_without_fold(record, chunk):
+    # the failing design of the review: no fold, both words shifted as signed numbers
+    width = model.WORD_BITS
+    mask = (1 << width) - 1
+    sum_value = model.signed(record.sum_word, width)
+    carry_value = model.signed(record.carry_word, width)
+    chunk_sum = model.signed(chunk.sum_word, model.CHUNK_BITS)
+    distance = chunk.exponent - record.exponent
+    if distance > 0:
+        sum_value >>= distance
+        carry_value >>= distance
+        x_value, y_value = chunk_sum, chunk.carry_word
+    else:
+        x_value, y_value = chunk_sum >> -distance, chunk.carry_word >> -distance
+    u, v = model.full_add(sum_value & mask, carry_value & mask, x_value & mask, width)
+    new_sum, new_carry = model.full_add(u, v, y_value & mask, width)
+    return model.Record(record.nan, record.pinf, record.ninf, record.nzero,
+                        max(record.exponent, chunk.exponent), new_sum, new_carry)
+
+
+def column_records(job, row, column):
+    good = bad = model.IDENTITY
+    for weights, activations in zip(job.weights, job.activations):
+        for index in range(job.chunks):
+            products = [model.multiply(activations[row][LANES * index + j], weights[LANES * index + j][column])
+                        for j in range(LANES)]
+            chunk = model.form_chunk(products)
+            good = model.accumulate(good, chunk)
+            bad = accumulate_without_fold(bad, chunk)
+    return good, bad
+
+
+@pytest.mark.parametrize("search", [dot_cases.wrap_single_pass, dot_cases.wrap_two_pass])
+def test_wrap_case(search):
+    job, wrapped = search()
+    assert job.passes == 1 + (search is dot_cases.wrap_two_pass)
+    results = model.run_job(job.rows, job.chunks, job.weights, job.activations)
+    assert results == exact_ref.reference_results(job.rows, job.chunks, job.weights, job.activations)
+    for row, column in wrapped:
+        good, bad = column_records(job, row, column)
+        assert good.lossless
+        assert model.drain(good) == results[row][column]
+        assert model.drain(bad) != model.drain(good)
+
+
+# zeros
+
+def test_cancellation_gives_positive_zero():
+    value = bf16(0, 131, 0x2D)
+    weight = bf16(1, 120, 0x55)
+    assert dot([(value, weight), (value ^ 0x8000, weight)]) == PZERO
+    assert dot([(value, weight)] + [NEUTRAL] * 9 + [(value ^ 0x8000, weight)]) == PZERO
+    big = bf16(0, 140, 0x11)
+    assert dot([(value, weight), (big, weight), (big ^ 0x8000, weight), (value, weight ^ 0x8000)]) == PZERO
+
+
+def test_negative_zero_rows():
+    pairs = [(0, bf16(1, 130, 5)), (0x8000, bf16(0, 1, 0)), (bf16(0, 0, 3), 0x8000), (0x8000, 0)]
+    assert dot(pairs * 5) == NZERO
+    assert dot(pairs * 5 + [(0x8000, 0x8000)]) == PZERO
+
+
+def test_sign_of_zero_across_passes():
+    weights = [[[one(-1)] * OUTPUTS] * LANES + [[0] * OUTPUTS] * (LANES * 255) for _ in range(3)]
+    negative = [0] * LANES
+    positive = [0x8000] * LANES
+    for activations, expected in (
+        ([negative, negative, negative], NZERO),
+        ([negative, negative, positive], PZERO),
+        ([positive, negative, negative], PZERO),
+    ):
+        results = model.run_job(1, 1, weights, [[row] for row in activations])
+        assert results[0] == [expected] * OUTPUTS
+
+
+# subnormals
+
+def test_subnormal_inputs():
+    pairs = [(bf16(0, 0, 0x15), bf16(0, 200, 0x31)), (bf16(1, 0, 0x7F), bf16(0, 200, 0x02)),
+             (bf16(0, 1, 0x00), bf16(1, 199, 0x40))]
+    head, tail = dot(pairs)
+    total = sum(Fraction(exact_ref.bf16_float(a)) * Fraction(exact_ref.bf16_float(w)) for a, w in pairs)
+    assert Fraction(exact_ref.bf16_float(head >> 16)) != 0
+    assert (head, tail) == exact_ref.augmented_split(total)
+
+
+def test_subnormal_results():
+    results = target_results([5 * TWO ** -149, TWO ** -126 + TWO ** -148, 7 * TWO ** -150,
+                              TWO ** -124 + 3 * TWO ** -150, -TWO ** -160, -TWO ** -150,
+                              -(TWO ** -149 + TWO ** -151), (2 ** 23 - 1) * TWO ** -149])
+    assert results[0] == (5, 0)
+    assert results[1] == (0x00800002, 0)
+    assert results[2] == (3, 0)
+    assert results[3] == (0x01800000, 1)
+    assert results[4] == NZERO
+    assert results[5] == NZERO
+    assert results[6] == (0x80000001, 0x80000000)
+    assert results[7] == (0x007FFFFF, 0)
+
+
+def test_tiny_products_underflow_with_sign():
+    assert dot([(bf16(1, 0, 0x7F), bf16(0, 0, 0x7F))]) == NZERO
+    assert dot([(bf16(0, 0, 0x7F), bf16(0, 0, 0x01))]) == PZERO
+
+
+# bound of the words
+
+@pytest.mark.parametrize("sign", [0, 1])
+def test_worst_case_magnitude(sign):
+    largest = bf16(sign, 130, 0x7F)
+    chunk = model.form_chunk([model.multiply(largest, bf16(0, 131, 0x7F))] * LANES)
+    record = model.IDENTITY
+    for _ in range(model.MAX_PASSES * model.ENTRIES):
+        record = model.accumulate(record, chunk)
+    count = model.MAX_PASSES * model.ENTRIES * LANES
+    assert record.value == (-1) ** sign * count * 255 * 255 << model.GUARD_BITS
+    assert abs(record.value) < model.VALUE_BOUND
+    model.accumulate(record, model.form_chunk([model.multiply(0, 0)] * LANES))
+    total = (-1) ** sign * count * Fraction(255, 128) ** 2 * TWO ** 7
+    assert model.drain(record) == exact_ref.augmented_split(total)
+
+
+def test_worst_case_job():
+    largest = bf16(0, 126, 0x7F)
+    weights = [[[largest] * OUTPUTS] * (LANES * 256)] * model.MAX_PASSES
+    activations = [[[largest] * (LANES * 256)]] * model.MAX_PASSES
+    results = model.run_job(1, 256, weights, activations)
+    total = model.MAX_PASSES * 256 * LANES * Fraction(255, 128) ** 2 * TWO ** -2
+    assert results[0] == [exact_ref.augmented_split(total)] * OUTPUTS
+
+
+# link formats
+
+def test_weight_beat_layout():
+    weights = [[(k * 8 + g) & 0xFFFF for g in range(OUTPUTS)] for k in range(LANES * 256)]
+    beats = model.weight_beats(weights)
+    assert len(beats) == 1024
+    beat = 2 * 256 + 17
+    for column in range(2):
+        for j in range(LANES):
+            assert (beats[beat] >> (128 * column + 16 * j)) & 0xFFFF == weights[8 * 17 + j][2 * 2 + column]
+    assert model.unpack_weight_beats(beats) == weights
+
+
+def test_activation_and_result_beats():
+    activations = [[(row * 64 + k) for k in range(LANES * 3)] for row in range(3)]
+    beats = model.activation_beats(activations, 3, 3, 0x7FC1)
+    assert len(beats) == 5
+    assert beats[0] & 0xFFFF == 0 and (beats[0] >> 128) & 0xFFFF == 8
+    assert beats[4] >> 128 == model.pack_vector([0x7FC1] * LANES)
+    assert model.unpack_activation_beats(beats, 3, 3) == activations
+    results = [[(0x1000 + 16 * row + column, 0x2000 + 16 * row + column) for column in range(OUTPUTS)]
+               for row in range(2)]
+    beats = model.result_beats(results)
+    assert len(beats) == 8
+    assert beats[5] == 0x1012 | 0x2012 << 32 | 0x1013 << 64 | 0x2013 << 96
+    assert model.unpack_result_beat(beats[5]) == [results[1][2], results[1][3]]
+    assert model.job_word(128, 256, 16) == 0x000FFF7F
+
+
+def test_record_fields():
+    assert model.IDENTITY.pack() == 1 << 92
+    record = model.Record(nan=True, nzero=False, exponent=0x155, sum_word=3, carry_word=5)
+    assert record.pack() == 1 << 95 | 0x155 << 82 | 5 << 41 | 3
+    assert model.unpack_record(record.pack()).pack() == record.pack()
