@@ -62,7 +62,7 @@ $(TILE)/pnr/2_scan.odb: $(TILE)/pnr/1_floorplan.odb flow/scan.tcl $(TILE_FLOW)
 $(TILE)/pnr/3_grid.odb: $(TILE)/pnr/2_scan.odb flow/grid.tcl $(TILE_FLOW)
 	$(call pnr,flow/grid.tcl,$(@D)/grid.log)
 
-$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def: $(TILE)/pnr/3_grid.odb flow/place.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def &: $(TILE)/pnr/3_grid.odb flow/place.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
 	grep -E "^(wns|tns|Design area)" $(@D)/place.log
 

@@ -60,6 +60,10 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 470 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
+# resets, bounded below
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$port 0 [get_ports cfg_rst_n]
+
 # request, acknowledge and the held address and data cross between the clocks
 # through two-register synchronizers or qualified capture. each crossing is held
 # to one core period of wire and logic, whatever the clock trees add, so that the
