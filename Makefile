@@ -96,3 +96,68 @@ doc/figures/dpu_tile_placed.png: $(TILE)/pnr/placed.def scripts/picture.tcl
 
 clean:
 	rm -rf $(TILE) $(TOP) build/macros
+
+# top level
+
+TILE_VIEWS := $(TILE)/views
+TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(TOP)/pnr/dpu_cluster.macros
+
+.PHONY: views top-floorplan top-scan top-grid top-place top-early top-picture
+
+views: $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile_ff.lib
+
+# the tile's abstract and one timing view per corner, each corner in a session of its own
+$(TILE_VIEWS)/%: export FLOW_LEVEL = dpu_tile
+$(TILE_VIEWS)/%: export FLOW_BUILD = $(TILE)/pnr
+$(TILE_VIEWS)/%: export FLOW_VIEWS = $(TILE_VIEWS)
+$(TILE_VIEWS)/%: export FLOW_MACROS = build/macros/dpu_tile.macros
+$(TILE_VIEWS)/%: export FLOW_SDC = constraints/dpu_tile.func.sdc
+
+$(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib &: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
+
+$(TILE_VIEWS)/dpu_tile_ff.lib: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
+
+# top layout, with the tile as a block beside the buffer macros
+$(TOP)/pnr/%: export FLOW_LEVEL = dpu_cluster
+$(TOP)/pnr/%: export FLOW_BUILD = $(TOP)/pnr
+$(TOP)/pnr/%: export FLOW_MACROS = $(TOP)/pnr/dpu_cluster.macros
+$(TOP)/pnr/%: export FLOW_NETLIST = $(TOP)/synth/dpu_cluster.v
+$(TOP)/pnr/%: export FLOW_SDC = constraints/dpu_cluster.func.sdc
+$(TOP)/pnr/%: export FLOW_DONT_USE = $(LAYOUT_DONT_USE)
+
+$(TOP)/pnr/dpu_cluster.macros: build/macros/dpu_cluster.macros $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib
+	mkdir -p $(@D)
+	cp $< $@
+	echo "dpu_tile $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib" >> $@
+
+top-floorplan: $(TOP)/pnr/1_floorplan.odb
+top-scan: $(TOP)/pnr/2_scan.odb
+top-grid: $(TOP)/pnr/3_grid.odb
+top-place: $(TOP)/pnr/4_place.odb
+
+$(TOP)/pnr/1_floorplan.odb: $(TOP)/synth/dpu_cluster.v flow/top_floorplan.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW)
+	$(call pnr,flow/top_floorplan.tcl,$(@D)/floorplan.log)
+
+$(TOP)/pnr/2_scan.odb: $(TOP)/pnr/1_floorplan.odb flow/scan.tcl $(TOP_FLOW)
+	$(call pnr,flow/scan.tcl,$(@D)/scan.log)
+
+$(TOP)/pnr/3_grid.odb: $(TOP)/pnr/2_scan.odb flow/top_grid.tcl $(TOP_FLOW)
+	$(call pnr,flow/top_grid.tcl,$(@D)/grid.log)
+
+$(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def &: $(TOP)/pnr/3_grid.odb flow/place.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW)
+	$(call pnr,flow/place.tcl,$(@D)/place.log)
+	grep -E "^(wns|tns|Design area)" $(@D)/place.log
+
+top-early: $(TOP)/pnr/placed.def
+	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top
+
+top-picture: doc/figures/dpu_cluster_placed.png
+
+doc/figures/dpu_cluster_placed.png: $(TOP)/pnr/placed.def flow/top_picture.tcl $(TOP)/pnr/dpu_cluster.macros
+	mkdir -p $(@D)
+	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/top_picture.tcl
