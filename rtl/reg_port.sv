@@ -44,12 +44,34 @@ module reg_port
   logic        kind_sticky;
   logic [15:0] jobs;
   logic        ack_sync;
+  logic        req_held;
+  logic        we_held;
+  logic [3:0]  addr_held;
+  logic [31:0] wdata_held;
+
+  // The request and its address and data are registered in cfg_clk before
+  // they cross, so the core reads flops that are stable for as long as the
+  // synchronized request is high, and the port's input delay stays out of
+  // the crossing.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      req_held <= 1'b0;
+    end else begin
+      req_held <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    we_held <= cfg_we;
+    addr_held <= cfg_addr;
+    wdata_held <= cfg_wdata;
+  end
 
   // core side of the handshake
   sync_2ff u_sync_req (
     .clk   (clk),
     .rst_n (cfg_rst_core_n),
-    .d     (cfg_req),
+    .d     (req_held),
     .q     (req_sync)
   );
 
@@ -66,7 +88,7 @@ module reg_port
   // port reset and the handshake, so a core reset cannot cut short an access
   // that has been acknowledged. A new access waits for the core reset to end.
   assign access = req_sync & ~ack_flag & core_up;
-  assign write = access & cfg_we;
+  assign write = access & we_held;
 
   always_ff @(posedge clk) begin
     if (!cfg_rst_core_n) begin
@@ -84,7 +106,7 @@ module reg_port
 
   // register file
   always_comb begin
-    case (cfg_addr)
+    case (addr_held)
       ADDR_ROWS: read_value = 32'(rows_m1);
       ADDR_CHUNKS: read_value = 32'(chunks_m1);
       ADDR_PASSES: read_value = 32'(passes_m1);
@@ -103,26 +125,26 @@ module reg_port
       kind_sticky <= 1'b0;
       jobs <= '0;
     end else begin
-      if (write && cfg_addr == ADDR_ROWS) begin
-        rows_m1 <= cfg_wdata[ROW_BITS-1:0];
+      if (write && addr_held == ADDR_ROWS) begin
+        rows_m1 <= wdata_held[ROW_BITS-1:0];
       end
-      if (write && cfg_addr == ADDR_CHUNKS) begin
-        chunks_m1 <= cfg_wdata[CHUNK_BITS-1:0];
+      if (write && addr_held == ADDR_CHUNKS) begin
+        chunks_m1 <= wdata_held[CHUNK_BITS-1:0];
       end
-      if (write && cfg_addr == ADDR_PASSES) begin
-        passes_m1 <= cfg_wdata[PASS_BITS-1:0];
+      if (write && addr_held == ADDR_PASSES) begin
+        passes_m1 <= wdata_held[PASS_BITS-1:0];
       end
       // a new error wins over a clear in the same cycle
       if (kind_error) begin
         kind_sticky <= 1'b1;
-      end else if (write && cfg_addr == ADDR_STATUS && cfg_wdata[2]) begin
+      end else if (write && addr_held == ADDR_STATUS && wdata_held[2]) begin
         kind_sticky <= 1'b0;
       end
       jobs <= jobs + {15'd0, job_done};
     end
   end
 
-  assign start = write & (cfg_addr == ADDR_CTRL) & cfg_wdata[0];
+  assign start = write & (addr_held == ADDR_CTRL) & wdata_held[0];
 
   // register port side
   sync_2ff u_sync_ack (
