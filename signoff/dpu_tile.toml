@@ -3,7 +3,7 @@ design = "designs/dpu_tile.json"
 
 [files]
 synth = "build/dpu_tile/synth/dpu_tile.v"
-def = "build/dpu_tile/place/dpu_tile.def"
+def = "build/dpu_tile/pnr/placed.def"
 
 [[mode]]
 name = "func"
@@ -12,6 +12,25 @@ sdc = ["constraints/dpu_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpu_tile.shift.sdc"]
+
+# Every tile port runs flop to flop with one register at each end, so the
+# period is shared with the top's side of each path: 60% of it for the top's
+# clock-to-output and wire on inputs, 50% for the tile's own outputs.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 [[macro]]
 name = "fakeram_256x64"
