@@ -76,10 +76,13 @@ module reg_port
   );
 
   // The core reset asserts asynchronously, so it is resampled before it gates
-  // the acknowledge flag, which it never clears.
+  // the acknowledge flag, which it never clears. The register file takes the
+  // resampled reset too, so an access let through in the two cycles before
+  // the gate closes still finds the registers as they were. A register-port
+  // reset must not touch it.
   sync_2ff u_sync_core (
     .clk   (clk),
-    .rst_n (cfg_rst_core_n),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_up)
   );
@@ -118,7 +121,7 @@ module reg_port
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_up) begin
       rows_m1 <= '0;
       chunks_m1 <= '0;
       passes_m1 <= '0;
