@@ -35,10 +35,17 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped registers swapped"
 
+# a level may keep registers out of scan by instance pattern (scan_exempt)
 set left {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-    lappend left [$inst getName]
+    set exempt 0
+    foreach pattern [expr {[info exists scan_exempt] ? $scan_exempt : {}}] {
+      set exempt [expr {$exempt || [string match $pattern [$inst getName]]}]
+    }
+    if {!$exempt} {
+      lappend left [$inst getName]
+    }
   }
 }
 if {[llength $left]} {
