@@ -1,0 +1,57 @@
+# floorplan
+set tile_master dpu_tile
+set aspect 1.6
+set max_channel 10.0
+set side_margin 6.9
+set north_margin 2.16
+set die_margin 2.16
+set tile_halo 2.16
+set macro_halo 2.0
+set macro_gap 10.0
+set tap_distance 25.0
+
+# buffer macros on the south edge, each group beside its own link pins with the
+# pins of every macro facing them
+set buffer_macro fakeram_256x64
+set buffer_groups {
+  u_act_buf west
+  u_res_buf east
+}
+
+# pins, west to east along the south edge and south to north along the west edge
+set south_pin_order {
+  op_data op_kind op_valid op_ready
+  clk rst_n
+  res_data res_valid res_ready
+}
+set south_pin_layers {M3 M5}
+set south_pin_tracks {4 3}
+set west_pin_order {
+  cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr cfg_wdata cfg_ack cfg_rdata
+  scan_en test_mode scan_in scan_out
+}
+set west_pin_layers {M4 M6}
+set west_pin_tracks {4 3}
+
+# scan swap; the reset synchronizers' registers have an asynchronous reset and
+# no scan twin, and test_mode bypasses them
+set scan_exempt {u_rst_*}
+
+# grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.2
+set m8_strap_pitch 5.4
+set m9_strap_width 1.2
+set m9_strap_pitch 5.4
+
+# placement
+set place_density 0.55
+set signal_layers M2-M7
+set scan_chains {cfg_clk {0} clk {1}}
+set scan_band 10.8
