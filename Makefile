@@ -70,6 +70,9 @@ $(TILE)/pnr/check.log: $(TILE)/pnr/4_place.odb flow/check.tcl
 	$(call pnr,flow/check.tcl,$(@D)/check.run.log)
 	mv $(@D)/check.run.log $@
 
+# equivalence of the placed tile and the RTL
+include tools/equiv.mk
+
 # project checks on the placed tile
 check-targets: $(TILE)/pnr/placed.def
 	FLOW_LEVEL=dpu_tile FLOW_BUILD=$(TILE)/pnr FLOW_MACROS=build/macros/dpu_tile.macros \
