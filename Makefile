@@ -107,7 +107,7 @@ TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(TOP)/pnr/dpu_cluster.macros
 
 .PHONY: views top-floorplan top-scan top-grid top-place top-early top-picture
 
-views: $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile_ff.lib
+views: $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
 
 # the tile's abstract and one timing view per corner, each corner in a session of its own
 $(TILE_VIEWS)/%: export FLOW_LEVEL = dpu_tile
@@ -119,6 +119,10 @@ $(TILE_VIEWS)/%: export FLOW_SDC = constraints/dpu_tile.func.sdc
 $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib &: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
 	mkdir -p $(@D)
 	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
+
+$(TILE_VIEWS)/dpu_tile_tt.lib: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
 
 $(TILE_VIEWS)/dpu_tile_ff.lib: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
 	mkdir -p $(@D)
