@@ -105,7 +105,7 @@ clean:
 TILE_VIEWS := $(TILE)/views
 TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(TOP)/pnr/dpu_cluster.macros
 
-.PHONY: views top-floorplan top-scan top-grid top-place top-early top-picture
+.PHONY: views top-floorplan top-scan top-grid top-place top-check top-early top-picture
 
 views: $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
 
@@ -158,6 +158,12 @@ $(TOP)/pnr/3_grid.odb: $(TOP)/pnr/2_scan.odb flow/top_grid.tcl $(TOP_FLOW)
 $(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def &: $(TOP)/pnr/3_grid.odb flow/place.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
 	grep -E "^(wns|tns|Design area)" $(@D)/place.log
+
+top-check: $(TOP)/pnr/check.log
+
+$(TOP)/pnr/check.log: $(TOP)/pnr/4_place.odb flow/check.tcl
+	$(call pnr,flow/check.tcl,$(@D)/check.run.log)
+	mv $(@D)/check.run.log $@
 
 top-early: $(TOP)/pnr/placed.def
 	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top

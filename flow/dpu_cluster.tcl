@@ -45,10 +45,13 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+
+# at 4.8 um three straps of each rail lie wholly under every 16 um bump pad,
+# wherever the pad falls; wide M8 and M9 need 1 um between the rails
 set m8_strap_width 1.2
-set m8_strap_pitch 5.4
+set m8_strap_pitch 4.8
 set m9_strap_width 1.2
-set m9_strap_pitch 5.4
+set m9_strap_pitch 4.8
 
 # placement
 set place_density 0.55
