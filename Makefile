@@ -8,7 +8,7 @@ TILE_RTL := rtl/dpu_pkg.sv rtl/dpu_tile.sv rtl/wt_store.sv rtl/mul.sv rtl/align_
 TOP_RTL := rtl/dpu_pkg.sv rtl/dpu_cluster.sv rtl/op_rx.sv rtl/act_buf.sv rtl/job_seq.sv rtl/bcast.sv \
   rtl/drain_norm.sv rtl/res_buf.sv rtl/reg_port.sv rtl/sram_sp_256x64.sv rtl/clock_gate.sv \
   rtl/sync_2ff.sv rtl/reset_sync.sv rtl/dpu_tile.sv
-TILE_VIEW := $(wildcard $(TILE)/views/dpu_tile.lib)
+TILE_VIEW := $(TILE)/views/dpu_tile.lib
 
 .PHONY: all macros synth synth-tile synth-top floorplan scan grid place check-tile \
   check-targets check-withdrawn ci-flow early-tile early-top picture clean
@@ -32,8 +32,8 @@ synth-top: $(TOP)/synth/dpu_cluster.v
 $(TILE)/synth/dpu_tile.v: $(TILE_RTL) constraints/dpu_tile.func.sdc tools/synth.tcl build/macros/dpu_tile.macros
 	$(call synthesize,dpu_tile,$(TILE)/synth,$(TILE_RTL),constraints/dpu_tile.func.sdc,build/macros/dpu_tile.macros,,,rst_n)
 
-# the tile stays a black box at the top: its ports come from the RTL until the
-# hardened view exists
+# the tile is a hardened block at the top, timed by the view of its placed
+# database
 $(TOP)/synth/dpu_cluster.v: $(TOP_RTL) constraints/dpu_cluster.func.sdc tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
 	$(call synthesize,dpu_cluster,$(TOP)/synth,$(TOP_RTL),constraints/dpu_cluster.func.sdc,build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
 
@@ -174,3 +174,32 @@ doc/figures/dpu_cluster_placed.png: $(TOP)/pnr/placed.def flow/top_picture.tcl $
 	mkdir -p $(@D)
 	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/top_picture.tcl
+
+# continuous integration
+
+.PHONY: ci vectors-check check-targets-rejects check-withdrawn-rejects
+
+ci:
+	scripts/ci.sh
+
+# the committed vectors are what the generator writes now
+vectors-check:
+	rm -rf build/vectors
+	python3 model/gen_cases.py build/vectors > /dev/null
+	for case in build/vectors/*/; do diff -r $$case tests/cases/$$(basename $$case) > /dev/null || { echo "stale vectors: $$case"; exit 1; }; done
+
+# each project check is seen to reject a bad input: a macro turned away from the
+# spine, and a netlist naming the withdrawn macro
+check-targets-rejects: $(TILE)/pnr/placed.def
+	mkdir -p build/targets_bad
+	sed '0,/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $< > build/targets_bad/placed.def
+	! cmp -s $< build/targets_bad/placed.def
+	if FLOW_LEVEL=dpu_tile FLOW_BUILD=build/targets_bad FLOW_MACROS=build/macros/dpu_tile.macros \
+	  openroad -threads $(THREADS) -exit scripts/check_targets.tcl > build/targets_bad/check.log 2>&1; then \
+	  echo "the target check passed a macro turned away from the spine"; exit 1; fi
+	grep "pins face away from the spine" build/targets_bad/check.log
+
+check-withdrawn-rejects:
+	if python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro/dpu_tile.v > build/withdrawn_bad.log 2>&1; then \
+	  echo "the withdrawn-macro check passed a netlist that names fakeregfile_128x64"; exit 1; fi
+	grep "withdrawn macro fakeregfile_128x64" build/withdrawn_bad.log

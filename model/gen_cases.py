@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Writes the case folders under tests/cases/. Their files are generated, never edited by hand.
-# usage: python3 model/gen_cases.py
+# usage: python3 model/gen_cases.py [FOLDER], FOLDER defaulting to tests/cases
 
 import random
 import shutil
@@ -363,6 +363,10 @@ def write_case(name, jobs):
 
 
 def main():
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = Path(sys.argv[1]).resolve()
+
     # only the generated cases are replaced, because other checks keep their own inputs here
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "README").write_text("The case folders named in model/gen_cases.py are written by it.\n")

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/dpu_cluster/synth/dpu_cluster.v"
-def = "build/dpu_cluster/place/dpu_cluster.def"
+def = "build/dpu_cluster/pnr/placed.def"
 
 [[mode]]
 name = "func"
@@ -12,6 +12,25 @@ sdc = ["constraints/dpu_cluster.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpu_cluster.shift.sdc"]
+
+# In the functional mode each scan chain's ends are timed like the ports of
+# its clock domain: chain 0 like the register port, the others like the links.
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+
+[[macro]]
+name = "dpu_tile"
+lef = "build/dpu_tile/views/dpu_tile.lef"
+lib = { slow = "build/dpu_tile/views/dpu_tile.lib", typical = "build/dpu_tile/views/dpu_tile_tt.lib", fast = "build/dpu_tile/views/dpu_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

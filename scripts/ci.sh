@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# continuous integration: every step runs, and the run fails if any step did
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - started)) s, last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# reference model and vectors
+step model_tests python3 -m pytest -q tests/model
+step vectors_current make vectors-check
+
+# function at both levels
+step tile_function signoff run signoff/dpu_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
+step top_function signoff run signoff/dpu_cluster.toml --only lock,design,bench,mutants --out build/ci/top_function
+
+# tile through global placement, its checks and its equivalence with the RTL
+step tile_flow make ci-flow
+step tile_equivalence make equiv-tile
+
+# top: synthesis against the tile's views, then its constraints before layout
+step top_early make early-top
+
+# the project's own checks, each on an input that it must reject
+step withdrawn_check_rejects make check-withdrawn-rejects
+step targets_check_rejects make check-targets-rejects
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
