@@ -203,3 +203,44 @@ check-withdrawn-rejects:
 	if python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro/dpu_tile.v > build/withdrawn_bad.log 2>&1; then \
 	  echo "the withdrawn-macro check passed a netlist that names fakeregfile_128x64"; exit 1; fi
 	grep "withdrawn macro fakeregfile_128x64" build/withdrawn_bad.log
+
+# tile back end
+
+.PHONY: cts route finish gds tile-views signoff-tile
+
+# clock tree and later stages repair at the slow and the fast corner together
+BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/7_final.odb
+$(BACK_END): export FLOW_CORNERS = SS FF
+
+cts: $(TILE)/pnr/5_cts.odb
+
+$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+	$(call pnr,flow/cts.tcl,$(@D)/cts.log)
+	grep -E "^(worst slack|tns|Design area)" $(@D)/cts.log
+
+route: $(TILE)/pnr/6_route.odb
+
+$(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+	$(call pnr,flow/route.tcl,$(@D)/route.log)
+	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
+
+finish: $(TILE)/pnr/7_final.odb
+
+$(TILE)/pnr/7_final.odb $(TILE)/pnr/final.def $(TILE)/pnr/final.v &: $(TILE)/pnr/6_route.odb flow/finish.tcl $(TILE_FLOW)
+	$(call pnr,flow/finish.tcl,$(@D)/finish.log)
+	grep -E "^(corner|worst slack|tns|Design area)" $(@D)/finish.log
+
+# layout of the routed tile; the macros have no drawn layout and stay black boxes
+TILE_GDS := $(TILE)/views/dpu_tile.gds
+TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(TILE_GDS)
+
+$(TILE_GDS): $(TILE)/pnr/final.def scripts/gds_merge.py build/macros/dpu_tile.macros
+	mkdir -p $(@D)
+	klayout -zz -rd routed=$< -rd top=dpu_tile -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lefs="$(TILE_LEFS) $$(awk '{print $$2}' build/macros/dpu_tile.macros)" \
+	  -rd cells="$(TILE_CELL_GDS)" -rd empty='fake(ram|regfile)_.*' -rd out=$@ \
+	  -r scripts/gds_merge.py > $(TILE)/pnr/gds.log 2>&1 || { tail -20 $(TILE)/pnr/gds.log; exit 1; }
+	tail -3 $(TILE)/pnr/gds.log

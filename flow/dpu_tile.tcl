@@ -2,6 +2,9 @@
 set utilization 0.53
 set max_aspect 2.0
 set column_gap 1.08
+# a macro's obstruction covers M4 whole, and wide metal wants 72 nm of space,
+# so macros in one column do not abut
+set macro_gap 0.096
 set die_margin 2.16
 set tap_distance 25.0
 set macro_halo 2.0
@@ -32,3 +35,16 @@ set place_density 0.62
 set signal_layers M2-M6
 set scan_chains {clk {0 1}}
 set scan_band 10.8
+
+# clock tree
+set clock_layers M4-M6
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set hold_margin 10
+
+# routing
+set route_bottom M2
+set route_top M6
+set route_threads 8
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -29,6 +29,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  lsort -dictionary $found
+}
+
 # the core is as tall as a column of both macro kinds and as wide as the
 # utilization asks, but never narrower than the aspect limit allows
 proc stack_height {master_name} {
@@ -41,7 +51,8 @@ proc stack_height {master_name} {
   }
   expr {$height / 2}
 }
-set column_height [expr {[stack_height $weight_macro] + [stack_height $accumulator_macro] + $column_gap}]
+set stacked [expr {[llength [macros_of $weight_macro]] / 2 + [llength [macros_of $accumulator_macro]] / 2 - 2}]
+set column_height [expr {[stack_height $weight_macro] + [stack_height $accumulator_macro] + $column_gap + $stacked * $macro_gap}]
 set core_height [expr {ceil(($column_height + 0.048 * 3) / 0.27) * 0.27}]
 
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
@@ -76,16 +87,6 @@ puts [format "floorplan: core %.3f x %.3f um, aspect 1:%.2f, utilization %.1f%%"
 # macro columns against the west and east edges, weights from the south edge
 # up and accumulators from the north edge down. the macros' pins are on their
 # west side, so the west column is mirrored to face the spine.
-proc macros_of {master_name} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
-    }
-  }
-  lsort -dictionary $found
-}
-
 proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
@@ -115,10 +116,10 @@ proc place_column {names side from} {
     }
     if {$from eq "south"} {
       set y [snap_up $edge 0.048]
-      set edge [expr {$y + $height}]
+      set edge [expr {$y + $height + $::macro_gap}]
     } else {
       set y [snap_down [expr {$edge - $height}] 0.048]
-      set edge $y
+      set edge [expr {$y - $::macro_gap}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$::block findInst $name] setPlacementStatus FIRM

@@ -8,20 +8,30 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+set macro_list [open $::env(FLOW_MACROS)]
+set macros [split [string trim [read $macro_list]] "\n"]
+close $macro_list
+foreach line $macros {
+  read_lef [lindex $line 1]
 }
 
-# macros of the memory list, after the cells so that these set the units
-set macro_list [open $::env(FLOW_MACROS)]
-foreach line [split [string trim [read $macro_list]] "\n"] {
-  lassign $line name lef lib
-  read_lef $lef
-  read_liberty $lib
+# cells and macros at each corner of the stage, the slow corner first; the
+# macros come after the cells so that these set the units
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
 }
-close $macro_list
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach line $macros {
+    read_liberty {*}$scene [lindex $line 2]
+  }
+}
 
 proc save_stage {name} {
   write_db $::build/$name.odb

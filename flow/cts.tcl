@@ -1,0 +1,38 @@
+source [file dirname [info script]]/setup.tcl
+read_db $build/4_place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the platform prices clock wire at 51 ohm/um, but the tree runs on M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+# every macro clock pin hangs alone behind its own clock gate next to the
+# macro, so the macros stay on the register tree while it is built. taken off,
+# they left their gates as x1 cells that nothing sizes, with a 400 ps edge at
+# the macro and three times the hold buffers.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 5_cts
+
+# timing after the tree, at each corner
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/cts_timing.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/cts_timing.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
