@@ -13,7 +13,7 @@ TILE_VIEW := $(TILE)/views/dpu_tile.lib
 .PHONY: all macros synth synth-tile synth-top floorplan scan grid place check-tile \
   check-targets check-withdrawn ci-flow early-tile early-top picture clean
 
-all: place
+all: place views gds macro-power
 
 # memory list
 macros: build/macros/dpu_tile.macros build/macros/dpu_cluster.macros
@@ -107,24 +107,28 @@ TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(TOP)/pnr/dpu_cluster.macros
 
 .PHONY: views top-floorplan top-scan top-grid top-place top-check top-early top-picture
 
-views: $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
+views: $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib \
+  $(TILE_VIEWS)/dpu_tile.v $(TILE_VIEWS)/dpu_tile.sdc $(TILE_VIEWS)/dpu_tile_ss.spef $(TILE_VIEWS)/dpu_tile_tt.spef \
+  $(TILE_VIEWS)/dpu_tile_ff.spef
 
-# the tile's abstract and one timing view per corner, each corner in a session of its own
+# the routed tile's abstract, netlist, constraints, and a timing view and parasitics
+# for each corner, each corner in a session of its own
 $(TILE_VIEWS)/%: export FLOW_LEVEL = dpu_tile
 $(TILE_VIEWS)/%: export FLOW_BUILD = $(TILE)/pnr
 $(TILE_VIEWS)/%: export FLOW_VIEWS = $(TILE_VIEWS)
 $(TILE_VIEWS)/%: export FLOW_MACROS = build/macros/dpu_tile.macros
 $(TILE_VIEWS)/%: export FLOW_SDC = constraints/dpu_tile.func.sdc
 
-$(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib &: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
+$(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile.v $(TILE_VIEWS)/dpu_tile.sdc \
+  $(TILE_VIEWS)/dpu_tile_ss.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl constraints/dpu_tile.func.sdc
 	mkdir -p $(@D)
 	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
 
-$(TILE_VIEWS)/dpu_tile_tt.lib: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
+$(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_tt.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl constraints/dpu_tile.func.sdc
 	mkdir -p $(@D)
 	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
 
-$(TILE_VIEWS)/dpu_tile_ff.lib: $(TILE)/pnr/4_place.odb flow/views.tcl constraints/dpu_tile.func.sdc
+$(TILE_VIEWS)/dpu_tile_ff.lib $(TILE_VIEWS)/dpu_tile_ff.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl constraints/dpu_tile.func.sdc
 	mkdir -p $(@D)
 	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
 
@@ -206,7 +210,7 @@ check-withdrawn-rejects:
 
 # tile back end
 
-.PHONY: cts route finish gds tile-views signoff-tile
+.PHONY: cts route finish gds macro-power signoff-tile
 
 # clock tree and later stages repair at the slow and the fast corner together
 BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/7_final.odb
@@ -244,3 +248,15 @@ $(TILE_GDS): $(TILE)/pnr/final.def scripts/gds_merge.py build/macros/dpu_tile.ma
 	  -rd cells="$(TILE_CELL_GDS)" -rd empty='fake(ram|regfile)_.*' -rd out=$@ \
 	  -r scripts/gds_merge.py > $(TILE)/pnr/gds.log 2>&1 || { tail -20 $(TILE)/pnr/gds.log; exit 1; }
 	tail -3 $(TILE)/pnr/gds.log
+
+# the macros' power is stated whole, and sign-off adds it to what their Liberty
+# charges, so power analysis reads copies without internal power and leakage
+MACRO_POWER := build/macros/power
+
+macro-power: $(MACRO_POWER)/fakeram_256x64.lib
+
+$(MACRO_POWER)/fakeram_256x64.lib $(MACRO_POWER)/fakeregfile_64x64.lib &: build/macros/dpu_tile.macros scripts/strip_power.py
+	python3 scripts/strip_power.py --out $(MACRO_POWER) $$(awk '{print $$3}' $<)
+
+signoff-tile: $(TILE)/pnr/final.def $(TILE_GDS) $(MACRO_POWER)/fakeram_256x64.lib
+	signoff run signoff/dpu_tile.toml --out build/signoff_tile

@@ -5,7 +5,7 @@ set corner $::env(FLOW_CORNER)
 set level $::env(FLOW_LEVEL)
 file mkdir $views
 
-read_db $build/4_place.odb
+read_db $build/7_final.odb
 
 # cells and macros of this corner only; with two corners loaded the fast view
 # takes the slow clock-to-output and hides hold misses at the top
@@ -29,16 +29,20 @@ set sdc $views/$level.views.sdc
 set stream [open $sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $stream
+set ::clock_tree_built 1
 read_sdc $sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set name [string tolower $corner]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${level}_$name.spef
+read_spef $views/${level}_$name.spef
 
 # the slow view keeps the plain name, which synthesis of the top looks for
-set name [string tolower $corner]
 set view [expr {$corner eq "SS" ? "$views/$level.lib" : "$views/${level}_$name.lib"}]
 write_timing_model -library_name ${level}_$name $view
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_verilog $views/$level.v
+  write_sdc -no_timestamp $views/$level.sdc
 }

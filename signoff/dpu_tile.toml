@@ -3,7 +3,8 @@ design = "designs/dpu_tile.json"
 
 [files]
 synth = "build/dpu_tile/synth/dpu_tile.v"
-def = "build/dpu_tile/pnr/placed.def"
+def = "build/dpu_tile/pnr/final.def"
+gds = "build/dpu_tile/views/dpu_tile.gds"
 
 [[mode]]
 name = "func"
@@ -35,10 +36,12 @@ load_ff = 10.0
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+lib = "build/macros/power/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+lib = "build/macros/power/fakeregfile_64x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
