@@ -5,6 +5,9 @@ source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# every input meets a buffer first, so that the pin row sees one load
+buffer_ports -inputs
+
 # the platform prices clock wire at 51 ohm/um, but the tree runs on M5
 set_wire_rc -clock -layer $clock_wire_layer
 

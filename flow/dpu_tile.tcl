@@ -29,6 +29,7 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
+set macro_strap_pitch 1.8
 
 # placement
 set place_density 0.62

@@ -30,6 +30,11 @@ define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -volta
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# each macro draws its whole power through its bars, and at the core pitch
+# only one or two straps of a rail crossed a register file, which dropped 0.58%
+add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
+add_pdn_connect -grid macros -layers {M5 M6}
+
 pdngen
 
 save_stage 3_grid

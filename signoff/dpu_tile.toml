@@ -43,6 +43,13 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 lib = "build/macros/power/fakeregfile_64x64.lib"
 
+# The tile has no reset synchronizer for test_mode to bypass: the port stands
+# in the RTL so that every level has the same test ports.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile takes its reset registered from the top, so test_mode has nothing to bypass inside it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
