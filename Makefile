@@ -210,7 +210,7 @@ check-withdrawn-rejects:
 
 # tile back end
 
-.PHONY: cts route finish gds macro-power signoff-tile
+.PHONY: cts route finish gds macro-power signoff-tile routed-picture
 
 # clock tree and later stages repair at the slow and the fast corner together
 BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/7_final.odb
@@ -260,3 +260,10 @@ $(MACRO_POWER)/fakeram_256x64.lib $(MACRO_POWER)/fakeregfile_64x64.lib &: build/
 
 signoff-tile: $(TILE)/pnr/final.def $(TILE_GDS) $(MACRO_POWER)/fakeram_256x64.lib
 	signoff run signoff/dpu_tile.toml --out build/signoff_tile
+
+routed-picture: doc/figures/dpu_tile_routed.png
+
+doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
+	mkdir -p $(@D)
+	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a layout run of a level that decided something. Slacks are the
+worst over the sign-off corners, setup at SS and hold at FF, from extracted
+parasitics. Overflow is that of the final global route and DRC counts the
+router's markers and the deck's judged rules. Area is the placed standard-cell
+area without fill, taps or macros.
+
+=== ======== ============== ======== ======== ======== ========= ====== ==========
+Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um2)
+                                              (ps)
+=== ======== ============== ======== ======== ======== ========= ====== ==========
+001 dpu_tile GDS, sign-off  +45.0    0        +2.7     0         0      2,608
+    (first)  FAIL
+001 dpu_tile GDS, sign-off  +55.0    0        +6.1     0         0      2,605
+    (final)  PASS
+=== ======== ============== ======== ======== ======== ========= ====== ==========
+
+The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
+figures of the last recorded sign-off of each level.
