@@ -267,3 +267,18 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 	mkdir -p $(@D)
 	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1
+
+# top back end
+
+.PHONY: top-cts
+
+# the tile's view at each corner joins the top at that corner, beside its slow one
+TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
+TOP_BACK_END := $(TOP)/pnr/5_cts.odb
+$(TOP_BACK_END): export FLOW_CORNERS = SS FF
+
+top-cts: $(TOP)/pnr/5_cts.odb
+
+$(TOP)/pnr/5_cts.odb: $(TOP)/pnr/4_place.odb flow/top_cts.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+	$(call pnr,flow/top_cts.tcl,$(@D)/cts.log)
+	grep -E "^(hold buffers|worst slack|tns|Design area)" $(@D)/cts.log

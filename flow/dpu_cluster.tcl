@@ -58,3 +58,11 @@ set place_density 0.55
 set signal_layers M2-M7
 set scan_chains {cfg_clk {0} clk {1}}
 set scan_band 10.8
+
+# clock tree
+set clock_layers M4-M7
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set hold_margin 10
+

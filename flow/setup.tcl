@@ -15,6 +15,13 @@ foreach line $macros {
   read_lef [lindex $line 1]
 }
 
+# a macro's view at another corner lies beside its slow one with the corner's
+# name added (dpu_tile_ff.lib), and a macro with one view keeps it at every corner
+proc macro_liberty {path corner} {
+  set view "[file rootname $path]_[string tolower $corner].lib"
+  expr {$corner ne "SS" && [file exists $view] ? $view : $path}
+}
+
 # cells and macros at each corner of the stage, the slow corner first; the
 # macros come after the cells so that these set the units
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
@@ -29,7 +36,7 @@ foreach corner $corners {
     }
   }
   foreach line $macros {
-    read_liberty {*}$scene [lindex $line 2]
+    read_liberty {*}$scene [macro_liberty [lindex $line 2] $corner]
   }
 }
 

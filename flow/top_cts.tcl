@@ -1,0 +1,40 @@
+source [file dirname [info script]]/setup.tcl
+read_db $build/4_place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+buffer_ports -inputs
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the tile views carry their own tree's delay as max_clock_tree_path on clk,
+# and the builder balances each tile's clk pin against it, so the pin is
+# reached early by that delay and the tiles' registers are clocked with the
+# top's. -no_insertion_delay must never be given here.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+puts "hold buffers: [llength [lsearch -all -glob $names hold*]]"
+
+save_stage 5_cts
+
+# timing after the tree, at each corner
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/cts_timing.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/cts_timing.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
