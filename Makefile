@@ -270,11 +270,11 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-cts
+.PHONY: top-cts top-route top-finish top-gds
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
-TOP_BACK_END := $(TOP)/pnr/5_cts.odb
+TOP_BACK_END := $(TOP)/pnr/5_cts.odb $(TOP)/pnr/6_route.odb $(TOP)/pnr/7_final.odb
 $(TOP_BACK_END): export FLOW_CORNERS = SS FF
 
 top-cts: $(TOP)/pnr/5_cts.odb
@@ -282,3 +282,30 @@ top-cts: $(TOP)/pnr/5_cts.odb
 $(TOP)/pnr/5_cts.odb: $(TOP)/pnr/4_place.odb flow/top_cts.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/top_cts.tcl,$(@D)/cts.log)
 	grep -E "^(hold buffers|worst slack|tns|Design area)" $(@D)/cts.log
+
+top-route: $(TOP)/pnr/6_route.odb
+
+$(TOP)/pnr/6_route.odb: $(TOP)/pnr/5_cts.odb flow/route.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+	$(call pnr,flow/route.tcl,$(@D)/route.log)
+	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
+
+top-finish: $(TOP)/pnr/7_final.odb
+
+$(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v &: $(TOP)/pnr/6_route.odb flow/finish.tcl $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+	$(call pnr,flow/finish.tcl,$(@D)/finish.log)
+	grep -E "^(corner|worst slack|tns|Design area)" $(@D)/finish.log
+
+# layout of the top with the routed tile's own layout in each tile; the memory
+# macros have none and stay black boxes
+TOP_VIEWS := $(TOP)/views
+TOP_GDS := $(TOP_VIEWS)/dpu_cluster.gds
+
+top-gds: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP)/pnr/final.def $(TILE_GDS) scripts/gds_merge.py $(TOP)/pnr/dpu_cluster.macros
+	mkdir -p $(@D)
+	klayout -zz -rd routed=$< -rd top=dpu_cluster -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lefs="$(TILE_LEFS) $$(awk '{print $$2}' $(TOP)/pnr/dpu_cluster.macros | xargs realpath)" \
+	  -rd cells="$(TILE_CELL_GDS) $(abspath $(TILE_GDS))" -rd empty='fake(ram|regfile)_.*' -rd out=$@ \
+	  -r scripts/gds_merge.py > $(TOP)/pnr/gds.log 2>&1 || { tail -20 $(TOP)/pnr/gds.log; exit 1; }
+	tail -3 $(TOP)/pnr/gds.log

@@ -66,3 +66,8 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set hold_margin 10
 
+# routing
+set route_bottom M2
+set route_top M7
+set route_threads 8
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -14,12 +14,16 @@ layout = pya.Layout()
 layout.read(routed, options)
 top_index = layout.cell(top).cell_index()
 
-# cells take their library layouts in place of their LEF abstracts
+# cells take their library layouts in place of their LEF abstracts. a hardened
+# block's GDS brings the library cells once more, so a cell read again
+# replaces the earlier copy rather than doubling its shapes
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in cells.split():
-    layout.read(path)
+    layout.read(path, replace)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
