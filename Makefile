@@ -270,7 +270,7 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-cts top-route top-finish top-gds
+.PHONY: top-cts top-route top-finish top-gds top-views top-clocks
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
@@ -309,3 +309,37 @@ $(TOP_GDS): $(TOP)/pnr/final.def $(TILE_GDS) scripts/gds_merge.py $(TOP)/pnr/dpu
 	  -rd cells="$(TILE_CELL_GDS) $(abspath $(TILE_GDS))" -rd empty='fake(ram|regfile)_.*' -rd out=$@ \
 	  -r scripts/gds_merge.py > $(TOP)/pnr/gds.log 2>&1 || { tail -20 $(TOP)/pnr/gds.log; exit 1; }
 	tail -3 $(TOP)/pnr/gds.log
+
+# hand-off views of the routed top, each corner in a session of its own
+top-views: $(TOP_VIEWS)/dpu_cluster.lef $(TOP_VIEWS)/dpu_cluster.lib $(TOP_VIEWS)/dpu_cluster_tt.lib \
+  $(TOP_VIEWS)/dpu_cluster_ff.lib $(TOP_VIEWS)/dpu_cluster.v $(TOP_VIEWS)/dpu_cluster.sdc \
+  $(TOP_VIEWS)/dpu_cluster_ss.spef $(TOP_VIEWS)/dpu_cluster_tt.spef $(TOP_VIEWS)/dpu_cluster_ff.spef
+
+$(TOP_VIEWS)/%: export FLOW_LEVEL = dpu_cluster
+$(TOP_VIEWS)/%: export FLOW_BUILD = $(TOP)/pnr
+$(TOP_VIEWS)/%: export FLOW_VIEWS = $(TOP_VIEWS)
+$(TOP_VIEWS)/%: export FLOW_MACROS = $(TOP)/pnr/dpu_cluster.macros
+$(TOP_VIEWS)/%: export FLOW_SDC = constraints/dpu_cluster.func.sdc
+
+$(TOP_VIEWS)/dpu_cluster.lef $(TOP_VIEWS)/dpu_cluster.lib $(TOP_VIEWS)/dpu_cluster.v $(TOP_VIEWS)/dpu_cluster.sdc \
+  $(TOP_VIEWS)/dpu_cluster_ss.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl constraints/dpu_cluster.func.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
+
+$(TOP_VIEWS)/dpu_cluster_tt.lib $(TOP_VIEWS)/dpu_cluster_tt.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl constraints/dpu_cluster.func.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
+
+$(TOP_VIEWS)/dpu_cluster_ff.lib $(TOP_VIEWS)/dpu_cluster_ff.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl constraints/dpu_cluster.func.sdc
+	mkdir -p $(@D)
+	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
+
+# each tile's clk pin and registers against the top's registers, at every
+# corner on that corner's extracted parasitics
+top-clocks: $(TOP)/pnr/clocks_ss.rpt $(TOP)/pnr/clocks_tt.rpt $(TOP)/pnr/clocks_ff.rpt
+
+$(TOP)/pnr/clocks_%.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_%.spef flow/top_clocks.tcl
+	FLOW_CORNERS=$$(echo $* | tr a-z A-Z) FLOW_STAGE=7_final FLOW_SPEF=$(TOP_VIEWS)/dpu_cluster_$*.spef \
+	  $(call pnr,flow/top_clocks.tcl,$@.log)
+	grep "^clocks" $@.log > $@
+	cat $@

@@ -14,9 +14,12 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
+# a macro with views at several corners has this corner's beside its slow one
 set macro_list [open $::env(FLOW_MACROS)]
 foreach line [split [string trim [read $macro_list]] "\n"] {
-  read_liberty [lindex $line 2]
+  set path [lindex $line 2]
+  set view "[file rootname $path]_[string tolower $corner].lib"
+  read_liberty [expr {$corner ne "SS" && [file exists $view] ? $view : $path}]
 }
 close $macro_list
 
