@@ -57,7 +57,8 @@
       "+test=reset_cfg",
       "+test=regs"
     ],
-    "instance": "dut.u_tile0"
+    "instance": "dut.u_tile0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dpu_model.py",

@@ -585,7 +585,10 @@ interrupted job is lost, including one transferred at that edge, and so is a
 result beat not yet transferred. The network interface starts again with a new
 job.
 
-A register request that the core side has not yet acknowledged stays
+The register port samples the core reset through two ``clk`` registers before
+it stops taking requests, and the register file is cleared by that same late
+copy. A request that the core side takes in those two cycles is therefore
+performed on the registers as they were before the reset. A later request stays
 unacknowledged until the core reset ends, and is then performed on the cleared
 register file. An access that the core side has already acknowledged completes
 with its data, because the core-side acknowledge flag and the read-data holding
@@ -602,7 +605,11 @@ Register-port reset alone
 A low ``cfg_rst_n`` clears the ``cfg_clk`` logic of the port, with ``cfg_ack``
 low from the next ``cfg_clk`` edge, and its copy in ``clk`` clears the
 core-side acknowledge flag and holding register. The request in progress is
-abandoned. A write may or may not have taken effect, and read data is lost.
+abandoned. The core takes a request no earlier than the second ``clk`` edge
+after the ``cfg_clk`` edge that samples ``cfg_req`` high, and a register-port
+reset asserted before then drops the request, which is never performed. Once
+the core may have taken it, a write may or may not have taken effect, and read
+data is lost.
 The core, the register file and the job carry on, and both links are not
 affected.
 
@@ -654,7 +661,8 @@ that time, because a job needs a START through the register port first.
 ``cfg_rst_n`` is released at the second or third rising edge of ``cfg_clk``,
 and its copy in ``clk`` at the second or third edge of ``clk``. With
 ``test_mode`` high the synchronizers are bypassed and both resets follow their
-pins.
+pins as synchronous resets of their domains, so a reset pulse that spans no
+edge of a domain's clock does not reach that domain.
 
 Scan chains
 -----------
