@@ -631,6 +631,12 @@ the west column is mirrored (MY) and the east column is placed in R0. The
 drain bus runs back down the spine to the south edge. A tile that must grow
 grows in width, to stay within an aspect of 1:2.
 
+The columns fix the core's height at about 169.6 um, so within 1:2 the core is
+at least 84.7 um wide. The tile's cells, taps and macros fill 46.6% of that
+core at placement, short of the 53% target, because the tile has fewer cells
+than planned. A core narrow enough for 53% (73.7 um) would need an aspect of
+1:2.3. The aspect limit is held and the utilization miss is listed as open.
+
 
 Clocks, resets and test
 =======================
@@ -690,9 +696,27 @@ Size and COLUMNS
 ================
 
 ``COLUMNS`` sets the output columns per tile. Values of 1 to 3 were accepted,
-2 was planned, and only 2 is built, because it alone gives 256-bit weight beats
-and 46 macros. The cell counts of the first synthesis of both levels and the
-choice of ``COLUMNS = 2`` made from them are recorded in this section.
+2 was planned, and only 2 is built, because it alone gives 256-bit weight beats,
+four weight macros and six accumulator macros in a tile, and so the 46 macros
+of the cluster.
+
+The first synthesis of the full-size RTL gave these counts.
+
+========================= ============ ============== ================
+Level                     Synthesized  Placed cells   Estimate
+                          cells        (no taps)
+========================= ============ ============== ================
+``dpu_tile``, each        14,778       16,046         about 26,000
+``dpu_cluster``, own      10,257       12,414         about 14,000
+cluster with four tiles   69,369       76,598         about 118,000
+========================= ============ ============== ================
+
+The design is about 35% below the estimate after placement. ``COLUMNS = 3``
+would come nearer in cells but would need six weight macros and ten
+accumulator macros in each tile, against the requirements' 46 macros, so
+``COLUMNS = 2`` is kept and the shortfall is recorded here rather than made up.
+Nothing was added to reach a size. The tile's small cell area is also why its
+utilization stays below 53% within an aspect of 1:2 (see the tile floorplan).
 
 
 Freeze

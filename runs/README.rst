@@ -15,6 +15,10 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (first)  FAIL
 001 dpu_tile GDS, sign-off  +55.0    0        +6.1     0         0      2,605
     (final)  PASS
+002 dpu_tile global         +110.7   0        -8.9     n/a       n/a    2,413
+             placement                        (ideal)
+002 top      global         +46.5    0        -7       n/a       n/a    2,124
+             placement                        (ideal)
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
