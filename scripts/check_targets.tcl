@@ -12,14 +12,22 @@ foreach line [split [string trim [read $macro_list]] "\n"] {
   read_lef [lindex $line 1]
 }
 close $macro_list
-read_def $::env(FLOW_BUILD)/placed.def
+if {[info exists ::env(FLOW_DEF)]} {
+  read_def $::env(FLOW_DEF)
+} else {
+  read_def $::env(FLOW_BUILD)/placed.def
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 # a miss listed in signoff/pending under its key is reported and passes
 set pending {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
+set pending_file signoff/pending
+if {[info exists ::env(FLOW_PENDING)]} {
+  set pending_file $::env(FLOW_PENDING)
+}
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
   foreach line [split [read $stream] "\n"] {
     dict set pending [lindex $line 0] 1
   }
@@ -69,6 +77,17 @@ foreach inst [$block getInsts] {
 set used [expr {$placed / ($core_width * $core_height)}]
 set aspect [expr {$core_height / $core_width}]
 puts [format "targets: core %.2f x %.2f um, aspect 1:%.2f, utilization %.1f%%" $core_width $core_height $aspect [expr {100 * $used}]]
+
+# sign-off takes the rows alone as the core, which leaves out the macro columns;
+# shown for comparison only, the target is held on the core above
+set rows_xmin [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
+set rows_xmax [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] xMax}]]
+set rows_ymin [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set rows_ymax [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+set rows_box_area [expr {[um [expr {$rows_xmax - $rows_xmin}]] * [um [expr {$rows_ymax - $rows_ymin}]]}]
+puts [format "targets: rows' box %.2f x %.2f um (%.0f um2), utilization %.1f%% of it, as sign-off counts it" \
+  [um [expr {$rows_xmax - $rows_xmin}]] [um [expr {$rows_ymax - $rows_ymin}]] $rows_box_area \
+  [expr {100 * $placed / $rows_box_area}]]
 if {abs($used - $utilization) > 0.02} {
   fail [format "utilization %.1f%%, not within 2 points of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]] \
     ${level}_utilization
@@ -138,7 +157,8 @@ foreach net [$block getNets] {
   }
 }
 
-# scan chains: every register on exactly one chain, one clock net root per chain
+# scan chains: every register on exactly one chain, one clock net root per chain,
+# traced back through the clock tree's buffers and gates
 proc clock_root {iterm} {
   while 1 {
     set net [$iterm getNet]
@@ -154,10 +174,17 @@ proc clock_root {iterm} {
         set driver $candidate
       }
     }
-    if {$driver eq "" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+    if {$driver eq ""} {
       return ""
     }
-    set iterm [[$driver getInst] findITerm CLK]
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
   }
 }
 set registers 0
