@@ -32,6 +32,8 @@ module tile_tb;
   int drains_seen;
   int writes_seen;
   int errors;
+  int switch_edges [$];
+  logic parked_loaded;
 
   dpu_tile u_dut (
     .clk           (clk),
@@ -62,6 +64,30 @@ module tile_tb;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
+  end
+
+  // row-switch read latency, from the cycle in which the accumulator store
+  // issues the read to its macros to the cycle in which the loop starts a row
+  // from the parked sum
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      parked_loaded <= 1'b0;
+    end else begin
+      if (u_dut.u_acc_store.switch1) begin
+        switch_edges.push_back(edge_count);
+      end
+      if (u_dut.u_acc_loop.chunk_valid && u_dut.u_acc_loop.chunk_first && parked_loaded) begin
+        if (switch_edges.size() == 0) begin
+          $error("parked sum used with no row-switch read");
+          errors++;
+        end else begin
+          int issued;
+          issued = switch_edges.pop_front();
+          $display("row_switch_latency %0d (issued at edge %0d)", edge_count - issued, issued);
+        end
+      end
+      parked_loaded <= u_dut.u_acc_loop.load_start && !u_dut.u_acc_loop.pass_first;
+    end
   end
 
   task automatic apply(input logic [STIM_BITS-1:0] word);
@@ -155,6 +181,10 @@ module tile_tb;
 
     if (drains_seen != counts[1]) begin
       $error("%0d drains seen, expected %0d", drains_seen, counts[1]);
+      errors++;
+    end
+    if (switch_edges.size() != 0) begin
+      $error("%0d row-switch reads never used", switch_edges.size());
       errors++;
     end
     if (last_edges.size() != 0) begin
