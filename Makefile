@@ -72,6 +72,7 @@ $(TILE)/pnr/check.log: $(TILE)/pnr/4_place.odb flow/check.tcl
 
 # equivalence of the placed tile and the RTL
 include tools/equiv.mk
+include checks.mk
 
 # project checks on the placed tile
 check-targets: $(TILE)/pnr/placed.def

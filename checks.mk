@@ -1,0 +1,85 @@
+# project checks of the targets that sign-off does not measure, and the whole
+# sign-off of both levels
+
+include tools/unit.mk
+
+SIGNOFF_OUT := build/signoff
+TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile/report.json
+TOP_REPORT ?= build/signoff_top/report.json
+
+PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency
+CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects check-latency-rejects
+
+.PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects $(PROJECT_CHECKS) $(CHECK_REJECTS)
+
+# the checks read the layouts and reports as they stand, and build nothing, so
+# that a check never starts a layout run of its own
+check-routed-targets:
+	FLOW_LEVEL=dpu_tile FLOW_BUILD=$(TILE)/pnr FLOW_DEF=$(TILE)/pnr/final.def FLOW_MACROS=build/macros/dpu_tile.macros \
+	  openroad -threads $(THREADS) -exit scripts/check_targets.tcl
+
+check-slvt:
+	python3 scripts/check_slvt.py --level dpu_tile $(TILE)/pnr/final.def \
+	  $(if $(wildcard $(TOP)/pnr/final.def),--level dpu_cluster $(TOP)/pnr/final.def)
+
+check-channels:
+	python3 scripts/check_channels.py --lef $(TILE_VIEWS)/dpu_tile.lef \
+	  $(firstword $(wildcard $(TOP)/pnr/final.def) $(TOP)/pnr/placed.def)
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py $(TILE_REPORT) $(TOP_REPORT)
+
+check-latency: $(TILE_UNIT)/sim.log
+	python3 scripts/check_latency.py $<
+
+project-checks: $(PROJECT_CHECKS)
+
+# each check is seen to fail on a bad input of its own
+# the routed tile's utilization miss, with no pending list to excuse it
+check-routed-targets-rejects:
+	mkdir -p build/rejects
+	! FLOW_LEVEL=dpu_tile FLOW_BUILD=$(TILE)/pnr FLOW_DEF=$(TILE)/pnr/final.def FLOW_PENDING=/dev/null \
+	  FLOW_MACROS=build/macros/dpu_tile.macros openroad -threads $(THREADS) -exit scripts/check_targets.tcl \
+	  > build/rejects/routed_targets.log 2>&1
+	grep "targets: utilization .*, not within 2 points of 53%" build/rejects/routed_targets.log
+
+check-slvt-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/check_slvt.py --level dpu_tile tests/cases/slvt_share/dpu_tile.def > build/rejects/slvt.log 2>&1
+	grep "SLVT 30.0% of 10 cells, above 28%" build/rejects/slvt.log
+
+check-channels-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/check_channels.py --lef tests/cases/wide_channel/dpu_tile.lef \
+	  tests/cases/wide_channel/dpu_cluster.def > build/rejects/channels.log 2>&1
+	grep "channel of 10.800 um, wider than 10 um" build/rejects/channels.log
+
+check-ir-sum-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/check_ir_sum.py tests/cases/ir_sum/dpu_tile/report.json \
+	  tests/cases/ir_sum/dpu_cluster/report.json > build/rejects/ir_sum.log 2>&1
+	grep "VDD: drops of the levels add to 2.030%, above 2%" build/rejects/ir_sum.log
+
+# the bench's own output with its first row-switch read a cycle late
+check-latency-rejects: $(TILE_UNIT)/sim.log
+	mkdir -p build/rejects
+	sed '0,/^row_switch_latency 4 /s//row_switch_latency 5 /' $< > build/rejects/late_read.log
+	! cmp -s $< build/rejects/late_read.log
+	! python3 scripts/check_latency.py build/rejects/late_read.log > build/rejects/latency.log 2>&1
+	grep "were used 5 cycles after their issue, not 4" build/rejects/latency.log
+
+checks-rejects: $(CHECK_REJECTS)
+
+# Both levels are built to GDS and views first, and a failed build ends the run.
+# The steps after it run one at a time and all of them run, so the target fails
+# after the last one if any failed. The tile's run goes to build/signoff/dpu_tile
+# because the top's levels check looks for it there.
+signoff:
+	$(MAKE) all top-gds top-views
+	$(MAKE) -k signoff-steps
+
+.NOTPARALLEL: signoff-steps
+signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS)
+
+signoff-tile-run:
+	signoff run signoff/dpu_tile.toml --out $(SIGNOFF_OUT)/dpu_tile
