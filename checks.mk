@@ -35,6 +35,7 @@ check-latency: $(TILE_UNIT)/sim.log
 project-checks: $(PROJECT_CHECKS)
 
 # each check is seen to fail on a bad input of its own
+
 # the routed tile's utilization miss, with no pending list to excuse it
 check-routed-targets-rejects:
 	mkdir -p build/rejects
