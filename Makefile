@@ -271,11 +271,11 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-cts top-route top-finish top-gds top-views top-clocks
+.PHONY: top-cts top-route top-finish top-gds top-views top-clocks top-bumps signoff-top
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
-TOP_BACK_END := $(TOP)/pnr/5_cts.odb $(TOP)/pnr/6_route.odb $(TOP)/pnr/7_final.odb
+TOP_BACK_END := $(TOP)/pnr/5_cts.odb $(TOP)/pnr/6_route.odb $(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v
 $(TOP_BACK_END): export FLOW_CORNERS = SS FF
 
 top-cts: $(TOP)/pnr/5_cts.odb
@@ -344,3 +344,14 @@ $(TOP)/pnr/clocks_%.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_%.spef 
 	  $(call pnr,flow/top_clocks.tcl,$@.log)
 	grep "^clocks" $@.log > $@
 	cat $@
+
+# bump feed points for the power analysis, from the die and the M9 straps
+top-bumps: signoff/dpu_cluster.bumps.toml
+
+signoff/dpu_cluster.bumps.toml: $(TOP)/pnr/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --pitch 40 --pad 16 --points 5 --out $@ $<
+
+signoff-top: $(TOP)/pnr/final.def $(TOP_GDS) $(MACRO_POWER)/fakeram_256x64.lib
+	signoff run signoff/dpu_cluster.toml --out build/signoff_top
+
+all: top-gds top-views

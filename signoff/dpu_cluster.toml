@@ -1,9 +1,10 @@
-include = "signoff/dpu_cluster.limits.toml"
+include = ["signoff/dpu_cluster.limits.toml", "signoff/dpu_cluster.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/dpu_cluster/synth/dpu_cluster.v"
-def = "build/dpu_cluster/pnr/placed.def"
+def = "build/dpu_cluster/pnr/final.def"
+gds = "build/dpu_cluster/views/dpu_cluster.gds"
 
 [[mode]]
 name = "func"
@@ -31,14 +32,17 @@ output_ns = [0.0, 0.470]
 name = "dpu_tile"
 lef = "build/dpu_tile/views/dpu_tile.lef"
 lib = { slow = "build/dpu_tile/views/dpu_tile.lib", typical = "build/dpu_tile/views/dpu_tile_tt.lib", fast = "build/dpu_tile/views/dpu_tile_ff.lib" }
+gds = "build/dpu_tile/views/dpu_tile.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+lib = "build/macros/power/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+lib = "build/macros/power/fakeregfile_64x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
