@@ -271,7 +271,7 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-cts top-route top-finish top-gds top-views top-clocks top-bumps signoff-top
+.PHONY: top-cts top-route top-finish top-gds top-views top-clocks top-bumps signoff-top top-routed-picture
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
@@ -353,5 +353,12 @@ signoff/dpu_cluster.bumps.toml: $(TOP)/pnr/final.def scripts/bump_sources.py
 
 signoff-top: $(TOP)/pnr/final.def $(TOP_GDS) $(MACRO_POWER)/fakeram_256x64.lib
 	signoff run signoff/dpu_cluster.toml --out build/signoff_top
+
+top-routed-picture: doc/figures/dpu_cluster_routed.png
+
+doc/figures/dpu_cluster_routed.png: $(TOP)/pnr/final.def flow/top_routed_picture.tcl $(TOP)/pnr/dpu_cluster.macros
+	mkdir -p $(@D)
+	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/top_routed_picture.tcl > $(TOP)/pnr/picture.log 2>&1
 
 all: top-gds top-views
