@@ -1,0 +1,92 @@
+# gate-level simulation of both levels, included by the root Makefile after the
+# layout rules
+
+ifndef SIM_MK
+SIM_MK := 1
+
+POPPY ?= poppy
+SIM_SEED ?= 1
+SIM := build/sim
+SIM_OPTIONS := --timescale 1ns/1ps --threads $(THREADS) --seed $(SIM_SEED)
+MACRO_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv
+
+# the routed top once it exists, else the placed one
+TILE_GATES := $(TILE)/views/dpu_tile.v
+TOP_GATES := $(if $(wildcard $(TOP)/pnr/final.v),$(TOP)/pnr/final.v,$(TOP)/pnr/4_place.v)
+
+$(TOP)/pnr/4_place.v: $(TOP)/pnr/4_place.odb flow/netlist.tcl
+	FLOW_BUILD=$(TOP)/pnr FLOW_STAGE=4_place $(call pnr,flow/netlist.tcl,$(TOP)/pnr/netlist.log)
+
+.PHONY: gate-sims scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top \
+  scan-sim-tile-bad scan-sim-rejects reset-sim-top-bad reset-sim-rejects
+
+gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top scan-sim-rejects reset-sim-rejects
+
+# $(call cell_models,FOLDER,NETLISTS) writes the models of the cells that the
+# netlists use into FOLDER/cells.v
+define cell_models
+	mkdir -p $(1)
+	python3 scripts/liberty_cells.py --lib $(CELL_LIBS) --netlist $(2) --out $(1)/cells.v
+endef
+
+# $(call simulate,FOLDER,TESTBENCH,TOP,FILES,DEFINES,PLUSARGS) runs one bench
+# and passes on exit 0 with its pass line
+define simulate
+	printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(4) $(5) tb/$(2).sv > $(1)/$(2).f
+	$(POPPY) sim -f $(1)/$(2).f --top $(3) $(SIM_OPTIONS) $(6) > $(1)/$(2).log 2>&1 \
+	  || { tail -20 $(1)/$(2).log; exit 1; }
+	cat $(1)/$(2).log
+endef
+
+scan-sim-tile: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py tb/scan_tb.sv
+	$(call cell_models,$(SIM)/tile,$(TILE_GATES))
+	python3 scripts/scan_chains.py --cells $(SIM)/tile/cells.v --netlist $(TILE_GATES) --top dpu_tile \
+	  --domain clk=0,1 --out $(SIM)/tile/chains.args
+	$(call simulate,$(SIM)/tile,scan_tb,scan_tb,$(TILE_GATES),,$$(cat $(SIM)/tile/chains.args))
+
+scan-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py scripts/scan_chains.py tb/scan_tb.sv
+	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
+	python3 scripts/scan_chains.py --cells $(SIM)/top/cells.v --netlist $(TOP_GATES) --top dpu_cluster \
+	  --domain cfg_clk=0 --domain clk=1 --tile $(TILE_GATES) --tile-domain clk=0,1 --tile-chains 2 \
+	  --out $(SIM)/top/chains.args
+	$(call simulate,$(SIM)/top,scan_tb,scan_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,$$(cat $(SIM)/top/chains.args))
+
+reset-sim-tile: $(TILE_GATES) scripts/liberty_cells.py tb/reset_tb.sv
+	$(call cell_models,$(SIM)/tile,$(TILE_GATES))
+	$(call simulate,$(SIM)/tile,reset_tb,reset_tb,$(TILE_GATES))
+
+reset-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/reset_tb.sv
+	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top,reset_tb,reset_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER)
+
+# a tile copy with the scan input of the register halfway along chain 0 left
+# open; its scan simulation has to fail
+scan-sim-tile-bad: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py scripts/netlist_fault.py tb/scan_tb.sv
+	$(call cell_models,$(SIM)/tile_bad,$(TILE_GATES))
+	python3 scripts/netlist_fault.py cut-scan --chain 0 --cells $(SIM)/tile_bad/cells.v --netlist $(TILE_GATES) \
+	  --top dpu_tile --out $(SIM)/tile_bad/dpu_tile.v
+	python3 scripts/scan_chains.py --cells $(SIM)/tile_bad/cells.v --netlist $(SIM)/tile_bad/dpu_tile.v --top dpu_tile \
+	  --domain clk=0,1 --out $(SIM)/tile_bad/chains.args
+	$(call simulate,$(SIM)/tile_bad,scan_tb,scan_tb,$(SIM)/tile_bad/dpu_tile.v,,$$(cat $(SIM)/tile_bad/chains.args))
+
+# a top copy in which the register behind op_ready loses its reset; its reset
+# simulation has to fail. The tile's control outputs are register pipelines of
+# its own idle inputs and settle without a reset, so the case is at the top.
+reset-sim-top-bad: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py scripts/netlist_fault.py tb/reset_tb.sv
+	$(call cell_models,$(SIM)/top_bad,$(TILE_GATES) $(TOP_GATES))
+	python3 scripts/netlist_fault.py drop-reset --output op_ready --reset-register 'u_rst_.*stage2.*' \
+	  --cells $(SIM)/top_bad/cells.v --netlist $(TOP_GATES) --top dpu_cluster --out $(SIM)/top_bad/dpu_cluster.v
+	$(call simulate,$(SIM)/top_bad,reset_tb,reset_tb,$(TILE_GATES) $(SIM)/top_bad/dpu_cluster.v,+define+CLUSTER)
+
+# each passes only when its bad case ends in exit 1 with the bench's failure
+scan-sim-rejects:
+	if $(MAKE) --no-print-directory scan-sim-tile-bad > $(SIM)/scan_bad.log 2>&1; then \
+	  echo "the scan simulation passed a chain with an open link"; exit 1; fi
+	grep -E "netlist_fault|SCAN FAIL|walking one" $(SIM)/scan_bad.log
+
+reset-sim-rejects:
+	if $(MAKE) --no-print-directory reset-sim-top-bad > $(SIM)/reset_bad.log 2>&1; then \
+	  echo "the reset simulation passed a control register without reset"; exit 1; fi
+	grep -E "netlist_fault|RESET FAIL" $(SIM)/reset_bad.log
+
+endif
