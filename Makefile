@@ -362,3 +362,5 @@ doc/figures/dpu_cluster_routed.png: $(TOP)/pnr/final.def flow/top_routed_picture
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/top_routed_picture.tcl > $(TOP)/pnr/picture.log 2>&1
 
 all: top-gds top-views
+
+include tools/sim.mk

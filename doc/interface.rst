@@ -667,25 +667,39 @@ edge of a domain's clock does not reach that domain.
 Scan chains
 -----------
 
-The chains do not mix clock domains and shift at 100 MHz.
+The chains do not mix clock domains and shift at 100 MHz. A domain's registers
+are split evenly over its chains, and the earlier chain takes the odd one.
+Every scan register drives the next from its inverted output, and so do the
+inverters that the layout leaves on some links, so a bit leaves a chain
+inverted when the chain holds an odd number of inversions. Lengths and
+polarities are those of the routed netlists of both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 50 12 24
 
    * - chain
      - registers
+     - length
+     - scan_out
    * - 0
      - ``cfg_clk`` registers of the top
+     - 49
+     - inverted
    * - 1
      - ``clk`` registers of the top
+     - 3,568
+     - as shifted in
    * - 2 + 2t + c
      - tile ``u_tile<t>`` chain c (t = 0 to 3, c = 0 or 1), so chains 2 and 3
        are in ``u_tile0`` and chains 8 and 9 in ``u_tile3``
+     - 1,493 (c = 0), 1,492 (c = 1)
+     - inverted (c = 0), as shifted in (c = 1)
 
 In the RTL the top's chains 0 and 1 are tied to 0 and the tile chains pass
-through the tiles, whose ``scan_out`` is tied to 0. The chains are inserted in
-synthesis.
+through the tiles, whose ``scan_out`` is tied to 0. The registers become scan
+registers after the floorplan, and the chains are stitched by location after
+global placement.
 
 Tiles and macros
 ----------------
