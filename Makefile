@@ -85,10 +85,10 @@ check-withdrawn: $(TILE)/synth/dpu_tile.v
 ci-flow: check-tile check-targets check-withdrawn early-tile
 
 # sign-off before routing
-early-tile: $(TILE)/pnr/placed.def
+early-tile: $(TILE)/pnr/placed.def macro-power
 	signoff run signoff/dpu_tile.toml --early $< --out build/signoff_early_tile
 
-early-top: $(TOP)/synth/dpu_cluster.v
+early-top: $(TOP)/synth/dpu_cluster.v views macro-power
 	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top
 
 picture: doc/figures/dpu_tile_placed.png
