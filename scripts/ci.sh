@@ -42,6 +42,11 @@ step top_early make early-top
 # the project's own checks, each on an input that it must reject
 step withdrawn_check_rejects make check-withdrawn-rejects
 step targets_check_rejects make check-targets-rejects
+step equivalence_rejects make equiv-tile-rejects
+step project_checks_reject make checks-rejects
+
+# the tile's gate-level scan shift and reset simulations
+step tile_scan_and_reset make scan-sim-tile reset-sim-tile scan-sim-rejects
 
 echo
 if [ "$failed" -ne 0 ]; then
