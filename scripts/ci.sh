@@ -29,8 +29,8 @@ step model_tests python3 -m pytest -q tests/model
 step vectors_current make vectors-check
 
 # function at both levels
-step tile_function signoff run signoff/dpu_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
-step top_function signoff run signoff/dpu_cluster.toml --only lock,design,bench,mutants --out build/ci/top_function
+step tile_function signoff run signoff/dpu_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile_function
+step top_function signoff run signoff/dpu_cluster.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
 # tile through global placement, its checks and its equivalence with the RTL
 step tile_flow make ci-flow
