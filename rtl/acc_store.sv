@@ -159,9 +159,19 @@ module acc_store
     end
   end
 
+  // The hazard checks start at the first reset and never judge the state that
+  // a register held before it. The flag has no other load, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // read port hazards
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checked) begin
       assert (!(switch_read && drain_read))
         else $error("drain read in a beat with a row-switch read");
       assert (parked_use == $past(switch1, 4))
@@ -171,7 +181,7 @@ module acc_store
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && checked) begin
         assert (!(read_enable[b] && write_enable[b] && read_row1[ADDR_BITS-1:0] == write_row7[ADDR_BITS-1:0]))
           else $error("read and write of one address in bank %0d", b);
       end

@@ -52,9 +52,19 @@ module wt_store
     );
   end
 
+  // The hazard checks start at the first reset and never judge the state that
+  // a register held before it. The flag has no other load, so synthesis drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked <= 1'b1;
+    end
+  end
+
   // a weight write and a chunk read never share a beat
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checked) begin
       assert (!(read && write))
         else $error("weight write and chunk read in one beat");
     end
