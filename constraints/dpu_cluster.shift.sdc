@@ -23,6 +23,12 @@ set_case_analysis 1 [get_ports scan_en]
 # reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive through a shift. With test_mode high
+# they reach the registers' synchronous resets directly, which a shift skips,
+# so they carry no transition to time in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
+
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -59,11 +65,6 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 5000 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
-# resets, bounded below
-set_input_delay {*}$core -max 5000 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$port -max 5000 [get_ports cfg_rst_n]
-set_input_delay {*}$port -min 0 [get_ports cfg_rst_n]
 
 # request, acknowledge and the held address and data cross between the clocks
 # through two-register synchronizers or qualified capture. each crossing is held
@@ -75,8 +76,3 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # hold between the asynchronous clocks has no meaning, the synchronizers cover it
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-
-# both resets are asserted asynchronously and released through reset_sync in
-# their own domain, so they get a bound and no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
