@@ -1,0 +1,56 @@
+# flat timing across the hierarchy in laypnr, included at the end of the root
+# Makefile; every corner and level runs in a session of its own
+
+FLAT := build/flat_timing
+FLAT_CORNERS ?= SS TT FF
+TILE_SIGNOFF ?= build/signoff_tile
+TOP_SIGNOFF ?= build/signoff_top
+TILE_COPIES := u_tile0 u_tile1 u_tile2 u_tile3
+
+# each level's sign-off run where it wrote its layout and parasitics, else the
+# level's own routed netlist and extraction
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+FLAT_TOP_NETLIST := $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.v) $(TOP)/pnr/final.v)
+FLAT_TILE_NETLIST := $(firstword $(wildcard $(TILE_SIGNOFF)/layout/final.v) $(TILE_VIEWS)/dpu_tile.v)
+flat_top_spef = $(firstword $(wildcard $(TOP_SIGNOFF)/parasitics/$(1).spef) $(TOP_VIEWS)/dpu_cluster_$(call lower,$(1)).spef)
+flat_tile_spef = $(firstword $(wildcard $(TILE_SIGNOFF)/parasitics/$(1).spef) $(TILE_VIEWS)/dpu_tile_$(call lower,$(1)).spef)
+flat_tile_view = $(TILE_VIEWS)/dpu_tile$(if $(filter SS,$(1)),,_$(call lower,$(1))).lib
+flat_tile_spefs = $(foreach tile,$(TILE_COPIES),$(tile) $(call flat_tile_spef,$(1)))
+
+# $(call flat_session,MODE,CORNER,OUT,TILE_SPEFS) times one level or the flat
+# design, prints its figures and fails where flat slack is negative
+define flat_session
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_MACROS=build/macros/dpu_tile.macros \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SDC=constraints/dpu_cluster.func.sdc \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) FLAT_TILE_SDC=constraints/dpu_tile.func.sdc \
+	FLAT_TILE_SPEFS="$(4)" FLAT_TILE_VIEW=$(call flat_tile_view,$(2)) \
+	FLAT_TOP_RESULT=$(TOP_SIGNOFF)/report.json FLAT_TILE_RESULT=$(TILE_SIGNOFF)/report.json \
+	$(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
+	status=$$?; grep -E "^($(1) |Error)" $(3)/$(1)_$(2).log; exit $$status
+endef
+
+FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,tile top flat,flat-$(mode)-$(corner)))
+
+.PHONY: flat-timing flat-timing-bad flat-timing-rejects $(FLAT_SESSIONS)
+
+flat-timing:
+	@echo "top: $(FLAT_TOP_NETLIST) $(call flat_top_spef,SS)"
+	@echo "tile: $(FLAT_TILE_NETLIST) $(call flat_tile_spef,SS)"
+	$(MAKE) --no-print-directory -k $(FLAT_SESSIONS)
+
+$(FLAT_SESSIONS): flat-%:
+	mkdir -p $(FLAT)
+	$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT),$(call flat_tile_spefs,$(word 2,$(subst -, ,$*))))
+
+# u_tile2 with its clk net at five times the resistance and capacitance, which
+# clocks its registers about 120 ps late at FF; flat hold into it has to fail
+FLAT_BAD := build/flat_timing_bad
+
+flat-timing-bad:
+	mkdir -p $(FLAT_BAD)
+	python3 scripts/scale_spef.py --net clk --factor 5 --out $(FLAT_BAD)/dpu_tile_FF.spef $(call flat_tile_spef,FF)
+	$(call flat_session,flat,FF,$(FLAT_BAD),$(subst u_tile2 $(call flat_tile_spef,FF),u_tile2 $(FLAT_BAD)/dpu_tile_FF.spef,$(call flat_tile_spefs,FF)))
+
+flat-timing-rejects:
+	! $(MAKE) --no-print-directory flat-timing-bad > $(FLAT_BAD).log 2>&1
+	grep "^flat FF: FAIL" $(FLAT_BAD).log
