@@ -364,3 +364,4 @@ doc/figures/dpu_cluster_routed.png: $(TOP)/pnr/final.def flow/top_routed_picture
 all: top-gds top-views
 
 include tools/sim.mk
+include tools/flat.mk

@@ -1,0 +1,148 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out $::env(FLAT_OUT)
+file mkdir $out
+set started [clock seconds]
+
+# cells and memories at this corner alone
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
+}
+set macro_list [open $::env(FLAT_MACROS)]
+foreach line [split [string trim [read $macro_list]] "\n"] {
+  read_liberty [lindex $line 2]
+}
+close $macro_list
+
+# flat: both routed netlists, each tile copy linked to the tile's own netlist
+# and parasitics. top and tile time each level alone in this same timer, the
+# top with the tile's view at this corner as its own sign-off reads it.
+if {$mode eq "tile"} {
+  read_verilog $::env(FLAT_TILE_NETLIST)
+  link_design dpu_tile
+  read_spef $::env(FLAT_TILE_SPEF)
+  set sdc $::env(FLAT_TILE_SDC)
+} else {
+  if {$mode eq "top"} {
+    read_liberty $::env(FLAT_TILE_VIEW)
+  } else {
+    read_verilog $::env(FLAT_TILE_NETLIST)
+  }
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design -hier dpu_cluster
+  read_spef $::env(FLAT_TOP_SPEF)
+  if {$mode eq "flat"} {
+    dict for {tile spef} $::env(FLAT_TILE_SPEFS) {
+      read_spef -path $tile $spef
+    }
+  }
+  set sdc $::env(FLAT_SDC)
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+report_parasitic_annotation
+
+# registers and boundary pins of each tile copy, and the top's registers
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == dpu_tile" *] {get_full_name $cell}]]
+set top_registers {}
+set tile_registers {}
+foreach cell [all_registers -cells] {
+  if {[string match u_tile*/* [get_full_name $cell]]} {
+    lappend tile_registers $cell
+  } else {
+    lappend top_registers $cell
+  }
+}
+foreach tile $tiles {
+  set inputs($tile) [get_pins -of_objects [get_cells $tile] -filter "direction == input && name != clk"]
+  set outputs($tile) [get_pins -of_objects [get_cells $tile] -filter "direction == output"]
+}
+set tile_inputs [concat {*}[lmap tile $tiles {set inputs($tile)}]]
+set tile_outputs [concat {*}[lmap tile $tiles {set outputs($tile)}]]
+
+# worst slack, total negative slack and failing endpoints of a set of paths
+proc summary {delay args} {
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  list $worst $total $failing
+}
+
+proc ps {value} {
+  if {$value eq ""} {
+    return none
+  }
+  format %+.1f $value
+}
+
+# a figure of a level's sign-off report, in ps
+proc signoff_figure {report name} {
+  if {![file exists $report]} {
+    return ""
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp "\"$name\": (\[-0-9.eE+\]+)" $text -> value]} {
+    return ""
+  }
+  expr {$value * 1000.0}
+}
+
+set failed 0
+set name [string tolower $corner]
+foreach {check delay} {setup max hold min} {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  set figure ${check}_slack_func_${corner}_ns
+  puts [format "%s %s %s: wns %s ps, tns %.1f ps; sign-off top %s ps, tile %s ps" $mode $corner $check \
+    [ps $worst] $total [ps [signoff_figure $::env(FLAT_TOP_RESULT) $figure]] \
+    [ps [signoff_figure $::env(FLAT_TILE_RESULT) $figure]]]
+  if {$mode eq "flat" && $worst < 0} {
+    set failed 1
+  }
+  if {$mode eq "tile"} {
+    continue
+  }
+
+  set paths(into) [list -from $top_registers -through $tile_inputs]
+  set paths(out) [list -through $tile_outputs -to $top_registers]
+  set paths(inside) [list -from $tile_registers -to $tile_registers]
+  foreach group [expr {$mode eq "flat" ? {into out inside} : {into out}}] {
+    lassign [summary $delay {*}$paths($group)] worst total failing
+    puts [format "%s %s %s %s tiles: wns %s ps, tns %.1f ps, %d failing" \
+      $mode $corner $check $group [ps $worst] $total $failing]
+  }
+  foreach tile $tiles {
+    puts [format "%s %s %s %s: into %s ps, out %s ps" $mode $corner $check $tile \
+      [ps [lindex [summary $delay -from $top_registers -through $inputs($tile)] 0]] \
+      [ps [lindex [summary $delay -through $outputs($tile) -to $top_registers] 0]]]
+  }
+
+  set report $out/${mode}_${name}_$check.rpt
+  report_checks -path_delay $delay {*}$paths(into) -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay $delay {*}$paths(out) -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+}
+
+puts [format "%s %s: %s in %d s" $mode $corner [expr {$failed ? "FAIL" : "PASS"}] [expr {[clock seconds] - $started}]]
+if {$failed} {
+  exit 1
+}

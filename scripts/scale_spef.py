@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copy a SPEF file with the resistance and capacitance of some nets scaled")
+    parser.add_argument("--net", action="append", required=True, help="net name, as the SPEF gives it")
+    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("spef")
+    args = parser.parse_args()
+
+    wanted = set(args.net)
+    mapped = set(wanted)
+    scaled = set()
+    section = None
+    inside = False
+    with open(args.spef) as source, open(args.out, "w") as target:
+        for line in source:
+            fields = line.split()
+            if fields and fields[0].startswith("*") and not fields[0][1:].isdigit():
+                keyword = fields[0]
+                if keyword == "*NAME_MAP":
+                    section = "map"
+                elif keyword == "*D_NET":
+                    inside = fields[1] in mapped
+                    if inside:
+                        scaled.add(fields[1])
+                        fields[2] = f"{float(fields[2]) * args.factor:.6g}"
+                        line = " ".join(fields) + "\n"
+                    section = None
+                elif keyword in ("*CAP", "*RES"):
+                    section = keyword
+                elif keyword == "*END":
+                    inside = False
+                    section = None
+                elif keyword != "*CONN":
+                    section = None if section == "map" else section
+            elif section == "map" and len(fields) == 2 and fields[1] in wanted:
+                mapped.add(fields[0])
+            elif inside and section in ("*CAP", "*RES") and len(fields) >= 3:
+                fields[-1] = f"{float(fields[-1]) * args.factor:.6g}"
+                line = " ".join(fields) + "\n"
+            target.write(line)
+
+    if not scaled:
+        sys.exit(f"no net of {', '.join(sorted(wanted))} in {args.spef}")
+    print(f"scaled {len(scaled)} net(s) by {args.factor:g} into {args.out}")
+
+
+if __name__ == "__main__":
+    main()
