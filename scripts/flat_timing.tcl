@@ -52,7 +52,7 @@ set tiles [lsort [lmap cell [get_cells -filter "ref_name == dpu_tile" *] {get_fu
 set top_registers {}
 set tile_registers {}
 foreach cell [all_registers -cells] {
-  if {[string match u_tile*/* [get_full_name $cell]]} {
+  if {$mode eq "tile" || [string match u_tile*/* [get_full_name $cell]]} {
     lappend tile_registers $cell
   } else {
     lappend top_registers $cell
@@ -116,14 +116,12 @@ foreach {check delay} {setup max hold min} {
   if {$mode eq "flat" && $worst < 0} {
     set failed 1
   }
-  if {$mode eq "tile"} {
-    continue
-  }
 
   set paths(into) [list -from $top_registers -through $tile_inputs]
   set paths(out) [list -through $tile_outputs -to $top_registers]
   set paths(inside) [list -from $tile_registers -to $tile_registers]
-  foreach group [expr {$mode eq "flat" ? {into out inside} : {into out}}] {
+  set groups [dict get {flat {into out inside} top {into out} tile inside} $mode]
+  foreach group $groups {
     lassign [summary $delay {*}$paths($group)] worst total failing
     puts [format "%s %s %s %s tiles: wns %s ps, tns %.1f ps, %d failing" \
       $mode $corner $check $group [ps $worst] $total $failing]
@@ -135,10 +133,11 @@ foreach {check delay} {setup max hold min} {
   }
 
   set report $out/${mode}_${name}_$check.rpt
-  report_checks -path_delay $delay {*}$paths(into) -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $report
-  report_checks -path_delay $delay {*}$paths(out) -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $report
+  file delete $report
+  foreach group $groups {
+    report_checks -path_delay $delay {*}$paths($group) -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $report
+  }
   report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 }
 
