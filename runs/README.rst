@@ -23,6 +23,8 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (func)   FAIL
 003 top      the same run   -4,730   -3.08e6  +6.6     0         0      2,485
     (shift)
+004 cluster  flat timing,   +47.8    0        +0.7     n/a       n/a    n/a
+    (flat)   PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
