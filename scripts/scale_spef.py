@@ -20,24 +20,16 @@ def main():
         for line in source:
             fields = line.split()
             if fields and fields[0].startswith("*") and not fields[0][1:].isdigit():
-                keyword = fields[0]
-                if keyword == "*NAME_MAP":
-                    section = "map"
-                elif keyword == "*D_NET":
+                section = fields[0]
+                if section == "*D_NET":
                     inside = fields[1] in mapped
                     if inside:
                         scaled.add(fields[1])
                         fields[2] = f"{float(fields[2]) * args.factor:.6g}"
                         line = " ".join(fields) + "\n"
-                    section = None
-                elif keyword in ("*CAP", "*RES"):
-                    section = keyword
-                elif keyword == "*END":
+                elif section == "*END":
                     inside = False
-                    section = None
-                elif keyword != "*CONN":
-                    section = None if section == "map" else section
-            elif section == "map" and len(fields) == 2 and fields[1] in wanted:
+            elif section == "*NAME_MAP" and len(fields) == 2 and fields[1] in wanted:
                 mapped.add(fields[0])
             elif inside and section in ("*CAP", "*RES") and len(fields) >= 3:
                 fields[-1] = f"{float(fields[-1]) * args.factor:.6g}"
