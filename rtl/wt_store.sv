@@ -52,12 +52,16 @@ module wt_store
     );
   end
 
-  // The hazard checks start at the first reset and never judge the state that
-  // a register held before it. The flag has no other load, so synthesis drops it.
+  // The hazard checks start at a reset and never judge the state that a
+  // register held before it, either at power-up or after a scan shift, which
+  // leaves arbitrary values behind. The flag has no other load, so synthesis
+  // drops it.
   logic checked = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (scan_en) begin
+      checked <= 1'b0;
+    end else if (rst) begin
       checked <= 1'b1;
     end
   end
