@@ -1,5 +1,8 @@
 include tools/flow.mk
 
+# a stage is redone when its inputs change in content, not in date
+RESTAMP := $(shell python3 scripts/restamp.py)
+
 TILE := build/dpu_tile
 TOP := build/dpu_cluster
 
