@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Every finding
 below was fixed in the plan, and the specification and interface documents
 describe the fixed design. Bench runs are named as selected with
-``+test=NAME``, and items marked planned have not been run yet.
+``+test=NAME``, and sign-off checks by their own names.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ describe the fixed design. Bench runs are named as selected with
      - Own models with the Liberty pins, plain overwrite and X when a read
        and a write meet on one address. The write mask is tied to all ones.
      - short_rows (KC = 1, a write-back and a read of another row of the
-       same bank in one cycle), sign-off gatesim of both levels (planned)
+       same bank in one cycle), sign-off gatesim of both levels
    * - R4
      - high
      - A row-banked double buffer fills its first bank in 256 cycles, and
@@ -62,8 +62,8 @@ describe the fixed design. Bench runs are named as selected with
        and the read data. The host then reads 0, or the access runs twice.
      - An access acknowledged on the core side completes with its data, and
        the core reset only holds off new requests.
-     - reset_core (``rst_n`` edge swept across every ``clk`` cycle of a read
-       and a write, access in the first cycle after the reset), reset_cfg,
+     - reset_cfg (``rst_n`` edge swept across every ``clk`` cycle of a read
+       and a write, access in the first cycle after the reset), reset_core,
        regs
    * - R6
      - high
@@ -73,7 +73,9 @@ describe the fixed design. Bench runs are named as selected with
        beats after the reset.
      - Reset opens every clock gate.
      - reset_core (reset while ``res_ready`` is low with sums queued, no
-       control output unknown after the reset), sign-off gatesim (planned)
+       control output unknown after the reset), sign-off gatesim, the
+       four-state reset simulation of both netlists (``make reset-sim-tile
+       reset-sim-top``)
    * - R7
      - medium
      - +0 activations against negative weights give -0 products, for which
@@ -91,8 +93,8 @@ describe the fixed design. Bench runs are named as selected with
      - The sources are the points where M9 straps pass under each 16 um pad,
        and the M8 and M9 straps are close enough that several cross every
        pad.
-     - sign-off ir at the top and the tile (planned), with the sum of both
-       drops held to 2%
+     - sign-off ir at the top and the tile, with the sum of both drops held
+       to 2% (``make check-ir-sum``)
    * - R9
      - high
      - The placeholder Liberty charges 1.345 pJ on each edge of each macro
@@ -101,8 +103,8 @@ describe the fixed design. Bench runs are named as selected with
      - The stated figures are the whole power of a macro. The build strips
        internal power from a run-time copy of the macros' Liberty, and macro
        clocks are gated with their enables.
-     - sign-off power at each level (planned), macro share checked against
-       4 and 3 mW per instance
+     - sign-off power at each level, macro share checked against 4 and
+       3 mW per instance in the run records
    * - R10
      - medium
      - Every top-to-tile wire runs register to register. In a stock tree the
@@ -112,8 +114,8 @@ describe the fixed design. Bench runs are named as selected with
      - The top's tree reaches each tile's ``clk`` pin early by the tile's own
        insertion delay at each corner. The residual skew and the hold buffers
        are budgeted in the specification.
-     - slack at FF (flat timing, planned with the first full pass), with the
-       top's hold-buffer count
+     - flat timing across the hierarchy at FF (``make flat-timing``), with
+       the top's hold-buffer count in its run record
 
 A later change of the architecture is reviewed in the same way and added to
 this table.
