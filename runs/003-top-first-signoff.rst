@@ -1,5 +1,5 @@
-First sign-off of the routed cluster
-====================================
+Sign-off of the routed cluster
+==============================
 
 The cluster was taken from its placed database through the clock tree,
 routing on M2 to M7, fill and extraction to GDS with the routed tile merged
@@ -7,8 +7,11 @@ into each of its four instances (``make top-cts top-route top-finish top-gds
 top-views``), and the whole sign-off was run on it (``signoff run
 signoff/dpu_cluster.toml --out build/signoff_top --record``). The tile's own
 run, which the check ``levels`` reads, was made beforehand on the same GDS in
-its default place (``--out build/signoff/dpu_tile``) and passed. The top's run
-failed two checks, both on causes outside the layout.
+its default place (``--out build/signoff/dpu_tile``) and passed. The first run
+of the top failed two checks, both on causes outside the layout. After the
+shift constraints and the tile's assertions were mended, the tile and the top
+were rebuilt with the same layouts, the tile passed again, and the final run
+(``--out build/signoff_top_final3 --record``) gave SIGNOFF PASS.
 
 Clock tree
 ----------
@@ -68,16 +71,22 @@ pads of both rails are 16 um wide on 40 um square arrays, each offset by half
 a pitch from the other and centred on the die, which gives 60 pads a rail,
 each over three straps of its own rail. With a single point on each strap at
 the pad's centre the drop was 1.54% (VDD) and 1.56% (VSS), over the top's 1.5%.
-That point is one 1.2 um square of M9, so nearly all of a strap's current
-crowded into it. A pad touches each strap along the whole 14.8 um that lies
-under it, and five points spread over that length read 0.48% and 0.61%.
+That point is one 1.2 um square of M9, so all of a strap's current crowded
+into it. A pad touches each strap along the whole 14.8 um that lies under it,
+and five points spread over that length read 1.32% and 1.36%. The worst point
+stays at the tiles' M6 supply pins, where each tile's 42.48 mW enters.
 
 ::
 
   fail drop/VDD: 1.5434 % (at most 1.5), 10.8 mV at u_tile1 (150.984, 161.547)
   fail drop/VSS: 1.5624 % (at most 1.5), 10.9 mV at u_tile2 (250.344, 161.163)
-  pass drop/VDD: 0.47543 % (at most 1.5), 3.33 mV at u_res_buf.u_even.u_mem (233.108, 23.328)
-  pass drop/VSS: 0.60657 % (at most 1.5), 4.25 mV at u_act_buf.u_even_hi.u_mem (168.254, 22.944)
+  pass drop/VDD: 1.3181 % (at most 1.5), 9.23 mV at u_tile1 (150.984, 161.547)
+  pass drop/VSS: 1.364 % (at most 1.5), 9.55 mV at u_tile2 (250.344, 161.163)
+
+A run of ``ir`` alone had read 0.48% and 0.61% with the five points. The
+tile's own run was being written again at that time, so that run left the
+tiles' power out, and its figures do not stand. With the tile's 0.46% the two
+levels drop 1.82% on VDD, within the 2% of the specification.
 
 Each tile counts with the 42.48 mW of its own run, and the top's macros read
 Liberty copies without internal power, so the cluster takes 202.5 mW on the
@@ -86,7 +95,7 @@ workload, 194.1 mW of it in macros and tiles.
 Sign-off
 --------
 
-::
+The first run failed these checks::
 
   FAIL  slack        36 of 42 items passed
         fail setup/shift/SS: -4.7301 ns (at least 0), rst_n to u_bcast.tile_bc_chunk[18]$_SDFF_PP0_/D; 675 of 8842 endpoints miss
@@ -96,30 +105,44 @@ Sign-off
 
 In the shift mode both resets get the 5 ns input delay that the specification
 sets for every port, and also the 1.176 ns ``set_max_delay`` that bounds them
-in the functional mode, so no layout can meet that bound. Dropping the bound
+in the functional mode, so no layout could meet that bound. Dropping the bound
 alone was tried and left 35 setup endpoints (``cfg_rst_n`` into the core side
 of the register port, under the 1.176 ns bound between the clocks) and four
 removal misses of 19 to 26 ps at the reset synchronizers, whose hold was never
-repaired because the layout runs on the functional constraints. The shift
-constraints were left as they are, and the miss stands in the pending list.
+repaired because the layout runs on the functional constraints. That change
+was not kept.
 
-The gate-level runs fail at 1 ns, before any reset has acted. They start the
+The gate-level runs failed at 1 ns, before any reset had acted. They start the
 netlist's registers and the tile's RTL (including its registered reset) at
 random, so a tile can be out of reset while the top's random registers raise a
 weight write and a chunk read together, which the assertion in ``wt_store``
-rejects. The RTL runs pass, and the same runs fail on the synthesized netlist,
-so the layout is not the cause.
+rejects. The RTL runs passed, and the same runs failed on the synthesized
+netlist, so the layout was not the cause.
 
-The deck found no marker in a judged rule on 214 of the die's 1,066 windows,
-and the check ``levels`` found the tile's passing run on the same GDS::
+In the same run the deck found no marker in a judged rule on 214 of the die's
+1,066 windows, and the check ``levels`` found the tile's passing run on the
+same GDS::
 
   PASS  drc          3 of 3 items passed, 720 s
         note: 158362 markers lie in 16 rules that stock blocks break too, and are not judged
   PASS  levels       1 of 1 items passed, 0 s
   SIGNOFF FAIL dpu_cluster (not signed off): 27 passed; failed: gatesim, slack
 
-Both misses now stand in the pending list with their figures, and a run of
-those two checks reads them as open.
+Both misses stood in the pending list with their figures until they were
+mended outside the layout. The shift constraints now hold both resets
+inactive by case analysis, since the tester keeps them so through a shift. The
+tile's hazard checks are armed by the first reset and disarmed through a scan
+shift, which scrambles the registers that drive the tile in the core-reset run
+(the last run to fail, on the final netlist alone, at 15.958 us). Synthesis
+drops the flag, so both levels were rebuilt with the same netlists and
+layouts. The final run::
+
+  PASS  slack        39 of 39 items passed
+  PASS  gatesim      20 of 20 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS dpu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``crossings`` first failed on 1,479 unlisted crossings, and ``structure`` on
 the unread ``cfg_wdata[31:8]``. Both now pass with the crossings listed by
@@ -127,20 +150,20 @@ scheme (reset, synchronizer, qualified capture, and the test bypass of the
 reset synchronizers) and the unread bits allowed.
 
 =========================== ============ ============ ============
-Figure                      SS           TT           FF
+Figure (final run)          SS           TT           FF
 =========================== ============ ============ ============
 Setup slack, func           +151.9 ps    +317.1 ps    +389.5 ps
 Hold slack, func            +29.1 ps     +15.2 ps     +6.6 ps
-Setup slack, shift          -4,730 ps    -4,473 ps    -4,344 ps
+Setup slack, shift          +468.7 ps    +691.6 ps    +809.7 ps
 Mean clock arrival, clk     347.6 ps     255.2 ps     203.8 ps
 Port register skew, clk     11.4 ps      10.7 ps      10.3 ps
 =========================== ============ ============ ============
 
-The functional mode has no failing path at any corner, so its TNS is 0. In
-the shift mode 675 setup endpoints miss by 3,082 ns in all at SS. The die is
-401.3 x 250.8 um (100,665 um2) and the strip's core 27,977 um2. The top has
-16,546 placed cells (2,485 um2 without fill and taps) and 275,856 um of
-signal wire.
+No path fails at any corner in either mode, so every TNS is 0. In the first
+run the shift mode missed setup by 4,730 ps at SS on 675 endpoints (3,082 ns
+in all). The die is 401.3 x 250.8 um (100,665 um2) and the strip's core
+27,977 um2. The top has 16,546 placed cells (2,485 um2 without fill and taps)
+and 275,856 um of signal wire.
 
 Not checked: flat timing across the hierarchy, which the specification names
 for the top-to-tile hold, was not run. The top is timed by the tile's views,

@@ -19,10 +19,10 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
              placement                        (ideal)
 002 top      global         +46.5    0        -7       n/a       n/a    2,124
              placement                        (ideal)
+003 top      GDS, sign-off  -4,730   -3.08e6  +6.6     0         0      2,485
+    (first)  FAIL
 003 top      GDS, sign-off  +151.9   0        +6.6     0         0      2,485
-    (func)   FAIL
-003 top      the same run   -4,730   -3.08e6  +6.6     0         0      2,485
-    (shift)
+    (final)  PASS
 004 cluster  flat timing,   +47.8    0        +0.7     n/a       n/a    n/a
     (flat)   PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========

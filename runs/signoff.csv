@@ -3,15 +3,15 @@ dpu_cluster,bench_pass_cycles,32813
 dpu_cluster,cell_area_um2,2484.93
 dpu_cluster,core_area_um2,27977.2
 dpu_cluster,die_area_um2,100665
-dpu_cluster,excepted_endpoints,3466
+dpu_cluster,excepted_endpoints,2072
 dpu_cluster,exceptions,16
 dpu_cluster,hold_slack_ns,0.0066
 dpu_cluster,max_delays_ns,1.176
 dpu_cluster,period_ns,1.176
 dpu_cluster,power_mw,202.477
-dpu_cluster,setup_slack_ns,-4.73007
+dpu_cluster,setup_slack_ns,0.151854
 dpu_cluster,synth_cells,10079
-dpu_cluster,timed_endpoints,18045
+dpu_cluster,timed_endpoints,18034
 dpu_cluster,wire_length_um,275856
 dpu_tile,bench_pass_cycles,32813
 dpu_tile,cell_area_um2,2605.17
