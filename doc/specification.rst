@@ -702,16 +702,17 @@ of the cluster.
 
 The first synthesis of the full-size RTL gave these counts.
 
-========================= ============ ============== ================
-Level                     Synthesized  Placed cells   Estimate
-                          cells        (no taps)
-========================= ============ ============== ================
-``dpu_tile``, each        14,778       16,046         about 26,000
-``dpu_cluster``, own      10,257       12,414         about 14,000
-cluster with four tiles   69,369       76,598         about 118,000
-========================= ============ ============== ================
+========================= ============ ============== ============ ================
+Level                     Synthesized  Placed cells   Routed       Estimate
+                          cells        (no taps)      cells
+========================= ============ ============== ============ ================
+``dpu_tile``, each        14,778       16,046         18,067       about 26,000
+``dpu_cluster``, own      10,257       12,414         16,546       about 14,000
+cluster with four tiles   69,369       76,598         88,814       about 118,000
+========================= ============ ============== ============ ================
 
-The design is about 35% below the estimate after placement. ``COLUMNS = 3``
+The routed design is about 25% below the estimate, counting the clock trees,
+the hold buffers and the repair that routing added. ``COLUMNS = 3``
 would come nearer in cells but would need six weight macros and ten
 accumulator macros in each tile, against the requirements' 46 macros, so
 ``COLUMNS = 2`` is kept and the shortfall is recorded here rather than made up.
@@ -722,4 +723,6 @@ utilization stays below 53% within an aspect of 1:2 (see the tile floorplan).
 Freeze
 ======
 
-The RTL is not frozen yet.
+The RTL is frozen at commit ``1657132``, after both levels passed their whole
+sign-off on it. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is made as an ECO on the frozen design.
