@@ -165,8 +165,8 @@ in all). The die is 401.3 x 250.8 um (100,665 um2) and the strip's core
 27,977 um2. The top has 16,546 placed cells (2,485 um2 without fill and taps)
 and 275,856 um of signal wire.
 
-Not checked: flat timing across the hierarchy, which the specification names
-for the top-to-tile hold, was not run. The top is timed by the tile's views,
-so the 6.1 ps of hold left inside the tile is the margin for it. Macro timing
+The top is timed here by the tile's views. Flat timing across the hierarchy,
+which the specification names for the top-to-tile hold, was run afterwards on
+these layouts and passes at every corner (``004-flat-timing.rst``). Macro timing
 and power rest on the kit's typical-only placeholder views, so every figure
 that touches a macro is an estimate.
