@@ -3,7 +3,7 @@
 
 FLAT := build/flat_timing
 FLAT_CORNERS ?= SS TT FF
-TILE_SIGNOFF ?= build/signoff_tile
+TILE_SIGNOFF ?= build/signoff/dpu_tile
 TOP_SIGNOFF ?= build/signoff_top
 TILE_COPIES := u_tile0 u_tile1 u_tile2 u_tile3
 
