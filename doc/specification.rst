@@ -706,9 +706,9 @@ The first synthesis of the full-size RTL gave these counts.
 Level                     Synthesized  Placed cells   Routed       Estimate
                           cells        (no taps)      cells
 ========================= ============ ============== ============ ================
-``dpu_tile``, each        14,778       16,046         18,067       about 26,000
-``dpu_cluster``, own      10,257       12,414         16,546       about 14,000
-cluster with four tiles   69,369       76,598         88,814       about 118,000
+``dpu_tile``, each        14,778       16,046         18,210       about 26,000
+``dpu_cluster``, own      10,257       12,414         16,731       about 14,000
+cluster with four tiles   69,369       76,598         89,571       about 118,000
 ========================= ============ ============== ============ ================
 
 The routed design is about 25% below the estimate, counting the clock trees,

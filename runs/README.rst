@@ -25,6 +25,12 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (final)  PASS
 004 cluster  flat timing,   +47.8    0        +0.7     n/a       n/a    n/a
     (flat)   PASS
+006 dpu_tile GDS, sign-off  +56.0    0        +7.8     0         0      2,615
+    (clean)  PASS
+006 top      GDS, sign-off  +131.3   0        +7.4     0         0      2,498
+    (clean)  PASS
+006 cluster  flat timing,   +48.5    0        +4.5     n/a       n/a    n/a
+    (clean)  PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
