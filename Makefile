@@ -98,8 +98,8 @@ picture: doc/figures/dpu_tile_placed.png
 
 doc/figures/dpu_tile_placed.png: $(TILE)/pnr/placed.def scripts/picture.tcl
 	mkdir -p $(@D)
-	FLOW_LEVEL=dpu_tile FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl
+	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=placed FLOW_STRAPS=M6 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1
 
 clean:
 	rm -rf $(TILE) $(TOP) build/macros
@@ -178,10 +178,10 @@ top-early: $(TOP)/pnr/placed.def
 
 top-picture: doc/figures/dpu_cluster_placed.png
 
-doc/figures/dpu_cluster_placed.png: $(TOP)/pnr/placed.def flow/top_picture.tcl $(TOP)/pnr/dpu_cluster.macros
+doc/figures/dpu_cluster_placed.png: $(TOP)/pnr/placed.def scripts/picture.tcl $(TOP)/pnr/dpu_cluster.macros
 	mkdir -p $(@D)
-	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/top_picture.tcl
+	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=placed FLOW_STRAPS=M7 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TOP)/pnr/picture.log 2>&1
 
 # continuous integration
 
@@ -216,9 +216,11 @@ check-withdrawn-rejects:
 
 .PHONY: cts route finish gds macro-power signoff-tile routed-picture
 
-# clock tree and later stages repair at the slow and the fast corner together
+# Clock tree and later stages repair at the slow and the fast corner together.
+# The setting is private, so that the stages before them read the same corners
+# whichever target builds them.
 BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/7_final.odb
-$(BACK_END): export FLOW_CORNERS = SS FF
+$(BACK_END): private export FLOW_CORNERS = SS FF
 
 cts: $(TILE)/pnr/5_cts.odb
 
@@ -269,7 +271,7 @@ routed-picture: doc/figures/dpu_tile_routed.png
 
 doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 	mkdir -p $(@D)
-	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
+	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1
 
 # top back end
@@ -279,7 +281,10 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
 TOP_BACK_END := $(TOP)/pnr/5_cts.odb $(TOP)/pnr/6_route.odb $(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v
-$(TOP_BACK_END): export FLOW_CORNERS = SS FF
+$(TOP_BACK_END): private export FLOW_CORNERS = SS FF
+
+# the top is placed with the tile's fast view beside its slow one
+$(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def: private export FLOW_CORNERS = SS FF
 
 top-cts: $(TOP)/pnr/5_cts.odb
 
@@ -359,10 +364,10 @@ signoff-top: $(TOP)/pnr/final.def $(TOP_GDS) $(MACRO_POWER)/fakeram_256x64.lib
 
 top-routed-picture: doc/figures/dpu_cluster_routed.png
 
-doc/figures/dpu_cluster_routed.png: $(TOP)/pnr/final.def flow/top_routed_picture.tcl $(TOP)/pnr/dpu_cluster.macros
+doc/figures/dpu_cluster_routed.png: $(TOP)/pnr/final.def scripts/picture.tcl $(TOP)/pnr/dpu_cluster.macros
 	mkdir -p $(@D)
-	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/top_routed_picture.tcl > $(TOP)/pnr/picture.log 2>&1
+	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=routed \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TOP)/pnr/picture.log 2>&1
 
 all: top-gds top-views
 

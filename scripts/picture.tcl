@@ -11,4 +11,21 @@ foreach line [split [string trim [read $macro_list]] "\n"] {
 close $macro_list
 read_def $::env(FLOW_DEF)
 
-save_image -resolution 0.1 $::env(FLOW_IMAGE)
+# A placed picture shows the cells under the top straps, with the rails and
+# the M8 and M9 mesh hidden. A routed one shows the signal wires, with the
+# supply nets and the fill hidden.
+proc draw {image view} {
+  gui::fit
+  if {$view eq "placed"} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/$::env(FLOW_STRAPS)" visible true
+  } else {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
+  save_image -resolution 0.25 $image
+}
+
+# display settings act only in a window, so the picture is drawn in one
+gui::show [list draw $::env(FLOW_IMAGE) $::env(FLOW_VIEW)] false
