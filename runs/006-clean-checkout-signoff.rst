@@ -52,6 +52,15 @@ project's checks on the clean build:
 The scan shift simulation passed through all 10 chains of the cluster and the
 2 of the tile, and the four-state reset simulation of both netlists passed.
 
-Not checked: the clean build was made once. That the working build's tile
-differed was found by the record check, and the cause was narrowed to the
-placement step, not to a single change of script.
+A second ``make signoff`` in a clean clone of commit ``61dc803`` gave SIGNOFF
+PASS at both levels, with ``record`` passing against these figures, and every
+project check passed::
+
+  SIGNOFF PASS dpu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS dpu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not checked: which change of script left the working build's tile placement
+stale was not traced. A later look found that the back end's two-corner
+setting reached the placement when the clock-tree stage built it, so the
+placement depended on the target that started the build. That setting is now
+private to the back end.
