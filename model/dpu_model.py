@@ -32,6 +32,13 @@ def full_add(x, y, z, width):
     return total, carry
 
 
+def shift_out(word, distance):
+    # shift right, and return the last bit shifted out, a sign bit beyond the word
+    if distance == 0:
+        return word, 0
+    return word >> distance, (word >> (distance - 1)) & 1
+
+
 def fold(sum_word, carry_word, width):
     low = (1 << (width - 2)) - 1
     top = ((sum_word >> (width - 2)) + (carry_word >> (width - 2))) & 3
@@ -205,25 +212,26 @@ def accumulate(record, chunk):
     assert sum_value + carry_word == record.value, "redundant words wrapped"
     assert abs(record.value) < VALUE_BOUND
 
-    # alignment
+    # alignment, keeping the last bit shifted out of each word
     chunk_sum = signed(chunk.sum_word, CHUNK_BITS)
     distance = chunk.exponent - record.exponent
     if distance > 0:
         exponent = chunk.exponent
-        sum_value >>= distance
-        carry_value = carry_word >> distance
+        sum_value, round_first = shift_out(sum_value, distance)
+        carry_value, round_second = shift_out(carry_word, distance)
         x_value = chunk_sum
         y_value = chunk.carry_word
     else:
         exponent = record.exponent
         carry_value = carry_word
-        x_value = chunk_sum >> -distance
-        y_value = chunk.carry_word >> -distance
+        x_value, round_first = shift_out(chunk_sum, -distance)
+        y_value, round_second = shift_out(chunk.carry_word, -distance)
 
-    # 4:2 compression
+    # 4:2 compression, the round bits in the free low bits of both carries
     u, v = full_add(sum_value & mask, carry_value & mask, x_value & mask, width)
-    new_sum, new_carry = full_add(u, v, y_value & mask, width)
-    value = sum_value + carry_value + x_value + y_value
+    new_sum, new_carry = full_add(u, v | round_first, y_value & mask, width)
+    new_carry |= round_second
+    value = sum_value + carry_value + x_value + y_value + round_first + round_second
     assert signed(new_sum + new_carry, width) == value
 
     return Record(

@@ -87,6 +87,12 @@ module acc_loop
 
     logic [W-1:0]        chunk_sum_wide;
     logic [W-1:0]        chunk_carry_wide;
+    logic [W:0]          sum_shifted;
+    logic [W:0]          carry_shifted;
+    logic [W:0]          x_shifted;
+    logic [W:0]          y_shifted;
+    logic                round_first;
+    logic                round_second;
     logic [W-1:0]        sum_a;
     logic [W-1:0]        carry_a;
     logic [W-1:0]        term_x;
@@ -135,19 +141,29 @@ module acc_loop
       end
     end
 
-    // alignment
+    // alignment, one bit wider to keep the last bit shifted out
     assign chunk_sum_wide = {{(W-CW){chunk_sum[col][CW-1]}}, chunk_sum[col]};
     assign chunk_carry_wide = {{(W-CW){1'b0}}, chunk_carry[col]};
-    assign sum_a = $signed(base_sum) >>> record_shift;
-    assign carry_a = base_carry >> record_shift;
-    assign term_x = $signed(chunk_sum_wide) >>> chunk_shift;
-    assign term_y = chunk_carry_wide >> chunk_shift;
+    assign sum_shifted = $signed({base_sum, 1'b0}) >>> record_shift;
+    assign carry_shifted = {base_carry, 1'b0} >> record_shift;
+    assign x_shifted = $signed({chunk_sum_wide, 1'b0}) >>> chunk_shift;
+    assign y_shifted = {chunk_carry_wide, 1'b0} >> chunk_shift;
+    assign sum_a = sum_shifted[W:1];
+    assign carry_a = carry_shifted[W:1];
+    assign term_x = x_shifted[W:1];
+    assign term_y = y_shifted[W:1];
 
-    // 4:2 compression
+    // Only one side is shifted in a step, so each pair of round bits has at
+    // most one bit set. Adding the last bit shifted out rounds each word to
+    // nearest, so that terms far below the record add nothing on average.
+    assign round_first = sum_shifted[0] | x_shifted[0];
+    assign round_second = carry_shifted[0] | y_shifted[0];
+
+    // 4:2 compression, round bits in the free low bits of both carries
     assign half_sum = sum_a ^ carry_a ^ term_x;
-    assign half_carry = ((sum_a & carry_a) | (sum_a & term_x) | (carry_a & term_x)) << 1;
+    assign half_carry = {((sum_a[W-2:0] & carry_a[W-2:0]) | (sum_a[W-2:0] & term_x[W-2:0]) | (carry_a[W-2:0] & term_x[W-2:0])), round_first};
     assign next_sum = half_sum ^ half_carry ^ term_y;
-    assign next_carry = ((half_sum & half_carry) | (half_sum & term_y) | (half_carry & term_y)) << 1;
+    assign next_carry = {((half_sum[W-2:0] & half_carry[W-2:0]) | (half_sum[W-2:0] & term_y[W-2:0]) | (half_carry[W-2:0] & term_y[W-2:0])), round_second};
 
     assign next_exp = raise ? {1'b0, chunk_exp[col]} : base_exp;
     assign next_flags[3:1] = base_flags[3:1] | chunk_flags[col][3:1];

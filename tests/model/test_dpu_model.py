@@ -297,3 +297,42 @@ def test_record_fields():
     record = model.Record(nan=True, nzero=False, exponent=0x155, sum_word=3, carry_word=5)
     assert record.pack() == 1 << 95 | 0x155 << 82 | 5 << 41 | 3
     assert model.unpack_record(record.pack()).pack() == record.pack()
+
+
+# rounding in the alignment
+
+def tiny_term_job(sign):
+    # 1.0 in the first chunk, then one product of 2^-40 in each of the 4,095 chunks after it
+    weight = bf16(0, 107, 0)
+    weights = [[[weight] * OUTPUTS if k % LANES == 0 else [0] * OUTPUTS for k in range(LANES * 256)]] * 16
+    activations = []
+    for index in range(16):
+        row = [0] * (LANES * 256)
+        for chunk in range(256):
+            row[LANES * chunk] = bf16(sign, 107, 0)
+        if index == 0:
+            row[0] = bf16(0, 147, 0)
+        activations.append([row])
+    return weights, activations
+
+
+@pytest.mark.parametrize("sign", [0, 1])
+def test_tiny_terms_do_not_drift(sign):
+    weights, activations = tiny_term_job(sign)
+    record = model.dot_records(1, 256, weights, activations)[0][0]
+    total = 1 + (-1) ** sign * 4095 * TWO ** -40
+    assert model.drain(record)[0] == exact_ref.augmented_split(total)[0] == 0x3F800000
+    assert record.value << record.exponent == 1 << 275
+
+
+def test_error_bound():
+    # a row of 4,096 chunks whose exponents climb, so that both sides are shifted
+    rng = __import__("random").Random(0x5EED)
+    record = model.IDENTITY
+    for step in range(4096):
+        products = [model.multiply(bf16(rng.getrandbits(1), rng.randint(100, 100 + step // 40), rng.getrandbits(7)),
+                                   bf16(rng.getrandbits(1), rng.randint(110, 130), rng.getrandbits(7)))
+                    for _ in range(LANES)]
+        record = model.accumulate(record, model.form_chunk(products))
+        error = abs((record.value << record.exponent) - record.exact)
+        assert error < 9 * (step + 1) << record.exponent
