@@ -75,7 +75,7 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# both resets are asserted asynchronously and released through reset_sync in
-# their own domain, so they get a bound and no hold check
+# both resets are asynchronous to the clocks and enter each domain through the
+# two registers of a reset_sync, so they get a bound and no hold check
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

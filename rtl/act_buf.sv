@@ -93,8 +93,20 @@ module act_buf
 
   assign rd_data = rd_bank_q ? odd_data : even_data;
 
+  // The checks start at a reset and never judge the state that the
+  // registers held before it, which is arbitrary at power-up until the
+  // synchronized reset arrives. The flag has no other load, so synthesis
+  // drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(rd_even && wr_even)) else $error("act_buf: even bank read and written in one cycle");
       assert (!(rd_odd && wr_odd)) else $error("act_buf: odd bank read and written in one cycle");
       assert (!(wr_even && !even_writable)) else $error("act_buf: even bank written out of phase");

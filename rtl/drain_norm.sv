@@ -387,8 +387,20 @@ module drain_norm
     end
   end
 
+  // The checks start at a reset and never judge the state that the
+  // registers held before it, which is arbitrary at power-up until the
+  // synchronized reset arrives. The flag has no other load, so synthesis
+  // drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (any_valid == tag_valid[RETURN_DELAY-1]) else $error("drain_norm: drain data out of step with its request");
       assert ($countones(tile_dr_valid) <= 1) else $error("drain_norm: two tiles return drain data in one cycle");
       assert (!(any_valid && cap_valid)) else $error("drain_norm: drain data in two successive cycles");

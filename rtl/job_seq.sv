@@ -369,8 +369,20 @@ module job_seq
   assign busy = state != IDLE;
   assign draining = busy | drain_active;
 
+  // The checks start at a reset and never judge the state that the
+  // registers held before it, which is arbitrary at power-up until the
+  // synchronized reset arrives. The flag has no other load, so synthesis
+  // drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(drain_issue && !row_reported)) else $error("job_seq: drain of a row not reported by every tile");
       assert (!(drain_issue && bc_valid && bc_first)) else $error("job_seq: drain read in a beat with a first chunk");
       assert (!(bc_valid && (wt_we != '0))) else $error("job_seq: weight beat in a broadcast beat");

@@ -17,6 +17,7 @@ module op_rx
   output logic [BEAT_BITS-1:0] head_data
 );
 
+  logic                 ready;
   logic [1:0]           count;
   logic [1:0]           count_next;
   logic                 write_ptr;
@@ -31,6 +32,9 @@ module op_rx
   logic [BEAT_BITS-1:0] data0;
   logic [BEAT_BITS-1:0] data1;
 
+  // ready falls with the synchronized reset, not one cycle after it, so that no
+  // beat is taken while the logic behind the port is in reset
+  assign op_ready = ready & rst_n;
   assign push = op_valid & op_ready;
   assign count_next = count + {1'b0, push} - {1'b0, head_pop};
 
@@ -40,7 +44,7 @@ module op_rx
       count <= '0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
-      op_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       count <= count_next;
       if (push) begin
@@ -49,14 +53,14 @@ module op_rx
       if (head_pop) begin
         read_ptr <= ~read_ptr;
       end
-      op_ready <= rx_enable & (count_next != 2'd2);
+      ready <= rx_enable & (count_next != 2'd2);
     end
   end
 
-  // The free entry takes the pins whenever op_ready is high, so op_valid only
+  // The free entry takes the pins whenever ready is high, so op_valid only
   // reaches the pointers and not the 257 enables.
-  assign load0 = op_ready & ~write_ptr;
-  assign load1 = op_ready & write_ptr;
+  assign load0 = ready & ~write_ptr;
+  assign load1 = ready & write_ptr;
 
   clock_gate u_cg_entry0 (
     .clk     (clk),
@@ -87,8 +91,20 @@ module op_rx
   assign head_kind = read_ptr ? kind1 : kind0;
   assign head_data = read_ptr ? data1 : data0;
 
+  // The checks start at a reset and never judge the state that the
+  // registers held before it, which is arbitrary at power-up until the
+  // synchronized reset arrives. The flag has no other load, so synthesis
+  // drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(head_pop && !head_valid)) else $error("op_rx: pop of an empty queue");
       assert (!(push && count == 2'd2)) else $error("op_rx: push into a full queue");
     end

@@ -35,7 +35,6 @@ module reg_port
   localparam logic [3:0] ADDR_ID = 4'd6;
 
   logic        req_sync;
-  logic        core_up;
   logic        ack_flag;
   logic [31:0] read_hold;
   logic        access;
@@ -44,6 +43,7 @@ module reg_port
   logic        kind_sticky;
   logic [15:0] jobs;
   logic        ack_sync;
+  logic        ack_out;
   logic        req_held;
   logic        we_held;
   logic [3:0]  addr_held;
@@ -75,22 +75,12 @@ module reg_port
     .q     (req_sync)
   );
 
-  // The core reset asserts asynchronously, so it is resampled before it gates
-  // the acknowledge flag, which it never clears. The register file takes the
-  // resampled reset too, so an access let through in the two cycles before
-  // the gate closes still finds the registers as they were. A register-port
-  // reset must not touch it.
-  sync_2ff u_sync_core (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (core_up)
-  );
-
   // The acknowledge flag and the read data are cleared only by the register
   // port reset and the handshake, so a core reset cannot cut short an access
   // that has been acknowledged. A new access waits for the core reset to end.
-  assign access = req_sync & ~ack_flag & core_up;
+  // The core reset is synchronous to clk, so an access either sees every
+  // register as it was or is held off.
+  assign access = req_sync & ~ack_flag & rst_n;
   assign write = access & we_held;
 
   always_ff @(posedge clk) begin
@@ -121,7 +111,7 @@ module reg_port
   end
 
   always_ff @(posedge clk) begin
-    if (!core_up) begin
+    if (!rst_n) begin
       rows_m1 <= '0;
       chunks_m1 <= '0;
       passes_m1 <= '0;
@@ -160,14 +150,17 @@ module reg_port
   // read data is taken when the acknowledge arrives and shown with it
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      cfg_ack <= 1'b0;
+      ack_out <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= ack_sync;
-      if (ack_sync && !cfg_ack) begin
+      ack_out <= ack_sync;
+      if (ack_sync && !ack_out) begin
         cfg_rdata <= read_hold;
       end
     end
   end
+
+  // the acknowledge falls with the synchronized reset, not one cycle after it
+  assign cfg_ack = ack_out & cfg_rst_n;
 
 endmodule

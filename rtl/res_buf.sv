@@ -26,6 +26,7 @@ module res_buf
   logic [7:0]          addr;
   logic [63:0]         even_data;
   logic [63:0]         odd_data;
+  logic                out_valid;
   logic                in_flight;
   logic                skid_valid;
   logic [RES_BITS-1:0] skid_data;
@@ -43,7 +44,7 @@ module res_buf
 
   // The write of a pair takes its cycle, and a read goes only where two
   // output registers will be free for it, whatever res_ready does.
-  assign held = {1'b0, res_valid} + {1'b0, skid_valid} + {1'b0, in_flight};
+  assign held = {1'b0, out_valid} + {1'b0, skid_valid} + {1'b0, in_flight};
   assign read = ~write & (write_ptr != read_ptr) & (held <= 2'd1);
   assign addr = write ? write_ptr[7:0] : read_ptr[7:0];
 
@@ -89,17 +90,19 @@ module res_buf
 
   assign beat_read = read;
 
-  // registered result link with one skid entry
-  assign load_out = ~res_valid | res_ready;
+  // registered result link with one skid entry; valid falls with the
+  // synchronized reset, so no sum is offered while the buffer is in reset
+  assign res_valid = out_valid & rst_n;
+  assign load_out = ~out_valid | res_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
+      out_valid <= 1'b0;
       res_data <= '0;
       skid_valid <= 1'b0;
     end else begin
       if (load_out) begin
-        res_valid <= skid_valid | in_flight;
+        out_valid <= skid_valid | in_flight;
         res_data <= skid_valid ? skid_data : {odd_data, even_data};
         skid_valid <= skid_valid & in_flight;
       end else begin
@@ -114,8 +117,20 @@ module res_buf
     end
   end
 
+  // The checks start at a reset and never judge the state that the
+  // registers held before it, which is arbitrary at power-up until the
+  // synchronized reset arrives. The flag has no other load, so synthesis
+  // drops it.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(write && (write_ptr[7:0] == read_ptr[7:0]) && (write_ptr[8] != read_ptr[8])))
         else $error("res_buf: write into a full buffer");
       assert (!(in_flight && skid_valid && !load_out)) else $error("res_buf: skid overrun");

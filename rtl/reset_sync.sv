@@ -8,15 +8,11 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // asserted asynchronously, released on clk
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assertion is synchronized like release, because every register behind
+  // the output has a synchronous reset and would sample a raw edge as data.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // scan controls the reset directly

@@ -53,28 +53,21 @@ reason = "no register of the register port has a bit above 7, so the upper write
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core.stage1", "u_rst_core.stage2"]
-reason = "the core reset is released through u_rst_core in clk"
+to = ["u_rst_core.stage1"]
+reason = "the core reset is asserted and released through the two registers of u_rst_core in clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_rst_cfg.stage1", "u_rst_cfg.stage2", "u_rst_cfg_core.stage1", "u_rst_cfg_core.stage2"]
-reason = "the register-port reset is released through u_rst_cfg in cfg_clk and through u_rst_cfg_core in clk"
+to = ["u_rst_cfg.stage1", "u_rst_cfg_core.stage1"]
+reason = "the register-port reset is asserted and released through u_rst_cfg in cfg_clk and through u_rst_cfg_core in clk"
 
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.req_held", "u_reg_port.ack_flag", "rst_n"]
-to = ["u_reg_port.u_sync_req.stage1", "u_reg_port.u_sync_ack.stage1", "u_reg_port.u_sync_core.stage1"]
-reason = "the request crosses into clk and the acknowledge into cfg_clk through sync_2ff, and the core reset is resampled in clk before it gates the acknowledge"
-
-# test_mode selects the raw resets past their synchronizers for scan, and the
-# functional mode holds it at 0, so no raw reset reaches a register there
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-reason = "the reset synchronizers' test bypass, which case analysis holds off in the functional mode"
+from = ["u_reg_port.req_held", "u_reg_port.ack_flag"]
+to = ["u_reg_port.u_sync_req.stage1", "u_reg_port.u_sync_ack.stage1"]
+reason = "the request crosses into clk and the acknowledge into cfg_clk through sync_2ff"
 
 # held request fields and read data
 [[crossing]]
