@@ -67,7 +67,9 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=tiny_terms",
+      "+test=stalled_drain"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,7 +55,9 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=tiny_terms",
+      "+test=stalled_drain"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

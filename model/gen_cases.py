@@ -304,6 +304,66 @@ def backpressure():
     return jobs
 
 
+# Products far below the record. The first chunk of the first pass sums to 1.0
+# and every later chunk adds one product in lane 0, whose sign and size differ
+# by column. Columns 4 and 5 reach 1.0 with three products, the largest with
+# full significands, so that their record is four times finer than the others.
+TINY_ACTIVATION = bf16(0, 107, 0)
+TINY_WEIGHTS = [
+    bf16(1, 107, 0),     # -2^-40
+    bf16(0, 107, 0),     # +2^-40
+    bf16(1, 125, 0),     # minus half the lowest bit
+    bf16(0, 125, 0),     # plus half the lowest bit
+    bf16(1, 123, 0),     # minus half the finer lowest bit
+    bf16(0, 123, 0),     # plus half the finer lowest bit
+    bf16(1, 124, 0x7F),  # just under minus half the lowest bit
+    bf16(1, 126, 0),     # minus the lowest bit
+]
+FINE_COLUMNS = (4, 5)
+NEGATIVE_TINY = 0
+HALF_BIT_COLUMNS = (2, 3, 4, 5)
+
+
+def tiny_terms():
+    chunks, passes = ENTRIES, 16
+    weights = []
+    activations = []
+    for index in range(passes):
+        pass_weights = [[0] * OUTPUTS for _ in range(LANES * chunks)]
+        row = [0] * (LANES * chunks)
+        for chunk in range(chunks):
+            pass_weights[LANES * chunk] = list(TINY_WEIGHTS)
+            row[LANES * chunk] = TINY_ACTIVATION
+        weights.append(pass_weights)
+        activations.append([row])
+
+    # 2^20 x 2^-20 in most columns, 255^2 x 2^-16 + 255 x 2^-15 + 2^-16 in the fine ones
+    first = weights[0]
+    activations[0][0][0:3] = [bf16(0, 147, 0), bf16(0, 147, 0x7F), bf16(0, 147, 0x7F)]
+    for column in range(OUTPUTS):
+        if column in FINE_COLUMNS:
+            first[0][column], first[1][column], first[2][column] = bf16(0, 91, 0), bf16(0, 105, 0x7F), bf16(0, 99, 0)
+        else:
+            first[0][column] = bf16(0, 107, 0)
+
+    job = Job(1, chunks, weights, activations)
+    records = model.dot_records(job.rows, job.chunks, job.weights, job.activations)[0]
+    assert model.drain(records[NEGATIVE_TINY])[0] == 0x3F800000
+    for column in HALF_BIT_COLUMNS:
+        product = model.multiply(TINY_ACTIVATION, TINY_WEIGHTS[column])
+        lowest_bit = TWO ** (records[column].exponent - model.EXP_BIAS)
+        assert Fraction(product.p) * TWO ** (product.pe - 268) == lowest_bit / 2, column
+    return [job]
+
+
+# Job A has more rows than res_buf holds, so its drain stalls while res_ready is
+# low. Job B's first pass fills act_buf exactly.
+def stalled_drain():
+    rng = random.Random(0x57A1)
+    shapes = [(128, 1, 1), (2, 256, 2), (1, 1, 2), (3, 5, 2)]
+    return [random_job(rng, rows, chunks, passes, 118, 136, zero_share=0.03) for rows, chunks, passes in shapes]
+
+
 def small_jobs(seed):
     rng = random.Random(seed)
     return [random_job(rng, rng.randint(1, 8), rng.randint(1, 4), rng.randint(1, 2), 118, 136, zero_share=0.03)
@@ -321,6 +381,8 @@ CASE_LIST = [
     ("reset_core", lambda: small_jobs(0xC0DE)),
     ("reset_cfg", lambda: small_jobs(0xCF6)),
     ("regs", lambda: small_jobs(0x4E65)),
+    ("tiny_terms", tiny_terms),
+    ("stalled_drain", stalled_drain),
 ]
 
 
@@ -359,7 +421,7 @@ def write_case(name, jobs):
     (folder / "res.hex").write_text("".join(line + "\n" for line in result_lines))
     counts = [len(job_words), len(operand_lines), len(result_lines)]
     (folder / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
-    print("%-12s jobs %2d  operand beats %6d  result beats %5d" % (name, *counts))
+    print("%-13s jobs %2d  operand beats %6d  result beats %5d" % (name, *counts))
 
 
 def main():

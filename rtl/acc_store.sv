@@ -183,6 +183,18 @@ module acc_store
     end
   end
 
+  // A row's own write-back comes at least six cycles after its row-switch
+  // read, so a write of the same row sooner than that is an older record that
+  // the read has overtaken.
+  for (genvar k = 1; k <= 5; k++) begin : g_overtake
+    always_ff @(posedge clk) begin
+      if (!rst && checked) begin
+        assert (!(write7 && $past(switch1, k) && $past(read_row1, k) == write_row7))
+          else $error("row-switch read of row %0d overtook its write-back by %0d cycles", write_row7, k);
+      end
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     always_ff @(posedge clk) begin
       if (!rst && checked) begin
