@@ -7,8 +7,9 @@ SIGNOFF_OUT := build/signoff
 TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile/report.json
 TOP_REPORT ?= build/signoff_top/report.json
 
-PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency
-CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects check-latency-rejects
+PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency check-reset-paths
+CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
+  check-latency-rejects check-reset-paths-rejects check-tile-power-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects $(PROJECT_CHECKS) $(CHECK_REJECTS)
 
@@ -31,6 +32,14 @@ check-ir-sum:
 
 check-latency: $(TILE_UNIT)/sim.log
 	python3 scripts/check_latency.py $<
+
+# in the functional mode the reset ports reach the first register of their
+# synchronizers and nothing else
+check-reset-paths:
+	RESET_NETLIST=$(TOP)/synth/dpu_cluster.v RESET_SDC=constraints/dpu_cluster.func.sdc \
+	  RESET_MACROS=build/macros/dpu_cluster.macros RESET_TILE_LEF=$(TILE_VIEWS)/dpu_tile.lef \
+	  RESET_TILE_LIB=$(TILE_VIEW) RESET_TOP=dpu_cluster RESET_PORTS="rst_n cfg_rst_n" \
+	  openroad -threads $(THREADS) -exit scripts/check_reset_paths.tcl
 
 project-checks: $(PROJECT_CHECKS)
 
@@ -61,6 +70,13 @@ check-ir-sum-rejects:
 	  tests/cases/ir_sum/dpu_cluster/report.json > build/rejects/ir_sum.log 2>&1
 	grep "VDD: drops of the levels add to 2.030%, above 2%" build/rejects/ir_sum.log
 
+# the top's power analysis with each tile's power counted as zero
+check-tile-power-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/check_ir_sum.py tests/cases/tile_power/dpu_tile/report.json \
+	  tests/cases/tile_power/dpu_cluster/report.json > build/rejects/tile_power.log 2>&1
+	grep "macro power 24.135 mW is below 24.000 mW of buffer macros and 4 tiles of 42.507 mW" build/rejects/tile_power.log
+
 # the bench's own output with its first row-switch read a cycle late
 check-latency-rejects: $(TILE_UNIT)/sim.log
 	mkdir -p build/rejects
@@ -68,6 +84,15 @@ check-latency-rejects: $(TILE_UNIT)/sim.log
 	! cmp -s $< build/rejects/late_read.log
 	! python3 scripts/check_latency.py build/rejects/late_read.log > build/rejects/latency.log 2>&1
 	grep "were used 5 cycles after their issue, not 4" build/rejects/latency.log
+
+# a synchronizer of flops with an asynchronous clear, whose output reaches the
+# data of an ordinary register through a gate
+check-reset-paths-rejects:
+	mkdir -p build/rejects
+	! RESET_NETLIST=tests/cases/reset_paths/reset_bad.v RESET_SDC=tests/cases/reset_paths/reset_bad.sdc \
+	  RESET_TOP=reset_bad RESET_PORTS=rst_n openroad -threads $(THREADS) -exit scripts/check_reset_paths.tcl \
+	  > build/rejects/reset_paths.log 2>&1
+	grep 'rst_n -> busy\$$_SDFF_PN0_/D (DFFHQNx1_ASAP7_75t_R): not allowed' build/rejects/reset_paths.log
 
 checks-rejects: $(CHECK_REJECTS)
 

@@ -38,6 +38,7 @@ step tile_equivalence make equiv-tile
 
 # top: synthesis against the tile's views, then its constraints before layout
 step top_early make early-top
+step top_reset_paths make check-reset-paths
 
 # the project's own checks, each on an input that it must reject
 step withdrawn_check_rejects make check-withdrawn-rejects
