@@ -6,6 +6,12 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 buffer_ports -inputs
+buffer_ports -outputs
+
+# The timer follows each reset port through the test bypass of its
+# synchronizer, which case analysis leaves open in the gate that synthesis
+# merged it into. Repair would move that gate onto the port, past its buffer.
+set_dont_touch [get_nets {rst_n cfg_rst_n}]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # the tile views carry their own tree's delay as max_clock_tree_path on clk,
