@@ -117,5 +117,71 @@ describe the fixed design. Bench runs are named as selected with
      - flat timing across the hierarchy at FF (``make flat-timing``), with
        the top's hold-buffer count in its run record
 
+   * - R11
+     - high
+     - Bits shifted out in the accumulate step are dropped, and the floor of
+       a small negative word is -1. With 1.0 in a row's first chunk and one
+       product of -2^-40 in each of the next 4,095 chunks, the record's
+       lowest bit is 2^-23 and the sum drifts to 1 - 4,095 x 2^-23, whose
+       head is 0.99951 instead of 1.0. A model that drops the same bits
+       agrees with the hardware, so bit-exact tests cannot see it.
+     - The last bit shifted out of each word is added back at bit 0 of the
+       two carry words of the 4:2 stage, which rounds each shifted word to
+       nearest. The specification states the error bound, and the model
+       does the same.
+     - model tests (tiny terms, error bound), ``tiny_terms``
+   * - R12
+     - high
+     - With the drain stalled, a pass of 2 rows by 256 chunks fills
+       ``act_buf`` while its broadcast waits. If the next pass's weight
+       beats were taken then, they would overwrite the weights that the
+       buffered vectors still need, and a pass of one row and one chunk
+       could read its row before the previous pass has written it back.
+     - Already in the specification: weight beats of a pass are taken only
+       after every vector of the previous pass has been broadcast, and wait
+       at ``op_ready`` until then, so 1,024 weight beats separate the passes.
+       The RTL asserts that no row-switch read overtakes a write-back of its
+       row.
+     - ``stalled_drain``
+   * - R13
+     - high
+     - The reset synchronizers asserted asynchronously while every other
+       register has a synchronous reset. A falling ``rst_n`` just before an
+       edge reaches D inputs inside their setup window, so the acknowledge
+       and the read data of one access, or ``op_ready`` and ``res_valid``,
+       can disagree or go metastable. Recovery and removal checks cover only
+       release, and RTL simulation has no setup window.
+     - Each reset is synchronized for its assertion too, through two
+       registers without an asynchronous clear, and ``op_ready``,
+       ``res_valid`` and ``cfg_ack`` are gated with the synchronized reset.
+     - reset paths (``make check-reset-paths``), ``reset_core``,
+       ``reset_cfg``, sign-off crossings
+   * - R14
+     - medium
+     - The plan gives power figures only for the SRAM macros, and the top's
+       power table names only ``fakeram_256x64``. An analysis that counted
+       the six buffer macros alone would see 24 mW of the cluster's current,
+       and the 1.5% check at the top could pass on a small part of it.
+     - Already handled: the top's analysis charges each tile instance with
+       the power of the tile's own sign-off run, at its M6 supply pins. The
+       IR-sum check fails if a tile's power is zero or missing from the top.
+     - IR sum (``make check-ir-sum``)
+   * - R15
+     - medium
+     - A beat holds two vectors and KC can be odd. With R = 2 and KC = 3 a
+       sender that starts each row on a new beat sends four beats, and a
+       receiver that packs continuously expects three, so row 1 is wrong and
+       a beat is left over for the next pass.
+     - Already in the interface document: vectors are packed continuously
+       across rows, lower half first, only a pass's last beat can have an
+       unused upper half, and each pass starts on a new beat.
+     - ``short_rows`` (R = 2, KC = 3), ``stalled_drain`` (R = 3, KC = 5, two
+       passes)
+
+R1 to R10 were found before design work started. R11 to R15 come from a second
+review of the plan against the requirements after the first full pass. R11 and
+R13 changed the RTL after its first freeze, and the other three were already
+settled in the specification or the build.
+
 A later change of the architecture is reviewed in the same way and added to
 this table.

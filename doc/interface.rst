@@ -35,8 +35,8 @@ dpu_cluster
      - in
      - 1
      -
-     - Core reset, active low. Asserted asynchronously and released through
-       a synchronizer in ``clk``.
+     - Core reset, active low, asynchronous to ``clk``. Asserted and released
+       through a two-register synchronizer in ``clk``.
    * - ``cfg_clk``
      - in
      - 1
@@ -46,7 +46,9 @@ dpu_cluster
      - in
      - 1
      -
-     - Register-port reset, active low.
+     - Register-port reset, active low, asynchronous to both clocks.
+       Asserted and released through two-register synchronizers in
+       ``cfg_clk`` and in ``clk``.
    * - ``op_valid``
      - in
      - 1
@@ -570,30 +572,31 @@ one resource or one row, or states that the order is free.
 Resets
 ======
 
-No port transfers anything while the logic behind it is in reset. A reset ends
-at the ``clk`` or ``cfg_clk`` edge at which its synchronized copy is released
-(see `Reset release`_).
+No port transfers anything while the logic behind it is in reset. Each reset
+enters each clock domain that uses it through two registers, for its assertion
+as well as its release, so every register of a domain sees the reset begin and
+end at the same edge. A reset must therefore be held low for at least two
+rising edges of every clock that samples it, and those clocks must run.
 
 Core reset alone
 ----------------
 
-A low ``rst_n`` takes effect at the first rising edge of ``clk`` after it
-falls, so ``clk`` must run. From that edge ``op_ready`` and ``res_valid`` are
-low, the job, ``act_buf``, ``res_buf`` and the register file are cleared, and
-the tiles are cleared through their registered reset. Every beat of the
-interrupted job is lost, including one transferred at that edge, and so is a
-result beat not yet transferred. The network interface starts again with a new
-job.
+Let edge k be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+low. The synchronized core reset is asserted just after edge k+1. From then on
+``op_ready`` and ``res_valid`` are low, and at edge k+2 the job, ``act_buf``,
+``res_buf`` and the register file are cleared. The tiles are cleared at edge
+k+3 through their registered reset. Every beat of the interrupted job is lost,
+including beats transferred at edges k and k+1, and so is every result beat
+not transferred by edge k+1. The network interface starts again with a new job.
 
-The register port samples the core reset through two ``clk`` registers before
-it stops taking requests, and the register file is cleared by that same late
-copy. A request that the core side takes in those two cycles is therefore
-performed on the registers as they were before the reset. A later request stays
-unacknowledged until the core reset ends, and is then performed on the cleared
-register file. An access that the core side has already acknowledged completes
-with its data, because the core-side acknowledge flag and the read-data holding
-register are not cleared by the core reset. They are cleared only by the
-register-port reset and by the handshake.
+The register port takes the same synchronized core reset. A request that the
+core side takes at edge k+1 or earlier is performed and acknowledged normally,
+and its read data is the registers as they were before the reset. A request
+not taken by then stays unacknowledged until the core reset ends, and is then
+performed on the cleared register file. An access that the core side has
+already acknowledged completes with its data, because the core-side
+acknowledge flag and the read-data holding register are not cleared by the core
+reset. They are cleared only by the register-port reset and by the handshake.
 
 After the core reset ends the cluster is idle, with ``op_ready`` and
 ``res_valid`` low until a START and its results. A register request in the
@@ -602,12 +605,16 @@ first ``cfg_clk`` cycle after the end of the reset is served normally.
 Register-port reset alone
 -------------------------
 
-A low ``cfg_rst_n`` clears the ``cfg_clk`` logic of the port, with ``cfg_ack``
-low from the next ``cfg_clk`` edge, and its copy in ``clk`` clears the
-core-side acknowledge flag and holding register. The request in progress is
+Let edge k be the first rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is
+sampled low. ``cfg_ack`` falls just after edge k+1, and the ``cfg_clk`` logic
+of the port is cleared at edge k+2. The copy of the reset in ``clk``, taken
+through its own two registers, clears the core-side acknowledge flag and
+holding register. The request in progress is
 abandoned. The core takes a request no earlier than the second ``clk`` edge
-after the ``cfg_clk`` edge that samples ``cfg_req`` high, and a register-port
-reset asserted before then drops the request, which is never performed. Once
+after the ``cfg_clk`` edge that samples ``cfg_req`` high. A register-port reset
+whose copy in ``clk`` is asserted before then drops the request, which is never
+performed. That copy is asserted just after the second ``clk`` edge that
+samples ``cfg_rst_n`` low. Once
 the core may have taken it, a write may or may not have taken effect, and read
 data is lost.
 The core, the register file and the job carry on, and both links are not
@@ -655,7 +662,8 @@ Reset release
 
 ``rst_n`` is released inside the cluster at the second rising edge of ``clk``
 after it rises, or the third when the first edge falls in the synchronizer's
-sampling window. The tiles follow two ``clk`` cycles later, through the top's
+sampling window, and the core works normally from the edge after that. The
+same count of edges applies to its assertion. The tiles follow two ``clk`` cycles later, through the top's
 reset register and their own input register. No broadcast can reach a tile in
 that time, because a job needs a START through the register port first.
 ``cfg_rst_n`` is released at the second or third rising edge of ``cfg_clk``,

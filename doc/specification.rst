@@ -221,13 +221,22 @@ flags) in every cycle. All record words are 41 bits and additions are modulo
     2. align    d = E_c - E   (signed)
                 d > 0:   E_new = E_c   Sa = S' >>> d   Ca = C' >> d
                          X = sext41(cs')   Y = zext41(cc')
+                         r1 = S'[d-1]   r2 = C'[d-1]
                 d <= 0:  E_new = E     Sa = S'   Ca = C'
                          X = sext41(cs') >>> -d   Y = zext41(cc') >> -d
-    3. 4:2      (u, v) = FA(Sa, Ca, X)    (S_new, C_new) = FA(u, v, Y)
+                         r1 = cs'[-d-1]   r2 = cc'[-d-1]   (both 0 when d = 0)
+    3. 4:2      (u, v) = FA(Sa, Ca, X)    v[0] = r1
+                (S_new, C_new) = FA(u, v, Y)    C_new[0] = r2
     4. flags    nan |= c_nan     pinf |= c_pinf
                 ninf |= c_ninf   nzero &= c_nzero
 
-A shift by 41 or more gives all sign bits for ``>>>`` and zero for ``>>``. The
+A shift by 41 or more gives all sign bits for ``>>>`` and zero for ``>>``. A
+bit index beyond a word reads its sign bit for S' and cs' and 0 for C' and cc'.
+The round bits r1 and r2 are the last bits shifted out of the two shifted words,
+and they enter the two carry words at bit 0, which FA always leaves at 0. Each
+shifted word is therefore rounded to nearest with ties toward plus
+infinity, and a chunk shifted by 28 places or more adds exactly nothing,
+whatever its sign. The
 base record of a row's first chunk is the identity in the first pass of a job
 and the parked record otherwise. The model asserts after every step that S'
 (signed) plus C' (unsigned) equals the exact value of the record and that its
@@ -309,15 +318,15 @@ Record words
 
 Let V be the value of a record in units of 2^(E - 275), and M = 66,585,600 the
 bound on a chunk in its own units. In one accumulate step at most one side is
-shifted right, both of its words by the same amount, and each shift floors its
-word. Two floors together lose less than 2 units of the result's exponent. When
-d > 0 the record is scaled down by at least a factor of 2 and loses less than 2
-units, and the chunk is added unshifted. When d <= 0 the record is kept and the
-chunk contributes less than M + 2 in magnitude. In both cases a step adds less
-than M + 2 to \|V\|. A row starts from zero in the first pass and takes at most
-16 x 256 = 4,096 chunks over a job, so
+shifted right, both of its words by the same amount, and each shift rounds its
+word to nearest. Two roundings together move the value by at most 1 unit of
+the result's exponent. When d > 0 the record is scaled down by at least a
+factor of 2 and moves by at most 1 unit, and the chunk is added unshifted. When
+d <= 0 the record is kept and the chunk contributes at most M + 1 in magnitude.
+In both cases a step adds at most M + 1 to \|V\|. A row starts from zero in the
+first pass and takes at most 16 x 256 = 4,096 chunks over a job, so
 
-    \|V\| <= 4,096 x (66,585,600 + 2) = 272,734,625,792 < 2^38 = 274,877,906,944.
+    \|V\| <= 4,096 x (66,585,600 + 1) = 272,734,621,696 < 2^38 = 274,877,906,944.
 
 This is within 0.8% of 2^38, which is the bound that the model asserts. The
 words need only \|V\| < 2^39, so a factor of 2 is left in hand.
@@ -326,19 +335,34 @@ The record fold keeps S + C modulo 2^41 and leaves 0 <= C' < 2^39. Since
 \|V\| < 2^39, the difference S' = V - C' lies strictly between -2^40 and
 2^39, inside the signed 41-bit range. S' read as signed therefore equals
 V - C', and S' + C' = V holds as an equation of integers. The arithmetic shift
-of S' and the logical shift of C' are then true floors of exact values, which
-is what the loss bound above assumes. Without the fold, a shift applied to a
+of S' and the logical shift of C' are then true floors of exact values, and
+the round bits make them roundings of exact values, which is what the bound
+above assumes. Without the fold, a shift applied to a
 wrapped word gives a wrong sum (finding R1 of the design review).
 
 The 4:2 compressor again works modulo 2^41, and its output needs no bound of
 its own, because the next fold restores an exact pair.
 
-Truncation
-----------
+Rounding and error bound
+------------------------
 
-The result is not the exact dot product. Each alignment drops less than 2 units
-of the current exponent, and each product term drops its bits below one unit of
-its chunk exponent. What is dropped depends only on the two words and the
+The result is not the exact dot product. Each product term loses its bits below
+one unit of its chunk exponent, toward zero, so a chunk is within 8 units of
+2^(E_c - 275) of the exact sum of its products. Each accumulate step then moves
+the record by at most 1 unit of 2^(E_new - 275), in either direction. Since E
+never falls within a row, a record that has taken n chunks and ends with
+exponent E is within 9n units of 2^(E - 275) of the exact sum, and the model
+checks this bound on a row of 4,096 chunks.
+
+Rounding at the alignment, rather than dropping the shifted-out bits, keeps
+small terms from biasing the sum. A floor takes up to one unit from every
+negative term that lies below the record's lowest bit. With 1.0 in the first
+chunk of a row and one product of -2^-40 in each of the next 4,095 chunks, the
+record's lowest bit is 2^-23, and floors would give 1 - 4,095 x 2^-23, whose
+head is 0.99951. With rounding each of those chunks adds 0 and the head is 1.0,
+the correctly rounded head of the exact sum (finding R11 of the design review).
+
+What is rounded depends only on the two words and the
 shift, and these follow from the inputs and the fixed order of the hardware
 (pass 0 chunk 0 first, then chunk by chunk and pass by pass, with the products
 of a chunk reduced by the fixed tree above). Stalls, back-pressure, drain
@@ -652,10 +676,17 @@ The only clock-domain crossings are in ``reg_port``. The request and the
 acknowledge cross through ``sync_2ff``, and the address, write data and read
 data are held stable while the flag that qualifies them is high.
 
-Each reset is asserted asynchronously and released through a ``reset_sync`` in
-each domain that uses it. ``rst_n`` is released in ``clk``, ``cfg_rst_n`` in
-``cfg_clk`` and also in ``clk`` for the core-side flags of the register port.
-Every other register has a synchronous reset. The tiles get the core reset as a
+Each reset enters each domain that uses it through a ``reset_sync``, two
+registers without an asynchronous clear, for its assertion as well as its
+release. ``rst_n`` is synchronized in ``clk``, ``cfg_rst_n`` in ``cfg_clk`` and
+also in ``clk`` for the core-side flags of the register port. Every other
+register has a synchronous reset, so an asynchronous assertion would reach
+their D inputs as data that can change inside a setup window. Registers could
+then disagree about the cycle in which the reset began, and registered ports
+could go metastable towards a network interface that is not in reset (finding
+R13 of the design review). The ports ``op_ready``, ``res_valid`` and ``cfg_ack``
+are gated with the synchronized reset of their domain, so they fall in the
+cycle in which it is asserted. The tiles get the core reset as a
 registered signal from the top. Reset opens every clock gate, so a synchronous
 reset reaches registers whose functional enable is low. What each reset does at
 the ports is given in the interface document.
@@ -723,6 +754,12 @@ utilization stays below 53% within an aspect of 1:2 (see the tile floorplan).
 Freeze
 ======
 
-The RTL is frozen at commit ``1657132``, after both levels passed their whole
-sign-off on it. A later change of the RTL needs a reason from a report, a
-review or a failing test, and is made as an ECO on the frozen design.
+The RTL was first frozen at commit ``1657132``, after both levels passed their
+whole sign-off on it. A second review of the plan then changed it in two
+places (R11 and R13 in the design review): the accumulate step rounds at the
+alignment, and both resets are synchronized for their assertion. The first
+change is inside the accumulate loop and the second reaches every register's
+reset, so both were made in the RTL and the whole design was rebuilt and signed
+off again, rather than patched into the routed database. The RTL is frozen
+again at commit ``20670af``. A later change of the RTL needs a reason from a
+report, a review or a failing test.
