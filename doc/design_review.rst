@@ -122,8 +122,8 @@ describe the fixed design. Bench runs are named as selected with
      - Bits shifted out in the accumulate step are dropped, and the floor of
        a small negative word is -1. With 1.0 in a row's first chunk and one
        product of -2^-40 in each of the next 4,095 chunks, the record's
-       lowest bit is 2^-23 and the sum drifts to 1 - 4,095 x 2^-23, whose
-       head is 0.99951 instead of 1.0. A model that drops the same bits
+       lowest bit is 2^-21 and the sum drifts to 1 - 4,095 x 2^-21, whose
+       head is 0.99805 instead of 1.0. A model that drops the same bits
        agrees with the hardware, so bit-exact tests cannot see it.
      - The last bit shifted out of each word is added back at bit 0 of the
        two carry words of the 4:2 stage, which rounds each shifted word to

@@ -358,9 +358,15 @@ Rounding at the alignment, rather than dropping the shifted-out bits, keeps
 small terms from biasing the sum. A floor takes up to one unit from every
 negative term that lies below the record's lowest bit. With 1.0 in the first
 chunk of a row and one product of -2^-40 in each of the next 4,095 chunks, the
-record's lowest bit is 2^-23, and floors would give 1 - 4,095 x 2^-23, whose
-head is 0.99951. With rounding each of those chunks adds 0 and the head is 1.0,
+record's lowest bit is 2^-21 (1.0 is a product of two significands of 128,
+which carries 21 bits with its guard bits), and floors would give
+1 - 4,095 x 2^-21, whose head is 0.99805 (``32'h3F7F8008``). With rounding each
+of those chunks adds 0 and the head is 1.0,
 the correctly rounded head of the exact sum (finding R11 of the design review).
+Ties are the remaining bias. A chunk of exactly half a unit is a tie in one or
+both of its words, and it can add a whole unit away from zero, so 4,095 such
+chunks add 4,095 units where the exact sum is half that. This stays within the
+bound above, and the ``tiny_terms`` run shows it in two of its columns.
 
 What is rounded depends only on the two words and the
 shift, and these follow from the inputs and the fixed order of the hardware
