@@ -85,15 +85,23 @@ def accumulate(record, ch):
     d = ec - e
     x = signed(cs, 28) & M41
     y = cc
+    first = second = 0
     if d > 0:
         e = ec
+        first = (signed(s, 41) >> (d - 1)) & 1
+        second = (c >> (d - 1)) & 1
         s = (signed(s, 41) >> d) & M41
         c = c >> d
-    else:
+    elif d < 0:
+        first = (signed(x, 41) >> (-d - 1)) & 1
+        second = (y >> (-d - 1)) & 1
         x = (signed(x, 41) >> (-d)) & M41
         y = y >> (-d)
+
+    # the last bits shifted out round both words, in the free low carry bits
     u, v = fa(s, c, x, M41)
-    s, c = fa(u, v, y, M41)
+    s, c = fa(u, v | first, y, M41)
+    c |= second
     nan |= cflags[0]
     pinf |= cflags[1]
     ninf |= cflags[2]
