@@ -670,7 +670,9 @@ that time, because a job needs a START through the register port first.
 and its copy in ``clk`` at the second or third edge of ``clk``. With
 ``test_mode`` high the synchronizers are bypassed and both resets follow their
 pins as synchronous resets of their domains, so a reset pulse that spans no
-edge of a domain's clock does not reach that domain.
+edge of a domain's clock does not reach that domain's registers. The ports
+gated by a reset (``op_ready``, ``res_valid`` and ``cfg_ack``) then follow its
+pin while it is low.
 
 Scan chains
 -----------
