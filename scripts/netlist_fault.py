@@ -3,7 +3,7 @@
 
 cut-scan leaves the scan input of the register halfway along a chain open.
 drop-reset ties the reset input nearest to the register behind a control
-output to its level out of reset.
+output, or to a register named by a pattern, to its level out of reset.
 """
 
 import argparse
@@ -144,8 +144,16 @@ class Reset:
         return released
 
 
-def drop_reset(level, text, output, reset):
-    register, _ = source(level, output)
+def drop_reset(level, text, output, reset, pattern=None):
+    if pattern:
+        found = [instance for instance in level.module.instances
+                 if re.fullmatch(pattern, instance.name) and SCAN_REGISTER.match(instance.master)]
+        if len(found) != 1:
+            sys.exit(f"netlist_fault: {len(found)} registers match {pattern}, not one")
+        register = found[0]
+        output = f"through {register.name}"
+    else:
+        register, _ = source(level, output)
     if register is None or not SCAN_REGISTER.match(register.master):
         sys.exit(f"netlist_fault: {output} does not come from a register")
 
@@ -201,6 +209,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--output", default="wb_done")
+    parser.add_argument("--register", help="pattern of the register to fault, where the output passes logic")
     parser.add_argument("--reset-register", nargs="+", default=[r"rst_n_q\$_DFF_P_"],
                         help="patterns of the registers that hold the released resets")
     parser.add_argument("--out", required=True)
@@ -218,7 +227,7 @@ def main():
     else:
         ports = {"rst_n": (0, 1), "cfg_rst_n": (0, 1), "test_mode": (0, 0), "scan_en": (0, 0)}
         reset = Reset(level, options.cells, options.reset_register, ports)
-        text = drop_reset(level, text, options.output, reset)
+        text = drop_reset(level, text, options.output, reset, options.register)
     with open(options.out, "w") as handle:
         handle.write(text)
 
