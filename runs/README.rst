@@ -31,6 +31,12 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (clean)  PASS
 006 cluster  flat timing,   +48.5    0        +4.5     n/a       n/a    n/a
     (clean)  PASS
+007 dpu_tile GDS, sign-off  +34.2    0        +8.2     0         0      2,632
+    (review) PASS
+007 top      GDS, sign-off  +93.0    0        +10.1    0         0      2,599
+    (review) PASS
+007 cluster  flat timing,   +34.0    0        +10.1    n/a       n/a    n/a
+    (review) PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
