@@ -463,10 +463,12 @@ Hazards
 
    * - hazard
      - how it is avoided
-   * - row-switch read against its own row's write-back
+   * - row-switch read against its own row's write-back (R12)
      - Rows within a pass are distinct. Between passes lies a weight load of
        1,024 beats, at least 1,024 cycles, while a write-back lands 8 cycles
        after its last chunk. The first pass of a job reads no parked record.
+       ``acc_store`` asserts that no row-switch read is followed within 5
+       cycles by a write-back of its row.
    * - drain read against a row-switch read
      - Both use the one read port at S1. The top does not assert ``dr_req``
        in a beat with ``bc_valid`` and ``bc_first``.
@@ -491,7 +493,7 @@ Hazards
        pair is written into both macros in one cycle. A beat is read from
        both macros only in a cycle without a write. Sums arrive at most one
        per cycle, so at least every second cycle is free for a read.
-   * - weight write against weight read
+   * - weight write against weight read (R12)
      - The weight load of the next pass, or of the next job, is not driven to
        the tiles before the last vector of the current pass has been
        broadcast. The tiles keep the order of the broadcast bus, so the last
