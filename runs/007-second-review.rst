@@ -109,5 +109,14 @@ argued, not proved, to change no output:
 - 102, the reset input of a result buffer macro's wrapper held inactive, which
   only opens its clock gate during reset.
 
+A second ``make signoff`` in a clean clone of commit ``86f475c``, followed by
+``make flat-timing gate-sims``, gave::
+
+  SIGNOFF PASS dpu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS dpu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  reset_paths: passed, rst_n and cfg_rst_n reach only the first register of their synchronizers
+  flat FF hold: wns +10.1 ps, tns 0.0 ps; sign-off top +10.1 ps, tile +8.2 ps
+  SCAN PASS: 10 chains
+
 Not checked: the tie bias of R11 beyond the bound; the reset-path check's
 gate evaluation rests on the cells' Liberty functions.
