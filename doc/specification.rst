@@ -739,18 +739,18 @@ Size and COLUMNS
 four weight macros and six accumulator macros in a tile, and so the 46 macros
 of the cluster.
 
-The first synthesis of the full-size RTL gave these counts.
+The frozen RTL gives these counts in the clean build of commit ``86f475c``.
 
 ========================= ============ ============== ============ ================
 Level                     Synthesized  Placed cells   Routed       Estimate
                           cells        (no taps)      cells
 ========================= ============ ============== ============ ================
-``dpu_tile``, each        14,778       16,046         18,210       about 26,000
-``dpu_cluster``, own      10,257       12,414         16,731       about 14,000
-cluster with four tiles   69,369       76,598         89,571       about 118,000
+``dpu_tile``, each        14,946       16,200         18,323       about 26,000
+``dpu_cluster``, own      10,257       12,373         17,983       about 14,000
+cluster with four tiles   70,041       77,173         91,275       about 118,000
 ========================= ============ ============== ============ ================
 
-The routed design is about 25% below the estimate, counting the clock trees,
+The routed design is about 23% below the estimate, counting the clock trees,
 the hold buffers and the repair that routing added. ``COLUMNS = 3``
 would come nearer in cells but would need six weight macros and ten
 accumulator macros in each tile, against the requirements' 46 macros, so
