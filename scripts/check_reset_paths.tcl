@@ -113,67 +113,6 @@ proc timed_pins {cell} {
   return $::timed($name)
 }
 
-# whether a gate's output can follow an input, given the values that case
-# analysis holds and the inputs on the same net. synthesis builds the bypass of
-# reset_sync as an OA222 with a consensus term on rst_n, which the timer follows
-# although the output is the synchronized reset alone while test_mode is 0.
-proc follows {from to} {
-  set function [[$to liberty_port] function]
-  if {$function eq "" || [string first ' $function] >= 0} {
-    return 1
-  }
-  set constants {}
-  set nets {}
-  foreach pin [get_pins -of_objects [$from instance] -filter "direction == input"] {
-    set name [$pin port_name]
-    set value [sta::pin_sim_logic_value $pin]
-    if {$value in {0 1}} {
-      dict set constants $name $value
-    } elseif {[$pin net] eq "NULL"} {
-      dict set nets $name "open $name"
-    } else {
-      dict set nets $name [get_full_name [$pin net]]
-    }
-  }
-  if {![dict exists $nets [$from port_name]]} {
-    return 1
-  }
-  set own [dict get $nets [$from port_name]]
-  foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
-    if {![dict exists $constants $name] && ![dict exists $nets $name]} {
-      return 1
-    }
-  }
-  set others {}
-  dict for {name net} $nets {
-    if {$net ne $own && $net ni $others} {
-      lappend others $net
-    }
-  }
-  if {[llength $others] > 12} {
-    return 1
-  }
-
-  regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {+ || * && & && | ||} $function] {$level(&)} body
-  dict for {name value} $constants {
-    set level($name) $value
-  }
-  for {set choice 0} {$choice < (1 << [llength $others])} {incr choice} {
-    set outputs {}
-    foreach value {0 1} {
-      dict for {name net} $nets {
-        set index [lsearch -exact $others $net]
-        set level($name) [expr {$net eq $own ? $value : ($choice >> $index) & 1}]
-      }
-      lappend outputs [expr $body]
-    }
-    if {[lindex $outputs 0] != [lindex $outputs 1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # the timer leaves out the arcs from a flop's asynchronous clear and preset
 # pins to its outputs unless asked, and a reset asserted through them would
 # then seem to stop at the flop
@@ -181,44 +120,14 @@ set ::sta_preset_clear_arcs_enabled 1
 
 set faults 0
 set unsynchronized {}
-set judged {}
 foreach port $ports {
   set start [get_ports $port]
 
-  # searched again until no path runs through a dead arc. the arcs are disabled
-  # after each search, because disabling frees the search's paths.
-  while 1 {
-    set dead {}
-    set reached {}
-    foreach path [find_timing_paths -from $start -unconstrained -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      dict set reached [get_full_name $pin] $pin
-      set previous ""
-      foreach point [get_property $path points] {
-        set here [get_property $point pin]
-        if {$previous ne "" && [get_property $here direction] eq "output" && ![$previous is_top_level_port]
-            && [get_full_name [$previous instance]] eq [get_full_name [$here instance]]} {
-          set arc "[get_full_name $previous] [get_full_name $here]"
-          if {![dict exists $judged $arc]} {
-            dict set judged $arc [follows $previous $here]
-            if {![dict get $judged $arc]} {
-              lappend dead [list [$here instance] [$previous port_name] [$here port_name]]
-            }
-          }
-        }
-        set previous $here
-      }
-    }
-    if {![llength $dead]} {
-      break
-    }
-    foreach arc $dead {
-      lassign $arc cell from to
-      set_disable_timing -from $from -to $to $cell
-      puts "reset_paths: [get_full_name $cell]/$from -> $to ([get_property $cell ref_name]):\
-        left out, the output cannot follow this input in this mode"
-    }
+  set reached {}
+  foreach path [find_timing_paths -from $start -unconstrained -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set reached [get_full_name $pin] $pin
   }
 
   set endpoints 0

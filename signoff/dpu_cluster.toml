@@ -62,14 +62,6 @@ from = ["cfg_rst_n"]
 to = ["u_rst_cfg.stage1", "u_rst_cfg_core.stage1"]
 reason = "the register-port reset is asserted and released through u_rst_cfg in cfg_clk and through u_rst_cfg_core in clk"
 
-# Synthesis merged the core reset's test bypass into a gate in which case
-# analysis on test_mode cannot block the rst_n input, so the timer still sees
-# rst_n reach the core's registers through it.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-reason = "the test bypass of u_rst_core, which test_mode = 0 turns off in the functional mode: with test_mode low the gate's output cannot follow rst_n, which the project's reset-path check shows gate by gate"
-
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
