@@ -94,12 +94,18 @@ early-tile: $(TILE)/pnr/placed.def macro-power
 early-top: $(TOP)/synth/dpu_cluster.v views macro-power
 	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top
 
-picture: doc/figures/dpu_tile_placed.png
+picture: doc/figures/dpu_tile_placed.png doc/figures/dpu_tile_congestion.png
 
 doc/figures/dpu_tile_placed.png: $(TILE)/pnr/placed.def scripts/picture.tcl
 	mkdir -p $(@D)
 	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=placed FLOW_STRAPS=M6 \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1
+
+doc/figures/dpu_tile_congestion.png: $(TILE)/pnr/placed.def scripts/congestion_picture.tcl
+	mkdir -p $(@D)
+	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LAYERS=M2-M6 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/congestion_picture.tcl \
+	  > $(TILE)/pnr/congestion_picture.log 2>&1
 
 clean:
 	rm -rf $(TILE) $(TOP) build/macros
@@ -196,16 +202,21 @@ vectors-check:
 	python3 model/gen_cases.py build/vectors > /dev/null
 	for case in build/vectors/*/; do diff -r $$case tests/cases/$$(basename $$case) > /dev/null || { echo "stale vectors: $$case"; exit 1; }; done
 
-# each project check is seen to reject a bad input: a macro turned away from the
-# spine, and a netlist naming the withdrawn macro
+# each project check is seen to reject a bad input: a macro turned away from its
+# channel, a spine macro moved against its column, and a netlist naming the
+# withdrawn macro
 check-targets-rejects: $(TILE)/pnr/placed.def
-	mkdir -p build/targets_bad
-	sed '0,/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $< > build/targets_bad/placed.def
-	! cmp -s $< build/targets_bad/placed.def
-	if FLOW_LEVEL=dpu_tile FLOW_BUILD=build/targets_bad FLOW_MACROS=build/macros/dpu_tile.macros \
-	  openroad -threads $(THREADS) -exit scripts/check_targets.tcl > build/targets_bad/check.log 2>&1; then \
-	  echo "the target check passed a macro turned away from the spine"; exit 1; fi
-	grep "pins face away from the spine" build/targets_bad/check.log
+	mkdir -p build/targets_bad/turned build/targets_bad/moved
+	sed '0,/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $< > build/targets_bad/turned/placed.def
+	sed 's/\(g_bank\\\[1\\\]\.g_slice\\\[2\\\]\.u_sram\.u_mem fakeregfile_64x64 + FIXED ( \)[0-9]*/\164800/' \
+	  $< > build/targets_bad/moved/placed.def
+	for bad in turned moved; do \
+	  ! cmp -s $< build/targets_bad/$$bad/placed.def || { echo "no $$bad macro in the bad copy"; exit 1; }; \
+	  if FLOW_LEVEL=dpu_tile FLOW_BUILD=build/targets_bad/$$bad FLOW_MACROS=build/macros/dpu_tile.macros \
+	    openroad -threads $(THREADS) -exit scripts/check_targets.tcl > build/targets_bad/$$bad/check.log 2>&1; then \
+	    echo "the target check passed a $$bad macro"; exit 1; fi; \
+	  grep "in front of its pins" build/targets_bad/$$bad/check.log || exit 1; \
+	done
 
 check-withdrawn-rejects:
 	if python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro/dpu_tile.v > build/withdrawn_bad.log 2>&1; then \
@@ -214,12 +225,12 @@ check-withdrawn-rejects:
 
 # tile back end
 
-.PHONY: cts route finish gds macro-power signoff-tile routed-picture
+.PHONY: cts route eco finish gds macro-power signoff-tile routed-picture
 
 # Clock tree and later stages repair at the slow and the fast corner together.
 # The setting is private, so that the stages before them read the same corners
 # whichever target builds them.
-BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/7_final.odb
+BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/6_eco.odb $(TILE)/pnr/7_final.odb
 $(BACK_END): private export FLOW_CORNERS = SS FF
 
 cts: $(TILE)/pnr/5_cts.odb
@@ -234,9 +245,16 @@ $(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl constraints/dpu_ti
 	$(call pnr,flow/route.tcl,$(@D)/route.log)
 	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
 
+eco: $(TILE)/pnr/6_eco.odb
+
+# repair on the routed database's extracted parasitics, and routing of what changed
+$(TILE)/pnr/6_eco.odb: $(TILE)/pnr/6_route.odb flow/eco.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/eco.rpt
+
 finish: $(TILE)/pnr/7_final.odb
 
-$(TILE)/pnr/7_final.odb $(TILE)/pnr/final.def $(TILE)/pnr/final.v &: $(TILE)/pnr/6_route.odb flow/finish.tcl $(TILE_FLOW)
+$(TILE)/pnr/7_final.odb $(TILE)/pnr/final.def $(TILE)/pnr/final.v &: $(TILE)/pnr/6_eco.odb flow/finish.tcl $(TILE_FLOW)
 	$(call pnr,flow/finish.tcl,$(@D)/finish.log)
 	grep -E "^(corner|worst slack|tns|Design area)" $(@D)/finish.log
 
@@ -276,11 +294,11 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-cts top-route top-finish top-gds top-views top-clocks top-bumps signoff-top top-routed-picture
+.PHONY: top-cts top-route top-eco top-finish top-gds top-views top-clocks top-bumps signoff-top top-routed-picture
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
-TOP_BACK_END := $(TOP)/pnr/5_cts.odb $(TOP)/pnr/6_route.odb $(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v
+TOP_BACK_END := $(TOP)/pnr/5_cts.odb $(TOP)/pnr/6_route.odb $(TOP)/pnr/6_eco.odb $(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v
 $(TOP_BACK_END): private export FLOW_CORNERS = SS FF
 
 # the top is placed with the tile's fast view beside its slow one
@@ -298,9 +316,15 @@ $(TOP)/pnr/6_route.odb: $(TOP)/pnr/5_cts.odb flow/route.tcl constraints/dpu_clus
 	$(call pnr,flow/route.tcl,$(@D)/route.log)
 	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
 
+top-eco: $(TOP)/pnr/6_eco.odb
+
+$(TOP)/pnr/6_eco.odb: $(TOP)/pnr/6_route.odb flow/eco.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/eco.rpt
+
 top-finish: $(TOP)/pnr/7_final.odb
 
-$(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v &: $(TOP)/pnr/6_route.odb flow/finish.tcl $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+$(TOP)/pnr/7_final.odb $(TOP)/pnr/final.def $(TOP)/pnr/final.v &: $(TOP)/pnr/6_eco.odb flow/finish.tcl $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/finish.tcl,$(@D)/finish.log)
 	grep -E "^(corner|worst slack|tns|Design area)" $(@D)/finish.log
 

@@ -654,21 +654,63 @@ run straight north into it.
 Tile floorplan
 --------------
 
-The macros stand in two columns along the west and east edges, with their pins
-facing a central logic spine. Each column holds two weight macros in the south
-half, next to ``mul``, and three accumulator macros in the north half, next to
-``acc_loop``, which is 2 x 42 + 3 x 28 = 168 um of the 178 um height and keeps
-10 um for halos. Both macros have their pins on their own west edge (M4), so
-the west column is mirrored (MY) and the east column is placed in R0. The
-drain bus runs back down the spine to the south edge. A tile that must grow
-grows in width, to stay within an aspect of 1:2.
+The tile's cells, taps and macros cover about 6,900 um2 once routed: 4,213 um2
+of macros, about 2,335 um2 of synthesized cells with their scan registers, 12%
+more for the clock tree, hold buffers and repair (measured on the routed tile
+of the first floorplan), and about 70 um2 of taps. At 53% that is a core of
+about 12,900 um2. The core is made as tall as an aspect of 1:2 allows, because
+a narrower tile keeps the cluster near 1.6:1 while a shorter one only makes the
+top's strip taller. Rounded to whole rows and to the 0.432 um grid this gives a
+core of 81.216 x 160.380 um (1:1.97) and, with the 2.16 um margin, a die of
+85.536 x 164.700 um, or 14,088 um2.
 
-The columns fix the core's height at about 169.6 um, so within 1:2 the core is
-at least 84.7 um wide. The tile's cells, taps and macros fill 46.6% of that
-core at placement, short of the 53% target, because the tile has fewer cells
-than planned. A core narrow enough for 53% (73.7 um) would need an aspect of
-1:2.3. The aspect limit is held and the utilization miss is listed as open.
+Both macro kinds have their pins on their own west edge (M4), so a macro whose
+pins must face east is mirrored (MY). The macros are arranged as follows.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - macros
+     - orientation
+     - place
+   * - weights 0 and 1
+     - MY
+     - west edge, from the south edge up
+   * - weights 2 and 3
+     - R0
+     - east edge, from the south edge up
+   * - accumulator bank 0, slices 0 and 1
+     - MY
+     - west edge, from the north edge down
+   * - accumulator bank 1, slices 0 and 1
+     - R0
+     - east edge, from the north edge down
+   * - accumulator slice 2 of each bank
+     - R0 (bank 0), MY (bank 1)
+     - north end of the spine, back to back on the centre line
+
+A column of two weight macros and three accumulator macros would be 168 um
+tall and cannot fit a core of 160 um. Each column therefore holds two weight
+macros and two accumulator macros, 141.3 um with their gaps, and leaves 19 um
+between the two kinds for logic. The third slice of each bank stands at the
+north end of the spine with its pins facing its own bank's column, across a
+channel of 23.8 um that both pin edges share. The weight macros face a spine of
+47.8 um, in which ``mul`` and the alignment stage sit. The accumulate loop and
+``acc_store`` sit below and beside the accumulator macros.
+
+Each bank keeps its three slices on one side, so the bank select of the
+row-switch and drain reads takes one slice from the west and the same slice
+from the east, and sits on the centre line under the spine macros. It stays
+inside the four-cycle row-switch read, which the latency check confirms on the
+routed tile. The drain bus runs from that select down the spine to the south
+edge.
+
+Every macro's pin edge must face at least 10 um of free channel up to the next
+macro or the core's edge, weights must stand in the south half and
+accumulators in the north half, and no cell may enter a macro's 2 um halo. The
+project's target check holds the placed and the routed tile to these rules,
+and to 53% within two points.
 
 Clocks, resets and test
 =======================

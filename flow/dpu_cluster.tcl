@@ -71,3 +71,7 @@ set route_bottom M2
 set route_top M7
 set route_threads 8
 set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# post-route repair; the router's extraction and sign-off's differ by a few ps
+set eco_setup_margin 5
+set eco_hold_margin 5

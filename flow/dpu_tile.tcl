@@ -1,6 +1,9 @@
 # floorplan
 set utilization 0.53
 set max_aspect 2.0
+# cell area that scan, the clock tree and repair add by the routed database,
+# as a share of the synthesized cells and scan registers
+set layout_growth 0.12
 set column_gap 1.08
 # a macro's obstruction covers M4 whole, and wide metal wants 72 nm of space,
 # so macros in one column do not abut
@@ -9,9 +12,13 @@ set die_margin 2.16
 set tap_distance 25.0
 set macro_halo 2.0
 
-# macros, by master, from south to north in each column
+# macros, by master, from south to north in each column; accumulators beyond
+# the column's share stand at the north end of the spine
 set weight_macro fakeram_256x64
 set accumulator_macro fakeregfile_64x64
+set column_accumulators 2
+# free width in front of a macro's pin edge
+set pin_channel 10.0
 
 # pins, west to east along the south edge; the top drives the tile in this order
 set pin_order {
@@ -49,3 +56,7 @@ set route_bottom M2
 set route_top M6
 set route_threads 8
 set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# post-route repair; the router's extraction and sign-off's differ by a few ps
+set eco_setup_margin 5
+set eco_hold_margin 5

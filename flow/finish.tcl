@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 

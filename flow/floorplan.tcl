@@ -39,34 +39,38 @@ proc macros_of {master_name} {
   lsort -dictionary $found
 }
 
-# the core is as tall as a column of both macro kinds and as wide as the
-# utilization asks, but never narrower than the aspect limit allows
-proc stack_height {master_name} {
-  set height 0.0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] eq $master_name} {
-      set height [expr {$height + double([$master getHeight]) / $::dbu}]
-    }
-  }
-  expr {$height / 2}
-}
-set stacked [expr {[llength [macros_of $weight_macro]] / 2 + [llength [macros_of $accumulator_macro]] / 2 - 2}]
-set column_height [expr {[stack_height $weight_macro] + [stack_height $accumulator_macro] + $column_gap + $stacked * $macro_gap}]
-set core_height [expr {ceil(($column_height + 0.048 * 3) / 0.27) * 0.27}]
-
+# the core holds the routed cells at the target utilization, and is as tall as
+# the aspect limit allows, since a narrower tile keeps the cluster's outline.
+# each column holds half the weights from the south and a share of the
+# accumulators from the north; the rest stand at the north end of the spine.
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set area_guess [expr {(($cell_area + $scan_area) * (1 + $layout_growth) + $macro_area) / $utilization}]
+set core_height [expr {floor(sqrt($area_guess * $max_aspect) / 0.27) * 0.27}]
 set rows [expr {round($core_height / 0.27)}]
-set width_guess [expr {($cell_area + $scan_area + $macro_area) / $utilization / $core_height}]
-set taps_per_row [expr {ceil($width_guess / (2 * $tap_distance)) + 2}]
+set taps_per_row [expr {ceil($area_guess / $core_height / (2 * $tap_distance)) + 2}]
 set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
-set placed_area [expr {$cell_area + $scan_area + $tap_area + $macro_area}]
-set utilization_width [expr {$placed_area / $utilization / $core_height}]
-set aspect_width [expr {$core_height / $max_aspect}]
-set core_width [expr {ceil(max($utilization_width, $aspect_width) / 0.432) * 0.432}]
-if {$aspect_width > $utilization_width} {
-  puts [format "floorplan: the aspect limit sets the width, %.1f um against %.1f um for the utilization" \
-    $aspect_width $utilization_width]
+set placed_area [expr {($cell_area + $scan_area) * (1 + $layout_growth) + $tap_area + $macro_area}]
+set core_width [expr {ceil($placed_area / $utilization / $core_height / 0.432) * 0.432}]
+if {$core_height / $core_width > $max_aspect} {
+  set core_height [expr {floor($core_width * $max_aspect / 0.27) * 0.27}]
+}
+
+proc column_height {names} {
+  set height 0.0
+  foreach name $names {
+    set master [[$::block findInst $name] getMaster]
+    set height [expr {$height + double([$master getHeight]) / $::dbu + $::macro_gap}]
+  }
+  return $height
+}
+set weights [macros_of $weight_macro]
+set accumulators [macros_of $accumulator_macro]
+set half_weights [expr {[llength $weights] / 2}]
+set half_accumulators [expr {[llength $accumulators] / 2}]
+set column_height [expr {[column_height [lrange $weights 0 $half_weights-1]] \
+  + [column_height [lrange $accumulators 0 $column_accumulators-1]] + $column_gap}]
+if {$column_height > $core_height} {
+  error [format "a macro column of %.1f um does not fit the core's height of %.1f um" $column_height $core_height]
 }
 
 set core_llx $die_margin
@@ -80,13 +84,15 @@ source $platform/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, taps %.0f um2, macros %.0f um2" \
   $cell_area $scan_area $tap_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, aspect 1:%.2f, utilization %.1f%%" \
+puts [format "floorplan: core %.3f x %.3f um, aspect 1:%.2f, utilization %.1f%% once routed" \
   $core_width $core_height [expr {$core_height / $core_width}] \
   [expr {100 * $placed_area / $core_width / $core_height}]]
 
 # macro columns against the west and east edges, weights from the south edge
-# up and accumulators from the north edge down. the macros' pins are on their
-# west side, so the west column is mirrored to face the spine.
+# up and accumulators from the north edge down, pins facing the spine. each
+# side's remaining accumulators stand back to back at the north end of the
+# spine, pins facing their own column across a channel. the macros' pins are
+# on their west side, so a macro whose pins face east is mirrored.
 proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
@@ -96,6 +102,16 @@ proc snap_up {value step} {
 }
 
 # each macro sits on the M4 track pitch, so that its pins meet tracks
+proc place_at {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$::block findInst $name] setPlacementStatus FIRM
+}
+
+proc macro_size {name} {
+  set master [[$::block findInst $name] getMaster]
+  list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
+}
+
 proc place_column {names side from} {
   if {$from eq "north"} {
     set names [lreverse $names]
@@ -104,9 +120,7 @@ proc place_column {names side from} {
     set edge $::core_lly
   }
   foreach name $names {
-    set master [[$::block findInst $name] getMaster]
-    set width [expr {double([$master getWidth]) / $::dbu}]
-    set height [expr {double([$master getHeight]) / $::dbu}]
+    lassign [macro_size $name] width height
     if {$side eq "west"} {
       set x $::core_llx
       set orientation MY
@@ -121,19 +135,33 @@ proc place_column {names side from} {
       set y [snap_down [expr {$edge - $height}] 0.048]
       set edge [expr {$y - $::macro_gap}]
     }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    [$::block findInst $name] setPlacementStatus FIRM
+    place_at $name $x $y $orientation
   }
 }
 
-set weights [macros_of $weight_macro]
-set accumulators [macros_of $accumulator_macro]
-set half_weights [expr {[llength $weights] / 2}]
-set half_accumulators [expr {[llength $accumulators] / 2}]
+proc place_spine {name side} {
+  lassign [macro_size $name] width height
+  set centre [expr {($::core_llx + $::core_urx) / 2}]
+  set y [snap_down [expr {$::core_ury - $height}] 0.048]
+  if {$side eq "west"} {
+    place_at $name [snap_down [expr {$centre - $::macro_gap / 2 - $width}] 0.054] $y R0
+  } else {
+    place_at $name [snap_up [expr {$centre + $::macro_gap / 2}] 0.054] $y MY
+  }
+}
+
+set west_accumulators [lrange $accumulators 0 $half_accumulators-1]
+set east_accumulators [lrange $accumulators $half_accumulators end]
 place_column [lrange $weights 0 $half_weights-1] west south
 place_column [lrange $weights $half_weights end] east south
-place_column [lrange $accumulators 0 $half_accumulators-1] west north
-place_column [lrange $accumulators $half_accumulators end] east north
+place_column [lrange $west_accumulators 0 $column_accumulators-1] west north
+place_column [lrange $east_accumulators 0 $column_accumulators-1] east north
+foreach name [lrange $west_accumulators $column_accumulators end] {
+  place_spine $name west
+}
+foreach name [lrange $east_accumulators $column_accumulators end] {
+  place_spine $name east
+}
 
 # signal pins in one row on the south edge, centred on the spine, alternating
 # between the layers on every few tracks

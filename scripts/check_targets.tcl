@@ -96,19 +96,51 @@ if {$aspect < 1.0 || $aspect > 2.0} {
   fail [format "aspect 1:%.2f is outside 1:1 to 1:2" $aspect]
 }
 
-# macros face the spine, and keep their halo free of cells
-set centre [expr {($core_xmin + $core_xmax) / 2}]
+# every macro's pins face a channel at least pin_channel wide, free of other
+# macros up to the core's edge; the macros' pins lie on their own west edge.
+# weights stand in the south half beside mul, accumulators in the north half.
 set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
-  lappend macros $inst
+}
+set core_ymid [expr {($core_ymin + $core_ymax) / 2}]
+set channel [expr {round($pin_channel * $dbu)}]
+foreach inst $macros {
   set box [$inst getBBox]
-  set on_west [expr {([$box xMin] + [$box xMax]) / 2 < $centre}]
-  set wanted [expr {$on_west ? "MY" : "R0"}]
-  if {[$inst getOrient] ne $wanted} {
-    fail "[$inst getName] is [$inst getOrient], its pins face away from the spine"
+  set name [$inst getName]
+  set pins_east [expr {[$inst getOrient] in {MY R180}}]
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    fail "$name is [$inst getOrient], its pins do not run along a west or east edge"
+  }
+  if {$pins_east} {
+    set free [expr {$core_xmax - [$box xMax]}]
+  } else {
+    set free [expr {[$box xMin] - $core_xmin}]
+  }
+  foreach other $macros {
+    set keep [$other getBBox]
+    if {$other eq $inst || [$keep yMax] <= [$box yMin] || [$keep yMin] >= [$box yMax]} {
+      continue
+    }
+    if {$pins_east && [$keep xMin] >= [$box xMax]} {
+      set free [expr {min($free, [$keep xMin] - [$box xMax])}]
+    } elseif {!$pins_east && [$keep xMax] <= [$box xMin]} {
+      set free [expr {min($free, [$box xMin] - [$keep xMax])}]
+    }
+  }
+  if {$free < $channel} {
+    fail [format "%s has %.2f um in front of its pins on the %s, less than the %.1f um channel" \
+      $name [um $free] [expr {$pins_east ? "east" : "west"}] $pin_channel]
+  }
+  set master [[$inst getMaster] getName]
+  set ymid [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$master eq $weight_macro && $ymid > $core_ymid} {
+    fail "$name, a weight macro, is in the north half"
+  }
+  if {$master eq $accumulator_macro && $ymid < $core_ymid} {
+    fail "$name, an accumulator macro, is in the south half"
   }
 }
 set halo [expr {round($macro_halo * $dbu)}]
