@@ -177,11 +177,106 @@ describe the fixed design. Bench runs are named as selected with
        unused upper half, and each pass starts on a new beat.
      - ``short_rows`` (R = 2, KC = 3), ``stalled_drain`` (R = 3, KC = 5, two
        passes)
+   * - R16
+     - medium
+     - Synthesis merged the test bypass of the core reset's synchronizer
+       into an OA222 with other logic, so case analysis with ``test_mode`` at
+       0 could not block ``rst_n`` there. Sign-off listed 672 crossings from
+       ``rst_n`` on a reason alone, timing reported a ``rst_n`` to
+       ``op_ready`` path that cannot occur, and the reset-path check had to
+       evaluate the gate's function.
+     - The bypass is a kit AND cell of its own in ``reset_sync``, which
+       synthesis keeps, so ``test_mode`` at 0 holds its output at a
+       constant. The reason-only crossing entry and the check's gate
+       evaluation are removed.
+     - sign-off crossings, ``make check-reset-paths`` (fails the frozen
+       netlist with 674 endpoints), ``reset_core`` and ``reset_cfg``
+       (test-mode checks)
+   * - R17
+     - low
+     - With the third slice of each bank back to back at the north end of
+       the spine and their pins facing outwards, the 64 read-data bits of
+       bank 0 crossed their own macro on M6 to reach the bank select. Global
+       routing's tightest area was 121% of what detailed routing can fill,
+       with 1.2% of the die above 100%.
+     - The two slices face each other across a 20 um channel that holds
+       their bank select. Trial routes put 0.6% of the die above 100%, and
+       gained 8 ps of setup and 1 ps of hold.
+     - runs/008 (congestion of both arrangements), sign-off routing and drc
+   * - R18
+     - low
+     - The tile's 486 signal pins span 34.9 um of the narrower die (243 on
+       M3 and 243 on M5, each at 0.144 um), but the specification still gave
+       70 um on a 90 um edge.
+     - The specification gives the span. The target check prints it.
+     - ``make check-routed-targets``
+   * - R19
+     - low
+     - Back to back, the two spine macros' grid halos overlapped and each
+       lost one M5 strap per net (4 against 5 on a column macro), about 5%
+       more drop at those macros. The tile's VDD drop on the trial was
+       0.42% against 0.5%.
+     - Facing each other 20 um apart, each spine macro keeps its own
+       straps.
+     - sign-off ir on every tile layout, ``make check-ir-sum``
+   * - R20
+     - none
+     - The bank select and its retiming register keep the four-cycle
+       row-switch read: read data reaches ``read_q`` with 750 ps to spare at
+       SS, and the select leg from ``read_bank2`` with 378 ps.
+     - None needed.
+     - sign-off slack, ``make check-latency`` on the RTL
+   * - R21
+     - low
+     - The tile floorplan section said that the latency check confirms the
+       bank select on the routed tile, but that check reads the RTL unit
+       bench. Only sign-off timing covers the select on the layout.
+     - The section was reworded.
+     - sign-off slack
+   * - R22
+     - none
+     - The drain bus from the select to the south pins runs 96 to 145 um
+       with two buffers a bit, and its worst output slack is 233 ps at SS
+       against the 588 ps budget.
+     - None needed.
+     - sign-off slack and electrical
+   * - R23
+     - none
+     - Outline, utilization, halos, the clock tree to the spine macros and
+       the scan chains hold on the new floorplan.
+     - None needed.
+     - ``make check-routed-targets``, sign-off clocks
+   * - R24
+     - low
+     - The target check credited a channel shared by two facing pin edges in
+       full to both, so two pin edges 12 um apart would have passed with 6 um
+       each.
+     - Two facing pin edges need twice the 10 um channel.
+     - ``make check-targets-rejects`` (a spine macro moved to 15 um from the
+       other)
+   * - R25
+     - low
+     - The pending list and the README still reported the old floorplan's
+       utilization and outline misses.
+     - Both rows were removed once the new tile passed, as sign-off requires.
+     - sign-off goals
+   * - R26
+     - low
+     - The top's outline follows the tile's abstract and had not been
+       rebuilt with the new tile. By the floorplan script's rules it becomes
+       385.8 x 241.1 um with channels of 9.936 um, and the summed drop rises
+       towards the 2% limit if the top's own drop does not fall.
+     - The top was rebuilt and signed off with the new tile.
+     - ``make check-channels``, ``make check-ir-sum``, flat timing, top
+       sign-off
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
 R13 changed the RTL after its first freeze, and the other three were already
-settled in the specification or the build.
+settled in the specification or the build. R16 came from the sign-off of that
+second pass and changed the reset synchronizer. R17 to R26 come from a review
+of the rearranged tile floorplan on a trial route, made before the build of
+both levels.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

@@ -613,11 +613,12 @@ The tile takes every signal on its south edge. Its ports give 486 signal pins.
    * - total
      - 486
 
-On a 90 um edge that is one pin per 0.185 um. Placed every third M5 track
-(0.144 um) they take 70 um. The top's south edge carries 391 pins (259 for the
-operand link, 2 for ``clk`` and ``rst_n`` and 130 for the result link), which
-take 56 um at the same pitch in the middle of the 400 um edge. The west edge
-carries 73 register-port pins and 22 test pins.
+They alternate between M3 and M5, each layer at a pitch of 0.144 um, so that
+the 486 pins take about 35 um in the middle of the tile's 85.5 um south edge.
+The top's south edge carries 391 pins (259 for the operand link, 2 for ``clk``
+and ``rst_n`` and 130 for the result link), which take about 28 um in the same
+way in the middle of its 385.8 um edge. The west edge carries 73 register-port
+pins and 22 test pins.
 
 Top-to-tile hold
 ----------------
@@ -687,30 +688,35 @@ pins must face east is mirrored (MY). The macros are arranged as follows.
      - R0
      - east edge, from the north edge down
    * - accumulator slice 2 of each bank
-     - R0 (bank 0), MY (bank 1)
-     - north end of the spine, back to back on the centre line
+     - MY (bank 0), R0 (bank 1)
+     - north end of the spine, facing each other across the centre line
 
 A column of two weight macros and three accumulator macros would be 168 um
 tall and cannot fit a core of 160 um. Each column therefore holds two weight
 macros and two accumulator macros, 141.3 um with their gaps, and leaves 19 um
 between the two kinds for logic. The third slice of each bank stands at the
-north end of the spine with its pins facing its own bank's column, across a
-channel of 23.8 um that both pin edges share. The weight macros face a spine of
-47.8 um, in which ``mul`` and the alignment stage sit. The accumulate loop and
-``acc_store`` sit below and beside the accumulator macros.
+north end of the spine, and the two face each other across a channel of 20 um
+that holds their bank select. The column macros' pins face channels of 13.9 um
+between them and the backs of the spine macros. The weight macros face a spine
+of 47.8 um, in which ``mul`` and the alignment stage sit. The accumulate loop
+and ``acc_store`` sit below and beside the accumulator macros. A first
+arrangement with the two spine macros back to back sent bank 0's read data
+across its own macro on M6 (R17 of the design review).
 
 Each bank keeps its three slices on one side, so the bank select of the
 row-switch and drain reads takes one slice from the west and the same slice
-from the east, and sits on the centre line under the spine macros. It stays
-inside the four-cycle row-switch read, which the latency check confirms on the
-routed tile. The drain bus runs from that select down the spine to the south
-edge.
+from the east, and is spread over the north half of the spine. The read data
+reaches the retiming register with about 750 ps to spare at SS, so the select
+stays inside the four-cycle row-switch read with a wide margin. Sign-off timing
+covers these paths on the layout, and the latency check covers the cycle count
+in the RTL. The drain bus runs from the retiming register down the spine to the
+south edge.
 
 Every macro's pin edge must face at least 10 um of free channel up to the next
-macro or the core's edge, weights must stand in the south half and
-accumulators in the north half, and no cell may enter a macro's 2 um halo. The
-project's target check holds the placed and the routed tile to these rules,
-and to 53% within two points.
+macro or the core's edge, and 20 um where two pin edges face each other.
+Weights must stand in the south half and accumulators in the north half, and
+no cell may enter a macro's 2 um halo. The project's target check holds the
+placed and the routed tile to these rules, and to 53% within two points.
 
 Clocks, resets and test
 =======================
@@ -742,7 +748,10 @@ reset reaches registers whose functional enable is low. What each reset does at
 the ports is given in the interface document.
 
 Full scan covers both levels, with ten chains that do not mix clock domains.
-``test_mode`` bypasses the reset synchronizers. The ``clock_gate`` wrapper
+``test_mode`` bypasses the reset synchronizers. The bypass is a kit AND cell
+of its own inside ``reset_sync``, which synthesis keeps, so with ``test_mode``
+at 0 its output is a constant and the raw reset reaches nothing but the first
+register (finding R16 of the design review). The ``clock_gate`` wrapper
 places an ASAP7 ICG with its test enable on ``scan_en``, and it gates the
 weight store, the datapath of an idle tile, the accumulators and the buffers.
 Macro clocks are gated with the macro enables.

@@ -17,8 +17,10 @@ set macro_halo 2.0
 set weight_macro fakeram_256x64
 set accumulator_macro fakeregfile_64x64
 set column_accumulators 2
-# free width in front of a macro's pin edge
+# free width in front of a macro's pin edge, twice that where two pin edges
+# face each other
 set pin_channel 10.0
+set spine_channel 20.0
 
 # pins, west to east along the south edge; the top drives the tile in this order
 set pin_order {
@@ -52,11 +54,16 @@ set clock_max_skew 25
 set hold_margin 10
 
 # routing
+set route_hold_repair 1
 set route_bottom M2
 set route_top M6
 set route_threads 8
 set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# post-route repair; the router's extraction and sign-off's differ by a few ps
+# post-route repair. a session with both corners loaded reads hold a few ps
+# better than sign-off's session of one corner
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_step 8
+set eco_rounds 3

@@ -90,9 +90,9 @@ puts [format "floorplan: core %.3f x %.3f um, aspect 1:%.2f, utilization %.1f%% 
 
 # macro columns against the west and east edges, weights from the south edge
 # up and accumulators from the north edge down, pins facing the spine. each
-# side's remaining accumulators stand back to back at the north end of the
-# spine, pins facing their own column across a channel. the macros' pins are
-# on their west side, so a macro whose pins face east is mirrored.
+# side's remaining accumulators stand at the north end of the spine, facing
+# each other across a channel that holds their bank select. the macros' pins
+# are on their west side, so a macro whose pins face east is mirrored.
 proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
@@ -144,9 +144,9 @@ proc place_spine {name side} {
   set centre [expr {($::core_llx + $::core_urx) / 2}]
   set y [snap_down [expr {$::core_ury - $height}] 0.048]
   if {$side eq "west"} {
-    place_at $name [snap_down [expr {$centre - $::macro_gap / 2 - $width}] 0.054] $y R0
+    place_at $name [snap_down [expr {$centre - $::spine_channel / 2 - $width}] 0.054] $y MY
   } else {
-    place_at $name [snap_up [expr {$centre + $::macro_gap / 2}] 0.054] $y MY
+    place_at $name [snap_up [expr {$centre + $::spine_channel / 2}] 0.054] $y R0
   }
 }
 

@@ -97,42 +97,59 @@ if {$aspect < 1.0 || $aspect > 2.0} {
 }
 
 # every macro's pins face a channel at least pin_channel wide, free of other
-# macros up to the core's edge; the macros' pins lie on their own west edge.
-# weights stand in the south half beside mul, accumulators in the north half.
+# macros up to the core's edge, and twice that where another macro's pins face
+# them across it; the macros' pins lie on their own west edge. weights stand
+# in the south half beside mul, accumulators in the north half.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
+proc pins_east {inst} {
+  expr {[$inst getOrient] in {MY R180}}
+}
 set core_ymid [expr {($core_ymin + $core_ymax) / 2}]
 set channel [expr {round($pin_channel * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
-  set pins_east [expr {[$inst getOrient] in {MY R180}}]
+  set east [pins_east $inst]
   if {[$inst getOrient] ni {R0 MY MX R180}} {
     fail "$name is [$inst getOrient], its pins do not run along a west or east edge"
   }
-  if {$pins_east} {
+  if {$east} {
     set free [expr {$core_xmax - [$box xMax]}]
   } else {
     set free [expr {[$box xMin] - $core_xmin}]
   }
+  set facing 0
   foreach other $macros {
     set keep [$other getBBox]
     if {$other eq $inst || [$keep yMax] <= [$box yMin] || [$keep yMin] >= [$box yMax]} {
       continue
     }
-    if {$pins_east && [$keep xMin] >= [$box xMax]} {
-      set free [expr {min($free, [$keep xMin] - [$box xMax])}]
-    } elseif {!$pins_east && [$keep xMax] <= [$box xMin]} {
-      set free [expr {min($free, [$box xMin] - [$keep xMax])}]
+    if {$east && [$keep xMin] >= [$box xMax]} {
+      set gap [expr {[$keep xMin] - [$box xMax]}]
+      set faces [expr {![pins_east $other]}]
+    } elseif {!$east && [$keep xMax] <= [$box xMin]} {
+      set gap [expr {[$box xMin] - [$keep xMax]}]
+      set faces [pins_east $other]
+    } else {
+      continue
+    }
+    if {$gap < $free} {
+      set free $gap
+      set facing $faces
+    } elseif {$gap == $free} {
+      set facing [expr {$facing || $faces}]
     }
   }
-  if {$free < $channel} {
-    fail [format "%s has %.2f um in front of its pins on the %s, less than the %.1f um channel" \
-      $name [um $free] [expr {$pins_east ? "east" : "west"}] $pin_channel]
+  set needed [expr {$facing ? 2 * $channel : $channel}]
+  if {$free < $needed} {
+    fail [format "%s has %.2f um in front of its pins on the %s, less than the %.1f um channel%s" \
+      $name [um $free] [expr {$east ? "east" : "west"}] [um $needed] \
+      [expr {$facing ? " that two facing pin edges need" : ""}]]
   }
   set master [[$inst getMaster] getName]
   set ymid [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -161,6 +178,24 @@ foreach inst [$block getInsts] {
 
 # signal pins on the south edge only, routing and supplies within the tile's layers
 set die [$block getDieArea]
+set pin_xs {}
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      dict incr pin_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+if {[llength $pin_xs]} {
+  puts [format "targets: %d signal pins from x %.2f to %.2f um, %s" [llength $pin_xs] \
+    [um [tcl::mathfunc::min {*}$pin_xs]] [um [tcl::mathfunc::max {*}$pin_xs]] \
+    [join [lmap {layer count} $pin_layers {string cat "$count on $layer"}] ", "]]
+}
 set top_routing [[[ord::get_db] getTech] findLayer [lindex [split $signal_layers -] 1]]
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
