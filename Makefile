@@ -76,6 +76,7 @@ $(TILE)/pnr/check.log: $(TILE)/pnr/4_place.odb flow/check.tcl
 # equivalence of the placed tile and the RTL
 include tools/equiv.mk
 include checks.mk
+include tools/mutant_equiv.mk
 
 # project checks on the placed tile
 check-targets: $(TILE)/pnr/placed.def
@@ -208,7 +209,7 @@ vectors-check:
 check-targets-rejects: $(TILE)/pnr/placed.def
 	mkdir -p build/targets_bad/turned build/targets_bad/moved
 	sed '0,/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $< > build/targets_bad/turned/placed.def
-	sed 's/\(g_bank\\\[1\\\]\.g_slice\\\[2\\\]\.u_sram\.u_mem fakeregfile_64x64 + FIXED ( \)[0-9]*/\164800/' \
+	sed 's/\(g_bank\\\[1\\\]\.g_slice\\\[2\\\]\.u_sram\.u_mem fakeregfile_64x64 + FIXED ( \)[0-9]*/\147768/' \
 	  $< > build/targets_bad/moved/placed.def
 	for bad in turned moved; do \
 	  ! cmp -s $< build/targets_bad/$$bad/placed.def || { echo "no $$bad macro in the bad copy"; exit 1; }; \
@@ -294,7 +295,7 @@ doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-cts top-route top-eco top-finish top-gds top-views top-clocks top-bumps signoff-top top-routed-picture
+.PHONY: top-hold top-cts top-route top-eco top-finish top-gds top-views top-clocks top-bumps signoff-top top-routed-picture
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
@@ -377,6 +378,16 @@ $(TOP)/pnr/clocks_%.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_%.spef 
 	grep "^clocks" $@.log > $@
 	cat $@
 
+# hold buffers by the paths they serve, and the clock arrival at the registers
+# that the ports feed, at the fast corner
+top-hold: $(TOP)/pnr/hold_ff.rpt
+
+$(TOP)/pnr/hold_ff.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_ff.spef scripts/hold_report.tcl
+	FLOW_CORNERS=FF FLOW_STAGE=7_final FLOW_SPEF=$(TOP_VIEWS)/dpu_cluster_ff.spef \
+	  $(call pnr,scripts/hold_report.tcl,$@.log)
+	grep "^hold" $@.log > $@
+	cat $@
+
 # bump feed points for the power analysis, from the die and the M9 straps
 top-bumps: signoff/dpu_cluster.bumps.toml
 
@@ -397,3 +408,5 @@ all: top-gds top-views
 
 include tools/sim.mk
 include tools/flat.mk
+include handoff.mk
+include notes.mk

@@ -9,7 +9,7 @@ TOP_REPORT ?= build/signoff_top/report.json
 
 PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency check-reset-paths
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
-  check-latency-rejects check-reset-paths-rejects check-tile-power-rejects
+  check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects $(PROJECT_CHECKS) $(CHECK_REJECTS)
 
@@ -105,7 +105,7 @@ signoff:
 	$(MAKE) -k signoff-steps
 
 .NOTPARALLEL: signoff-steps
-signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS)
+signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS) handoff
 
 signoff-tile-run:
 	signoff run signoff/dpu_tile.toml --out $(SIGNOFF_OUT)/dpu_tile

@@ -629,6 +629,56 @@ request.
 Integration notes
 =================
 
+The chip places ``dpu_cluster`` as a hard block, 1,024 times. Every figure in
+the tables of this chapter is written from the routed layouts, views and
+sign-off reports of both levels by ``make integration-notes``, and
+``make integration-notes-check`` fails when the committed tables no longer
+match the build. Paths in the tables are relative to the build folder, and
+those of the macros to the kit.
+
+Outline and pins
+----------------
+
+The four tiles stand along the north edge of the die, and the top logic fills
+the strip below them. Signal pins sit on the south and west edges only. Along
+an edge they alternate between two layers, and a pin on one layer lies within
+a few nanometres of its neighbour on the other, so the pitch on each layer is
+twice the mean spacing of the pins. The order of the pins is the one given
+under `Pin order`_, and only their coordinates follow the floorplan.
+
+.. include:: integration/outline.rst
+
+.. include:: integration/pins.rst
+
+Power
+-----
+
+The cluster has one supply, ``VDD`` and ``VSS``, and no power domains. The
+top's M7, M8 and M9 straps cover the whole die, and its M5 and M6 straps and
+cell rails cover the strip below the tiles only. The M7 straps cross each
+tile's M6 straps, which are the tile's supply pins, and join them. A tile's M5
+straps are denser over its macros, because each macro draws its whole power
+through the supply bars on its own M4.
+
+.. include:: integration/grid.rst
+
+The power analysis assumes that the chip feeds each rail from a square array
+of bump pads, the ``VSS`` array offset by half a pitch in both directions from
+the ``VDD`` array, and the two together centred on the die. Its sources are the
+points where M9 straps pass under a pad, a few points along each strap, rather
+than every strap.
+
+The chip's grid must carry |cluster power| into each cluster
+(|cluster current|), which is the power of the bench's workload at
+|power corner|. The top's analysis counts each tile with the power of the
+tile's own sign-off run. The static drop limit of 2% per rail is divided
+between the levels, because their drops add. The tile's drop is counted from
+ideal supplies at its M6 supply pins and the top's from ideal supplies at the
+bump sources, so the chip's own grid and package up to the M9 straps are not
+part of either.
+
+.. include:: integration/power.rst
+
 Clocks
 ------
 
@@ -657,6 +707,19 @@ against their own clocks as follows.
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
 10 fF.
 
+The delays count from the mean arrival of each clock at the cluster's
+registers. On average the registers are clocked |clk insertion| after the
+``clk`` pin, and |cfg_clk insertion| after the ``cfg_clk`` pin. The chip's
+tree must therefore reach the ``clk`` pin of each cluster early by that
+insertion delay, so that the chip's registers at either end of a link are
+clocked with the cluster's. The tiles' registers are balanced against the
+top's, and the last column gives how far they lie from the mean of the top's
+registers. The Liberty views give the tree delay against the transition at the
+pin (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's
+timing takes from them.
+
+.. include:: integration/clocks.rst
+
 Reset release
 -------------
 
@@ -681,40 +744,117 @@ The chains do not mix clock domains and shift at 100 MHz. A domain's registers
 are split evenly over its chains, and the earlier chain takes the odd one.
 Every scan register drives the next from its inverted output, and so do the
 inverters that the layout leaves on some links, so a bit leaves a chain
-inverted when the chain holds an odd number of inversions. Lengths and
-polarities are those of the routed netlists of both levels.
+inverted when the chain holds an odd number of inversions. The table is
+traced through the routed netlists of both levels.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 50 12 24
-
-   * - chain
-     - registers
-     - length
-     - scan_out
-   * - 0
-     - ``cfg_clk`` registers of the top
-     - 49
-     - inverted
-   * - 1
-     - ``clk`` registers of the top
-     - 3,568
-     - as shifted in
-   * - 2 + 2t + c
-     - tile ``u_tile<t>`` chain c (t = 0 to 3, c = 0 or 1), so chains 2 and 3
-       are in ``u_tile0`` and chains 8 and 9 in ``u_tile3``
-     - 1,493 (c = 0), 1,492 (c = 1)
-     - inverted (c = 0), as shifted in (c = 1)
+.. include:: integration/scan.rst
 
 In the RTL the top's chains 0 and 1 are tied to 0 and the tile chains pass
 through the tiles, whose ``scan_out`` is tied to 0. The registers become scan
 registers after the floorplan, and the chains are stitched by location after
 global placement.
 
+Timing views
+------------
+
+Each level has a Liberty view and parasitics at each corner, written from its
+routed layout with the functional mode's constraints. The scan shift mode has
+no view, and is timed on the netlist with the parasitics and its own
+constraints. The constraints of both modes take the mean clock arrival from a
+helper of the sign-off command. The hand-off constraints, written in the
+functional mode, hold its result as a reference pin on every port and can be
+read without the helper. The shift mode has no hand-off constraints, and its
+own need the helper.
+
+.. include:: integration/views.rst
+
 Tiles and macros
 ----------------
 
 The tiles ``u_tile0`` to ``u_tile3`` are placed from west to east, and tile t
 computes output columns 2t and 2t+1. Each tile holds four ``fakeram_256x64``
-and six ``fakeregfile_64x64``, and the top holds six ``fakeram_256x64``. A
-tile's supply pins are its M6 straps.
+and six ``fakeregfile_64x64``, and the top holds six ``fakeram_256x64``. The
+macros are taken from the kit's memory release by the build's memory list,
+which leaves out the withdrawn ``fakeregfile_128x64``. They have no drawn
+layout, and the GDS of both levels holds them as empty cells.
+
+.. include:: integration/macros.rst
+
+Hand-off
+--------
+
+``make handoff`` copies the routed results of each level into
+``build/handoff/dpu_tile`` and ``build/handoff/dpu_cluster`` and writes a
+``MANIFEST`` in each folder with the size in bytes and the SHA-256 of every
+file. It reads the layouts as a full build left them. The manifest is written
+only after every check below has passed, and each copy or check deletes it
+first, so a folder without one is incomplete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - merged layout, the memory macros as empty cells
+   * - ``LEVEL.lef``
+     - abstract of the routed level
+   * - ``LEVEL.v``
+     - routed netlist
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views, each corner written in a session of its own
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics, extracted with the same rules at every corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``LEVEL.macros``
+     - memory list of the level
+   * - ``dpu_cluster.layout.macros``
+     - memory list that the top's layout read, with the tile's abstract and
+       slow view added
+   * - ``LEVEL.withdrawn.txt``
+     - result of the withdrawn-macro check on ``LEVEL.v``
+
+Both constraint files source the sign-off command's SDC helper from
+``/opt/signoff``, which must be installed there wherever they are read.
+
+Each view is checked before the manifest is written, and the logs are kept in
+``build/handoff/checks``. A check that cannot read its inputs fails.
+``make handoff-rejects`` shows each check failing on a small bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - view
+     - compared with
+     - fails on
+   * - abstract
+     - routed DEF
+     - a different die size, a signal pin missing on either side, a different
+       direction or layer, or a pin off the die edge or on another edge or
+       moved along it by more than 1 nm
+   * - timing views
+     - ports of the routed netlist
+     - a port missing on either side, a different direction or different bus
+       bits, at any of the three corners
+   * - constraints
+     - routed netlist in OpenROAD with the SS views of cells, macros and the
+       tile
+     - any warning or error while the file is read, such as an object not
+       found
+
+Limitations
+-----------
+
+The kit's memory macros are placeholders with a Liberty view at the typical
+corner only. Every figure that rests on these views is an estimate. This
+covers the timing of every path through a macro at every corner, because the
+macros take twice the derate of the cells in place of a corner of their own.
+It also covers the macros' power, which the specification states whole for
+each macro, and the cluster's power and current and the IR drops of both
+levels that follow from it.
+
+The parasitics of every corner are extracted with the kit's one set of
+extraction rules, so the wire delays in the views do not follow the corner.

@@ -33,8 +33,8 @@ set west_pin_order {
 set west_pin_layers {M4 M6}
 set west_pin_tracks {4 3}
 
-# scan swap; the reset synchronizers' registers have an asynchronous reset and
-# no scan twin, and test_mode bypasses them
+# scan swap; the reset synchronizers stay out of the chains, so that no chain
+# ends on a synchronizer's first register
 set scan_exempt {u_rst_*}
 
 # grid
@@ -67,11 +67,19 @@ set clock_max_skew 25
 set hold_margin 10
 
 # routing
+# hold is repaired after the tree and on the routed database. a repair on
+# global-route estimates in between added 535 buffers, 163 of them on the link
+# inputs, that extracted timing did not need
+set route_hold_repair 0
 set route_bottom M2
 set route_top M7
 set route_threads 8
 set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# post-route repair; the router's extraction and sign-off's differ by a few ps
+# post-route repair. a session with both corners loaded reads hold a few ps
+# better than sign-off's session of one corner
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_step 8
+set eco_rounds 3

@@ -13,6 +13,11 @@ proc note {text} {
   puts $::report $text
 }
 
+proc endpoints_below {path_delay margin} {
+  find_timing_paths -path_delay $path_delay -slack_max [expr {$margin - 1e-3}] \
+    -group_path_count 1000000 -endpoint_path_count 1
+}
+
 # extracted timing of the routed database, slow corner for setup and fast for hold
 proc extracted_slack {stage} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -24,81 +29,132 @@ proc extracted_slack {stage} {
   set hold [sta::worst_slack -min -corner [string tolower [lindex $::corners end]]]
   note [format "%s: setup %.1f ps at %s, hold %.1f ps at %s, %d setup and %d hold endpoints below the margins" \
     $stage $setup [lindex $::corners 0] $hold [lindex $::corners end] \
-    [endpoints_below max $::eco_setup_margin] [endpoints_below min $::eco_hold_margin]]
+    [llength [endpoints_below max $::eco_setup_margin]] [llength [endpoints_below min $::eco_hold_margin]]]
   list $setup $hold
 }
 
-proc endpoints_below {path_delay margin} {
-  llength [find_timing_paths -path_delay $path_delay -slack_max [expr {$margin - 1e-3}] \
-    -group_path_count 1000000 -endpoint_path_count 1]
+proc as_placed {inst} {
+  list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc placement {} {
+  set placed {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set placed [$inst getName] [as_placed $inst]
+    }
+  }
+  return $placed
+}
+
+# Hold is mended by delay right in front of each short endpoint, sized from its
+# extracted slack. The resizer's own hold repair on this database added over
+# 1,200 buffers for 52 short endpoints at the top.
+proc hold_delays {} {
+  set inserted 0
+  foreach path [endpoints_below min $::eco_hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      note "[get_full_name $pin] is an output port and is left as it is"
+      continue
+    }
+    set count [expr {max(1, int(ceil(($::eco_hold_margin - [get_property $path slack]) / $::eco_hold_step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [list [get_full_name $pin]] \
+        -buffer_name eco_hold -net_name eco_hold
+      incr inserted
+    }
+  }
+  return $inserted
 }
 
 lassign [extracted_slack before] setup hold
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
-  note "nothing to repair"
-  close $report
-  save_stage 6_eco
-  exit
-}
-
-# cells as placed before the repair
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# repair on the extracted parasitics; new and changed nets are estimated
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+set original [placement]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+    break
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set placed [placement]
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
-}
+  set delays [expr {$hold < $eco_hold_margin ? [hold_delays] : 0}]
 
-# every net of an added, resized or moved cell is routed again
-set added 0
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    incr added
-  } elseif {[dict get $placed $name] ne [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} {
-    incr changed
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  # only new and resized cells move when they are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [as_placed $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # every net of an added, resized or moved cell is routed again
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"
+        || ([dict exists $placed $name] && [dict get $placed $name] eq [as_placed $inst])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "round $round: $delays hold delays, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  check_placement -verbose
+
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom \
+    -top_routing_layer $route_top -verbose 1
+  lassign [extracted_slack "round$round"] setup hold
 }
-set removed [llength [lmap name [dict keys $placed] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# what the stage changed, against the routed database it read
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {![dict exists $original $name]} {
+    incr added
+  } elseif {[dict get $original $name] ne [as_placed $inst]} {
+    incr changed
   }
 }
-note "repair added $added cells, changed $changed and removed $removed; [dict size $nets] nets routed again"
-global_route -end_incremental
-check_placement -verbose
-
-filler_placement $filler_cells
-global_connect
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom \
-  -top_routing_layer $route_top -verbose 1
-check_antennas -report_file $build/eco_antenna.rpt
-
-lassign [extracted_slack after] setup hold
+set removed 0
+dict for {name state} $original {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+if {$added || $changed || $removed} {
+  note "added $added cells, changed $changed and removed $removed"
+  check_antennas -report_file $build/eco_antenna.rpt
+} else {
+  note "nothing to repair"
+}
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+  note "still below the margins after $eco_rounds rounds"
+}
 close $report
 save_stage 6_eco

@@ -12,7 +12,11 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+if {$route_hold_repair} {
+  repair_timing -setup -hold -hold_margin $hold_margin
+} else {
+  repair_timing -setup
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -8,9 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs
 buffer_ports -outputs
 
-# The timer follows each reset port through the test bypass of its
-# synchronizer, which case analysis leaves open in the gate that synthesis
-# merged it into. Repair would move that gate onto the port, past its buffer.
+# repair must not move a reset synchronizer's first register or its bypass
+# onto the port, past the port's buffer
 set_dont_touch [get_nets {rst_n cfg_rst_n}]
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -242,8 +242,15 @@ def main():
     bench.idle(8)
     bench.run_pass(rng, [40], 2, False, 0, 0, vector=lambda c: [0x0000] * 7 + [0x8000])
 
+    # one finite negative product among negative zeros, in each lane of a row
+    lanes = [42 + j for j in range(8)]
+    bench.run_pass(rng, lanes, 1, True, 0, 0, vector=lambda c: [0x0000] * 8)
+    bench.idle(2)
+    for j, row in enumerate(lanes):
+        bench.run_pass(rng, [row], 1, False, 0, 0, vector=lambda c, j=j: [0x3F80 if k == j else 0x0000 for k in range(8)])
+
     bench.idle(12)
-    bench.drain(rows_y + rows_z + [30, 31, 95, 40, 41])
+    bench.drain(rows_y + rows_z + [30, 31, 95, 40, 41] + lanes)
     bench.idle(8)
     bench.write(sys.argv[1])
 

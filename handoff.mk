@@ -1,0 +1,114 @@
+# hand-off of both routed levels, each level in a folder of its own under
+# build/handoff with a manifest of sizes and checksums
+
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss tt ff
+
+.PHONY: handoff handoff-rejects
+
+handoff: $(HANDOFF)/dpu_tile/MANIFEST $(HANDOFF)/dpu_cluster/MANIFEST
+
+# Every copy and check first removes the level's manifest, so that a manifest
+# is found only beside a complete hand-off whose checks passed.
+define handoff_copy
+	rm -f $(@D)/MANIFEST
+	mkdir -p $(@D)
+	cp $< $@
+endef
+
+# $(call handoff_level,LEVEL,LAYOUT_MACRO_LIST)
+define handoff_level
+$(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _tt.lib _ff.lib \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
+$(1)_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+$(1)_HANDOFF_SDC := $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+
+# routed views and netlist
+$$($(1)_HANDOFF_VIEWS): $(HANDOFF)/$(1)/%: build/$(1)/views/%
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_ss.lib: build/$(1)/views/$(1).lib
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/pnr/final.v
+	$$(handoff_copy)
+
+# constraints of both modes
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	$$(handoff_copy)
+
+# memory list, and the withdrawn-macro check on the netlist as handed off
+$(HANDOFF)/$(1)/$(1).macros: build/macros/$(1).macros
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).withdrawn.txt: $(HANDOFF)/$(1)/$(1).v scripts/check_withdrawn.py scripts/macro_list.py
+	rm -f $$(@D)/MANIFEST $$@
+	python3 scripts/check_withdrawn.py $$< > $$@.run 2>&1 || { cat $$@.run; rm $$@.run; exit 1; }
+	mv $$@.run $$@
+	cat $$@
+
+# checks of the views, each log kept only when its check passes
+$(HANDOFF)/checks/$(1).lef.log: $(HANDOFF)/$(1)/$(1).lef build/$(1)/pnr/final.def scripts/check_handoff_lef.py
+	rm -f $(HANDOFF)/$(1)/MANIFEST $$@
+	mkdir -p $$(@D)
+	python3 scripts/check_handoff_lef.py --lef $$< --def build/$(1)/pnr/final.def --macro $(1) \
+	  > $$@.run 2>&1 || { cat $$@.run; rm $$@.run; exit 1; }
+	mv $$@.run $$@
+	cat $$@
+
+$(HANDOFF)/checks/$(1).liberty.log: $(HANDOFF)/$(1)/$(1).v $$($(1)_HANDOFF_LIBS) scripts/check_handoff_liberty.py
+	rm -f $(HANDOFF)/$(1)/MANIFEST $$@
+	mkdir -p $$(@D)
+	python3 scripts/check_handoff_liberty.py --netlist $$< --top $(1) $$($(1)_HANDOFF_LIBS) \
+	  > $$@.run 2>&1 || { cat $$@.run; rm $$@.run; exit 1; }
+	mv $$@.run $$@
+	cat $$@
+
+# the timer reads the macros and blocks that the layout read
+$(HANDOFF)/checks/$(1).sdc.log: $(HANDOFF)/$(1)/$(1).v $$($(1)_HANDOFF_SDC) $(2) \
+  scripts/check_handoff_sdc.py scripts/handoff_sdc.tcl
+	rm -f $(HANDOFF)/$(1)/MANIFEST $$@
+	mkdir -p $$(@D)
+	python3 scripts/check_handoff_sdc.py --netlist $$< --top $(1) --macros $(2) --threads $$(THREADS) \
+	  --logs $(HANDOFF)/checks/$(1)_sdc $$($(1)_HANDOFF_SDC) > $$@.run 2>&1 || { cat $$@.run; rm $$@.run; exit 1; }
+	mv $$@.run $$@
+	cat $$@
+
+$(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_SDC) $(2) \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).macros $(HANDOFF)/$(1)/$(1).withdrawn.txt \
+  $(HANDOFF)/checks/$(1).lef.log $(HANDOFF)/checks/$(1).liberty.log $(HANDOFF)/checks/$(1).sdc.log \
+  scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --out $$@ $$(sort $$(filter $(HANDOFF)/$(1)/%,$$^))
+	cat $$@
+endef
+
+$(eval $(call handoff_level,dpu_tile,$(HANDOFF)/dpu_tile/dpu_tile.macros))
+
+# the top's layout read the memory list with the tile's abstract and slow view
+# added, and that list goes with the top
+$(eval $(call handoff_level,dpu_cluster,$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros))
+
+$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros: $(TOP)/pnr/dpu_cluster.macros
+	$(handoff_copy)
+
+# each check is seen to reject a small bad input of its own
+handoff-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/check_handoff_lef.py --lef tests/cases/handoff/handoff_bad.lef \
+	  --def tests/cases/handoff/handoff_bad.def --macro handoff_bad > build/rejects/handoff_lef.log 2>&1
+	grep "pin a\[1\] spans 2.304 to 2.322 um along the bottom edge in the layout, 2.448 to 2.466 um" \
+	  build/rejects/handoff_lef.log
+	grep "pin y is INPUT in the abstract and OUTPUT in the layout" build/rejects/handoff_lef.log
+	! python3 scripts/check_handoff_liberty.py --netlist tests/cases/handoff/handoff_bad.v --top handoff_bad \
+	  tests/cases/handoff/handoff_bad.lib > build/rejects/handoff_liberty.log 2>&1
+	grep "a is \[2:0\] in the library, \[3:0\] in the netlist" build/rejects/handoff_liberty.log
+	! python3 scripts/check_handoff_sdc.py --netlist tests/cases/handoff/handoff_bad.v --top handoff_bad \
+	  --threads $(THREADS) --logs build/rejects/handoff_sdc tests/cases/handoff/handoff_bad.sdc \
+	  > build/rejects/handoff_sdc.log 2>&1
+	grep "\[WARNING STA-0366\] port 'enable' not found" build/rejects/handoff_sdc.log
+	rm -rf build/rejects/handoff_manifest
+	mkdir -p build/rejects/handoff_manifest
+	cp tests/cases/handoff/handoff_bad.v tests/cases/handoff/handoff_bad.lef build/rejects/handoff_manifest
+	! python3 scripts/handoff_manifest.py --out build/rejects/handoff_manifest/MANIFEST \
+	  build/rejects/handoff_manifest/handoff_bad.v > build/rejects/handoff_manifest.log 2>&1
+	grep "handoff_bad.lef is in the folder but not in the hand-off" build/rejects/handoff_manifest.log

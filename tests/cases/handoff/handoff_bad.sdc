@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000 [get_ports clk]
+
+set_input_delay -clock clk 200 [get_ports {a[*]}]
+set_input_delay -clock clk 200 [get_ports enable]
+set_output_delay -clock clk 200 [get_ports y]
