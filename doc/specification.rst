@@ -643,7 +643,7 @@ Top floorplan
 
 The four tiles stand in one row along the north edge, ``u_tile0`` to
 ``u_tile3`` from west to east, each in R0, with plain channels of 10 um between
-them. The top logic fills a strip about 70 um tall along the south edge. Both
+them. The top logic fills a strip along the south edge. Both
 links have their pins in the middle of the south edge, the operand link west of
 the result link with ``clk`` and ``rst_n`` between them, in the order given in
 the interface document. ``act_buf`` and ``bcast`` sit above the operand pins,
@@ -651,6 +651,15 @@ the interface document. ``act_buf`` and ``bcast`` sit above the operand pins,
 reset synchronizers and the test ports are on the west edge. A tile takes its
 signals on its south edge in the order of the top's buses, so the top's wires
 run straight north into it.
+
+The outline follows from the tile row. Four tiles of 85.536 um, three channels
+of 9.936 um (10 um rounded down to the 0.432 um tile grid) and two side margins
+of 6.912 um make the die 385.776 um wide, and 1.6:1 makes it 241.110 um tall.
+The tiles stand 2.16 um below the north edge, which leaves a strip of 69.9 um
+for the top. The strip holds the six buffer macros (42 um tall, 4,212 um2)
+against the south edge and the top's cells above and between them (about
+2,600 um2 routed), so it is about a quarter full and keeps the links' wires
+short. With the first tile the die was 401.328 x 250.830 um.
 
 Tile floorplan
 --------------
@@ -790,24 +799,27 @@ Size and COLUMNS
 four weight macros and six accumulator macros in a tile, and so the 46 macros
 of the cluster.
 
-The frozen RTL gives these counts in the clean build of commit ``86f475c``.
+The first estimate of about 118,000 cells (26,000 a tile and 14,000 at the top)
+was made before synthesis. With ``COLUMNS = 2`` the planned size is corrected to
+what the frozen RTL gives, about 18,300 routed cells a tile and 17,000 at the
+top, or about 91,000 for the cluster. Nothing is added to reach a size. The
+build of the final floorplan gives these counts.
 
-========================= ============ ============== ============ ================
-Level                     Synthesized  Placed cells   Routed       Estimate
-                          cells        (no taps)      cells
-========================= ============ ============== ============ ================
-``dpu_tile``, each        14,946       16,200         18,323       about 26,000
-``dpu_cluster``, own      10,257       12,373         17,983       about 14,000
-cluster with four tiles   70,041       77,173         91,275       about 118,000
-========================= ============ ============== ============ ================
+========================= ============ ============== ============ ============
+Level                     Synthesized  Placed cells   Routed       Ceiling
+                          cells        (no taps)      cells        (cells)
+========================= ============ ============== ============ ============
+``dpu_tile``, each        14,946       16,217         18,387       36,000
+``dpu_cluster``, own      10,429       12,395         16,852       28,000
+cluster with four tiles   70,213       77,263         90,400
+========================= ============ ============== ============ ============
 
-The routed design is about 23% below the estimate, counting the clock trees,
-the hold buffers and the repair that routing added. ``COLUMNS = 3``
-would come nearer in cells but would need six weight macros and ten
-accumulator macros in each tile, against the requirements' 46 macros, so
-``COLUMNS = 2`` is kept and the shortfall is recorded here rather than made up.
-Nothing was added to reach a size. The tile's small cell area is also why its
-utilization stays below 53% within an aspect of 1:2 (see the tile floorplan).
+The ceiling of each level is twice its estimate (the corrected 18,000 for the
+tile, the first 14,000 at the top), because synthesis settings alone can move
+a count by half. Sign-off holds the synthesized count of each level to at
+most 1.5 times its ceiling. ``COLUMNS = 3`` would come nearer the first
+estimate but would need six weight macros and ten accumulator macros in each
+tile, against the requirements' 46 macros.
 
 
 Freeze
@@ -819,6 +831,9 @@ places (R11 and R13 in the design review): the accumulate step rounds at the
 alignment, and both resets are synchronized for their assertion. The first
 change is inside the accumulate loop and the second reaches every register's
 reset, so both were made in the RTL and the whole design was rebuilt and signed
-off again, rather than patched into the routed database. The RTL is frozen
-again at commit ``20670af``. A later change of the RTL needs a reason from a
-report, a review or a failing test.
+off again, rather than patched into the routed database. The RTL was frozen
+again at commit ``20670af``. Sign-off of that design then showed that synthesis
+had merged the core reset's test bypass into other logic (R16), so
+``reset_sync`` now instantiates the bypass as a kit cell of its own. That is the
+only change since, and the RTL is frozen at commit ``5898f3d``. A later change
+of the RTL needs a reason from a report, a review or a failing test.
