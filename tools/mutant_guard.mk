@@ -1,0 +1,98 @@
+# survivors of the top's mutant check whose changed value no output reads,
+# guarded by the checks in tb/dpu_checks.sv, which the bench's own runs
+# cannot carry because they must not reach inside dut
+
+POPPY ?= poppy
+GUARDS := build/guards
+GUARD_TESTS := workload r1_wrap short_rows zeros specials passes16 backpressure reset_core reset_cfg \
+  regs tiny_terms stalled_drain
+GUARD_PERIOD := 1.176
+GUARD_RTL := $(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))
+GUARD_BENCH := tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv rtl/models/fakeram_256x64.sv \
+  rtl/models/fakeregfile_64x64.sv tb/dpu_checks.sv tb/dpu_tb.sv
+
+.PHONY: mutant-guards mutant-guards-rejects mutant-guard-5-rejects mutant-guard-5-tile-rejects \
+  mutant-guard-25-rejects mutant-guard-101-rejects mutant-guard-103-rejects
+
+mutant-checks: mutant-guards
+mutant-rejects: mutant-guards-rejects
+
+# $(call guard_sim,FILES,TEST,LOG) runs the bench with its checks once
+define guard_sim
+$(POPPY) sim --top dpu_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 -I rtl $(1) \
+  +test=$(2) +period_ns=$(GUARD_PERIOD) > $(3) 2>&1
+endef
+
+# every run of the bench passes with the checks bound into the RTL
+mutant-guards: $(GUARD_RTL) $(GUARD_BENCH)
+	mkdir -p $(GUARDS)/rtl
+	for test in $(GUARD_TESTS); do \
+	  $(call guard_sim,$(GUARD_RTL) $(GUARD_BENCH),$$test,$(GUARDS)/rtl/$$test.log) \
+	    || { tail -5 $(GUARDS)/rtl/$$test.log; exit 1; }; \
+	  test "$$(tail -1 $(GUARDS)/rtl/$$test.log)" = "BENCH PASS" || { echo "$$test: no pass line"; exit 1; }; \
+	  echo "$$test: BENCH PASS"; \
+	done
+
+# $(call guard_bites,FOLDER,ORIGINALS,COPIES,TEST,MESSAGE) passes only when the
+# run on the broken copies fails with the check's message
+define guard_bites
+	if $(call guard_sim,$(filter-out $(2),$(GUARD_RTL)) $(3) $(GUARD_BENCH),$(4),$(1)/sim.log); then \
+	  echo "the bench and its checks passed the broken copy in $(1)"; exit 1; fi
+	grep -m 1 "$(5)" $(1)/sim.log
+	grep -c "$(5)" $(1)/sim.log
+endef
+
+# 5: a sequencer that marks idle beats valid, with the pass counter reset to 8
+# as in the mutant, so the idle beats carry the reset value to the tiles
+$(GUARDS)/5/job_seq.sv: rtl/job_seq.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $(@D)/job_seq_mutant.sv --after "state <= IDLE;" --old "pass <= '0;" --new "pass <= 4'd8;"
+	python3 scripts/mutant_copy.py $(@D)/job_seq_mutant.sv $@ --after "end else begin" --old "bc_valid <= rd_fire;" \
+	  --new "bc_valid <= rd_fire | (state == IDLE);"
+
+mutant-guard-5-rejects: $(GUARDS)/5/job_seq.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call guard_bites,$(GUARDS)/5,rtl/job_seq.sv,$(GUARDS)/5/job_seq.sv,workload,job_seq_checks: broadcast beat before a START)
+
+# 5 at the tile: row-switch reads without the valid flag, beside the mutant's
+# sequencer, so idle beats after reset read the counter's reset value
+$(GUARDS)/5_tile/dpu_tile.sv: rtl/dpu_tile.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "u_acc_store" --old "(valid[0] & first[0] & ~pass_first[0])" \
+	  --new "(first[0] & ~pass_first[0])"
+
+$(GUARDS)/5_tile/job_seq.sv: rtl/job_seq.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "state <= IDLE;" --old "pass <= '0;" --new "pass <= 4'd8;"
+
+mutant-guard-5-tile-rejects: $(GUARDS)/5_tile/dpu_tile.sv $(GUARDS)/5_tile/job_seq.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call guard_bites,$(GUARDS)/5_tile,rtl/dpu_tile.sv rtl/job_seq.sv,$(GUARDS)/5_tile/dpu_tile.sv $(GUARDS)/5_tile/job_seq.sv,workload,tile_checks: row-switch read without a broadcast beat)
+
+# 25: the last beat of a pass counted one too far for an even vector count, so
+# the broadcast runs dry while the sequencer is still in ACT
+$(GUARDS)/25/job_seq.sv: rtl/job_seq.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "beat_last <=" --old "((vec_total - 1'b1) >> 1)" --new "(vec_total >> 1)"
+
+mutant-guard-25-rejects: $(GUARDS)/25/job_seq.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call guard_bites,$(GUARDS)/25,rtl/job_seq.sv,$(GUARDS)/25/job_seq.sv,workload,job_seq_checks: no vector left)
+
+# 101: the normalizer merges every tile's dr_data without its dr_valid
+$(GUARDS)/101/drain_norm.sv: rtl/drain_norm.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "merged = '0;" --old "(tile_dr_data[t] & {ROW_REC_BITS{tile_dr_valid[t]}})" \
+	  --new "tile_dr_data[t]"
+
+mutant-guard-101-rejects: $(GUARDS)/101/drain_norm.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call guard_bites,$(GUARDS)/101,rtl/drain_norm.sv,$(GUARDS)/101/drain_norm.sv,workload,drain_checks: captured row differs)
+
+# 103: the output stage leaves reset with a read in flight, so the first beat
+# after a reset carries the buffer's read data from before any read
+$(GUARDS)/103/res_buf.sv: rtl/res_buf.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "read_ptr <= '0;" --old "in_flight <= 1'b0;" --new "in_flight <= 1'b1;"
+
+mutant-guard-103-rejects: $(GUARDS)/103/res_buf.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call guard_bites,$(GUARDS)/103,rtl/res_buf.sv,$(GUARDS)/103/res_buf.sv,reset_core,res_buf_checks: result beat offered before)
+
+mutant-guards-rejects: mutant-guard-5-rejects mutant-guard-5-tile-rejects mutant-guard-25-rejects \
+  mutant-guard-101-rejects mutant-guard-103-rejects
