@@ -77,6 +77,7 @@ $(TILE)/pnr/check.log: $(TILE)/pnr/4_place.odb flow/check.tcl
 include tools/equiv.mk
 include checks.mk
 include tools/mutant_equiv.mk
+include tools/mutant_guard.mk
 
 # project checks on the placed tile
 check-targets: $(TILE)/pnr/placed.def
@@ -284,7 +285,7 @@ $(MACRO_POWER)/fakeram_256x64.lib $(MACRO_POWER)/fakeregfile_64x64.lib &: build/
 	python3 scripts/strip_power.py --out $(MACRO_POWER) $$(awk '{print $$3}' $<)
 
 signoff-tile: $(TILE)/pnr/final.def $(TILE_GDS) $(MACRO_POWER)/fakeram_256x64.lib
-	signoff run signoff/dpu_tile.toml --out build/signoff_tile
+	signoff run signoff/dpu_tile.toml $(SIGNOFF_FLAGS) --out build/signoff_tile
 
 routed-picture: doc/figures/dpu_tile_routed.png
 
@@ -395,7 +396,7 @@ signoff/dpu_cluster.bumps.toml: $(TOP)/pnr/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --pitch 40 --pad 16 --points 5 --out $@ $<
 
 signoff-top: $(TOP)/pnr/final.def $(TOP_GDS) $(MACRO_POWER)/fakeram_256x64.lib
-	signoff run signoff/dpu_cluster.toml --out build/signoff_top
+	signoff run signoff/dpu_cluster.toml $(SIGNOFF_FLAGS) --out build/signoff_top
 
 top-routed-picture: doc/figures/dpu_cluster_routed.png
 

@@ -4,6 +4,8 @@
 include tools/unit.mk
 
 SIGNOFF_OUT := build/signoff
+# nothing is pending, so every whole run applies the release bars
+SIGNOFF_FLAGS ?= --release
 TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile/report.json
 TOP_REPORT ?= build/signoff_top/report.json
 
@@ -45,10 +47,14 @@ project-checks: $(PROJECT_CHECKS)
 
 # each check is seen to fail on a bad input of its own
 
-# the routed tile's utilization miss, with no pending list to excuse it
+# the routed tile with one row added far to the east, which widens its core,
+# and no pending list to excuse the utilization miss
 check-routed-targets-rejects:
 	mkdir -p build/rejects
-	! FLOW_LEVEL=dpu_tile FLOW_BUILD=$(TILE)/pnr FLOW_DEF=$(TILE)/pnr/final.def FLOW_PENDING=/dev/null \
+	sed '0,/^ROW /s//ROW ROW_WIDE asap7sc7p5t 300024 2160 N DO 1 BY 1 STEP 54 0 ;\nROW /' \
+	  $(TILE)/pnr/final.def > build/rejects/wide_core.def
+	! cmp -s $(TILE)/pnr/final.def build/rejects/wide_core.def
+	! FLOW_LEVEL=dpu_tile FLOW_BUILD=$(TILE)/pnr FLOW_DEF=build/rejects/wide_core.def FLOW_PENDING=/dev/null \
 	  FLOW_MACROS=build/macros/dpu_tile.macros openroad -threads $(THREADS) -exit scripts/check_targets.tcl \
 	  > build/rejects/routed_targets.log 2>&1
 	grep "targets: utilization .*, not within 2 points of 53%" build/rejects/routed_targets.log
@@ -101,11 +107,11 @@ checks-rejects: $(CHECK_REJECTS)
 # after the last one if any failed. The tile's run goes to build/signoff/dpu_tile
 # because the top's levels check looks for it there.
 signoff:
-	$(MAKE) all top-gds top-views
+	$(MAKE) all top-gds top-views top-clocks top-hold
 	$(MAKE) -k signoff-steps
 
 .NOTPARALLEL: signoff-steps
-signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS) handoff
+signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS) handoff integration-notes-check
 
 signoff-tile-run:
-	signoff run signoff/dpu_tile.toml --out $(SIGNOFF_OUT)/dpu_tile
+	signoff run signoff/dpu_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpu_tile

@@ -67,3 +67,6 @@ set eco_hold_margin 10
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_step 8
 set eco_rounds 3
+set eco_slew_margin 10
+# ports that the constraints hold by case analysis
+set case_ports {scan_en test_mode}

@@ -18,6 +18,17 @@ proc endpoints_below {path_delay margin} {
     -group_path_count 1000000 -endpoint_path_count 1
 }
 
+# Slew and load are judged and repaired with the test ports free. Under case
+# analysis their nets carry a constant and no slew, and the scan enable net of
+# 287 registers went unbuffered to 0.33 ns against the 0.32 ns limit.
+proc free_of_case {body} {
+  set ports [get_ports $::case_ports]
+  unset_case_analysis $ports
+  set result [uplevel 1 $body]
+  set_case_analysis 0 $ports
+  return $result
+}
+
 # extracted timing of the routed database, slow corner for setup and fast for hold
 proc extracted_slack {stage} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -27,9 +38,10 @@ proc extracted_slack {stage} {
   }
   set setup [sta::worst_slack -max -corner [string tolower [lindex $::corners 0]]]
   set hold [sta::worst_slack -min -corner [string tolower [lindex $::corners end]]]
-  note [format "%s: setup %.1f ps at %s, hold %.1f ps at %s, %d setup and %d hold endpoints below the margins" \
+  set ::limits [free_of_case {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
+  note [format "%s: setup %.1f ps at %s, hold %.1f ps at %s, %d setup and %d hold endpoints below the margins, %d pins over a slew or load limit" \
     $stage $setup [lindex $::corners 0] $hold [lindex $::corners end] \
-    [llength [endpoints_below max $::eco_setup_margin]] [llength [endpoints_below min $::eco_hold_margin]]]
+    [llength [endpoints_below max $::eco_setup_margin]] [llength [endpoints_below min $::eco_hold_margin]] $::limits]
   list $setup $hold
 }
 
@@ -71,12 +83,15 @@ proc hold_delays {} {
 lassign [extracted_slack before] setup hold
 set original [placement]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$limits} {
     break
   }
   set placed [placement]
   remove_fillers
   global_route -start_incremental
+  if {$limits} {
+    free_of_case {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin}
+  }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -153,8 +168,8 @@ if {$added || $changed || $removed} {
 } else {
   note "nothing to repair"
 }
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
-  note "still below the margins after $eco_rounds rounds"
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits} {
+  note "still below the margins or over a limit after $eco_rounds rounds"
 }
 close $report
 save_stage 6_eco

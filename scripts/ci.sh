@@ -46,6 +46,9 @@ step targets_check_rejects make check-targets-rejects
 step equivalence_rejects make equiv-tile-rejects
 step project_checks_reject make checks-rejects
 
+# the top's mutant survivors, each settled by a proof or a check that is seen to bite
+step mutant_survivors make mutant-checks mutant-rejects
+
 # the tile's gate-level scan shift and reset simulations
 step tile_scan_and_reset make scan-sim-tile reset-sim-tile scan-sim-rejects
 
