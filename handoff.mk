@@ -21,7 +21,8 @@ define handoff_level
 $(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _tt.lib _ff.lib \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 $(1)_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
-$(1)_HANDOFF_SDC := $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+$(1)_HANDOFF_SDC := $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc \
+  $(HANDOFF)/$(1)/$(1).func.resolved.sdc
 
 # routed views and netlist
 $$($(1)_HANDOFF_VIEWS): $(HANDOFF)/$(1)/%: build/$(1)/views/%
@@ -33,8 +34,12 @@ $(HANDOFF)/$(1)/$(1)_ss.lib: build/$(1)/views/$(1).lib
 $(HANDOFF)/$(1)/$(1).v: build/$(1)/pnr/final.v
 	$$(handoff_copy)
 
-# constraints of both modes
+# constraints of both modes, and the functional mode as the timer wrote it from
+# the routed level, with the mean clock arrival resolved to a reference pin
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).func.resolved.sdc: build/$(1)/views/$(1).sdc
 	$$(handoff_copy)
 
 # memory list, and the withdrawn-macro check on the netlist as handed off

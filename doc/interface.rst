@@ -761,10 +761,10 @@ Each level has a Liberty view and parasitics at each corner, written from its
 routed layout with the functional mode's constraints. The scan shift mode has
 no view, and is timed on the netlist with the parasitics and its own
 constraints. The constraints of both modes take the mean clock arrival from a
-helper of the sign-off command. The hand-off constraints, written in the
-functional mode, hold its result as a reference pin on every port and can be
-read without the helper. The shift mode has no hand-off constraints, and its
-own need the helper.
+helper of the sign-off command. The resolved constraints of the functional
+mode (``LEVEL.func.resolved.sdc`` in the hand-off) hold its result as a
+reference pin on every port and can be read without the helper. The shift mode
+has no resolved copy, and its constraints need the helper.
 
 .. include:: integration/views.rst
 
@@ -808,6 +808,9 @@ first, so a folder without one is incomplete.
      - parasitics, extracted with the same rules at every corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the functional and the scan shift mode
+   * - ``LEVEL.func.resolved.sdc``
+     - constraints of the functional mode as the timer wrote them from the
+       routed level, with the mean clock arrival held as a reference pin
    * - ``LEVEL.macros``
      - memory list of the level
    * - ``dpu_cluster.layout.macros``
@@ -816,8 +819,9 @@ first, so a folder without one is incomplete.
    * - ``LEVEL.withdrawn.txt``
      - result of the withdrawn-macro check on ``LEVEL.v``
 
-Both constraint files source the sign-off command's SDC helper from
-``/opt/signoff``, which must be installed there wherever they are read.
+The two mode files source the sign-off command's SDC helper from
+``/opt/signoff``, which must be installed there wherever they are read. The
+resolved file needs no helper.
 
 Each view is checked before the manifest is written, and the logs are kept in
 ``build/handoff/checks``. A check that cannot read its inputs fails.

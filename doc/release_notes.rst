@@ -1,0 +1,86 @@
+=====================
+Release 1.0
+=====================
+
+Release 1.0 of Parinacota-DPU is the cluster ``dpu_cluster`` with four copies
+of the hardened tile ``dpu_tile``, routed on ASAP7 for 850 MHz and handed to
+chip integration. Both levels pass the sign-off command with its release bars,
+and nothing is listed as pending.
+
+Contents
+========
+
+``make handoff`` writes the hand-off of each level into
+``build/handoff/LEVEL`` from a full build. The interface document lists the
+files and the checks that each passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - content
+   * - layout
+     - GDS of each level, the memory macros as empty cells, and an abstract
+       (LEF) of each level
+   * - netlists
+     - the routed netlist of each level
+   * - timing
+     - Liberty views and parasitics at SS, TT and FF, and the constraints of
+       the ``func`` and ``shift`` modes
+   * - memory
+     - the memory list of each level and the result of the withdrawn-macro
+       check
+   * - documents
+     - the specification, the interface document with its integration notes,
+       the design review and the run records
+
+What was run
+============
+
+From a clean checkout of the release commit, ``make signoff`` builds both
+levels from the RTL to GDS and runs:
+
+- the whole sign-off of ``dpu_tile`` and then of ``dpu_cluster`` with
+  ``--release``, including the bench, coverage, mutants, gate-level
+  simulation, equivalence, timing at every corner and mode, power, IR drop,
+  DRC, LVS and the record of figures;
+- the project's own checks of utilization, aspect, macro channels, SLVT share,
+  channels between tiles, the summed IR drop, the row-switch latency and the
+  reset paths;
+- ``make handoff`` and the check that the integration notes match the build.
+
+``make flat-timing gate-sims`` times the cluster flat across the hierarchy at
+SS, TT and FF and simulates the scan chains and the reset at gate level, and
+``make mutant-checks`` settles the top's mutant survivors. CI (``make ci``)
+runs the model tests, the function checks of both levels, the tile through
+placement and equivalence, the early sign-off of the top and every check's
+rejection of a bad input.
+
+What was not run
+================
+
+- No silicon exists, and no measurement of one is implied.
+- Every timing, power and IR figure that involves a memory macro rests on the
+  kit's placeholder views, which have a typical corner only. The macros take
+  twice the cells' derate in place of corners of their own.
+- The parasitics of every corner come from the kit's one set of extraction
+  rules, so the wire delays do not follow the corner.
+- The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+- Four of the top's six mutant survivors are settled by checks bound into the
+  testbench, which hold over the bench's twelve runs and are not proofs.
+
+Known limitations
+=================
+
+- Ties of exactly half a unit at the accumulator's alignment round away from
+  zero. A long run of such ties moves a sum by a unit each, within the error
+  bound that the specification gives.
+- The memory macros have no drawn layout, so the GDS of both levels holds them
+  as empty cells, and the chip's own merge must supply them.
+- The constraints of both modes source a helper of the sign-off command for
+  the mean clock arrival. The resolved constraints of the ``func`` mode hold
+  its result and stand alone, and the ``shift`` mode has no resolved copy.
+- The cluster has about 90,400 routed cells against the first estimate of
+  118,000. The planned size was corrected to the frozen RTL's count.
