@@ -779,8 +779,8 @@ sources in the power analysis are the points where M9 straps pass under a pad,
 not every strap.
 
 The static drop limit of 2% per rail is divided between the levels, because
-their drops add. The tile is allowed 0.5% (3.2 mV at 0.63 V) and the top 1.5%
-(9.5 mV).
+their drops add. The drop is analysed at the typical corner, so the tile is
+allowed 0.5% (3.5 mV of 0.70 V) and the top 1.5% (10.5 mV).
 
 Each ``fakeram_256x64`` counts at 4 mW and each ``fakeregfile_64x64`` at 3 mW,
 and these figures are the whole power of a macro. A tile's macros take
@@ -810,8 +810,8 @@ Level                     Synthesized  Placed cells   Routed       Ceiling
                           cells        (no taps)      cells        (cells)
 ========================= ============ ============== ============ ============
 ``dpu_tile``, each        14,946       16,217         18,387       36,000
-``dpu_cluster``, own      10,429       12,395         16,852       28,000
-cluster with four tiles   70,213       77,263         90,400
+``dpu_cluster``, own      10,429       12,395         16,885       28,000
+cluster with four tiles   70,213       77,263         90,433
 ========================= ============ ============== ============ ============
 
 The ceiling of each level is twice its estimate (the corrected 18,000 for the

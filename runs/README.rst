@@ -37,6 +37,16 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (review) PASS
 007 cluster  flat timing,   +34.0    0        +10.1    n/a       n/a    n/a
     (review) PASS
+008 dpu_tile routed,        +43.3    0        +7.1     0         0      2,423
+    (trial)  outward spine
+008 dpu_tile routed,        +51.5    0        +8.5     0         0      2,422
+    (trial)  facing spine
+008 dpu_tile GDS, sign-off  +61.7    0        +6.8     0         0      2,630
+    (clean)  PASS
+008 top      GDS, sign-off  +100.5   0        +7.6     0         0      2,510
+    (clean)  PASS
+008 cluster  flat timing,   +61.3    0        +7.9     n/a       n/a    n/a
+    (clean)  PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
