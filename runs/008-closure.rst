@@ -61,7 +61,12 @@ its gate evaluation fails the frozen netlist::
   reset_paths: FAILED, 674 endpoints not allowed, 0 ports without a synchronizer
 
 and passes the new one, where ``rst_n`` reaches ``u_rst_core.stage1`` alone.
-Sign-off's crossings passed with the ``other`` entry for 672 crossings removed.
+Without the ``other`` entry, sign-off's crossings failed the frozen layout::
+
+  fail unlisted/func: 672 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_res_buf.write_ptr[8] (clk)
+
+and passed the new one with its two reset entries and three for the register
+port.
 Timing found no path from ``rst_n`` to ``op_ready`` (it was met at 104.7 ps
 before), and ``op_ready`` is now timed from ``u_rst_core.stage2`` with 298.4 ps
 of slack at SS.
