@@ -196,8 +196,8 @@ describe the fixed design. Bench runs are named as selected with
      - low
      - With the third slice of each bank back to back at the north end of
        the spine and their pins facing outwards, the 64 read-data bits of
-       bank 0 crossed their own macro on M6 to reach the bank select. Global
-       routing's tightest area was 121% of what detailed routing can fill,
+       bank 0 crossed their own macro on M6 to reach the bank select. The
+       most congested area of the global route was at 121% of its capacity,
        with 1.2% of the die above 100%.
      - The two slices face each other across a 20 um channel that holds
        their bank select. Trial routes put 0.6% of the die above 100%, and

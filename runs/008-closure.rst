@@ -18,8 +18,8 @@ made as tall as 1:2 allows. Three arrangements of the spine macros were routed
 as trials on the same netlist before the build, and judged at global route.
 
 =========================== ============ ============== ======== ========
-Spine macros                Tightest     Die above      Setup SS Hold FF
-                            area         100%           (ps)     (ps)
+Spine macros                Most         Die above      Setup SS Hold FF
+                            congested    100%           (ps)     (ps)
 =========================== ============ ============== ======== ========
 back to back, pins outwards 121%         1.2%           +43.3    +7.1
 facing, 12 um channel       104%         0.2%           +46.4    +9.0
@@ -93,14 +93,14 @@ for 52 short endpoints. The top now repairs hold after the tree and in the
 post-route stage only, where each short endpoint gets delay sized from its
 extracted slack.
 
-============================== ======== ========
-Top hold buffers               Before   After
-============================== ======== ========
-all                            2,928    1,794
-link inputs into ``op_rx``     1,327    864
-registers into ``u_res_buf``   384      175
-registers into ``u_drain_norm`` 439     45
-============================== ======== ========
+================================ ======== ========
+Top hold buffers                 Before   After
+================================ ======== ========
+all                              2,928    1,794
+link inputs into ``op_rx``       1,327    864
+registers into ``u_res_buf``     384      175
+registers into ``u_drain_norm``  439      45
+================================ ======== ========
 
 The 864 on the link inputs are below the budget's 1,040 because the two
 registers of each input bit share part of their delay.

@@ -47,10 +47,10 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (clean)  PASS
 008 cluster  flat timing,   +61.3    0        +7.9     n/a       n/a    n/a
     (clean)  PASS
-009 dpu_tile GDS, sign-off  +61.7    0        +6.8     0         0      2,630
-    (release) PASS, release
-009 top      GDS, sign-off  +100.5   0        +7.6     0         0      2,510
-    (release) PASS, release
+009 dpu_tile GDS, release   +61.7    0        +6.8     0         0      2,630
+    (final)  sign-off PASS
+009 top      GDS, release   +100.5   0        +7.6     0         0      2,510
+    (final)  sign-off PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
