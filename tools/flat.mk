@@ -1,10 +1,10 @@
 # flat timing across the hierarchy in laypnr, included at the end of the root
 # Makefile; every corner and level runs in a session of its own
 
-FLAT := build/flat_timing
+FLAT := build/flat_timing$(G)
 FLAT_CORNERS ?= SS TT FF
-TILE_SIGNOFF ?= build/signoff/dpu_tile
-TOP_SIGNOFF ?= build/signoff_top
+TILE_SIGNOFF ?= build/signoff/dpu_tile$(G)
+TOP_SIGNOFF ?= build/signoff_top$(G)
 TILE_COPIES := u_tile0 u_tile1 u_tile2 u_tile3
 
 # each level's sign-off run where it wrote its layout and parasitics, else the
@@ -21,8 +21,8 @@ flat_tile_spefs = $(foreach tile,$(TILE_COPIES),$(tile) $(call flat_tile_spef,$(
 # design, prints its figures and fails where flat slack is negative
 define flat_session
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_MACROS=build/macros/dpu_tile.macros \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SDC=constraints/dpu_cluster.func.sdc \
-	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) FLAT_TILE_SDC=constraints/dpu_tile.func.sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SDC=$(TOP_SDC) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) FLAT_TILE_SDC=$(TILE_SDC) \
 	FLAT_TILE_SPEFS="$(4)" FLAT_TILE_VIEW=$(call flat_tile_view,$(2)) \
 	FLAT_TOP_RESULT=$(TOP_SIGNOFF)/report.json FLAT_TILE_RESULT=$(TILE_SIGNOFF)/report.json \
 	$(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \

@@ -18,12 +18,17 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL *x1p*_ASAP7_7
 # the layout may size and buffer with every Vt, but never with the barred cells
 LAYOUT_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 
+# a speed grade is synthesized for speed at high effort; release 1.0 at the
+# defaults, balanced at medium
+SYNTH_GOAL = $(if $(GRADE),speed)
+SYNTH_EFFORT = $(if $(GRADE),high)
+
 # $(call synthesize,TOP,OUT,RTL,SDC,MACRO_LIST,BLACKBOXES,BLOCK_LIBS,RESETS)
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$$(awk '{print $$3}' $(5)) $(7)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(6)" SYNTH_RESETS="$(8)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_GOAL="$(SYNTH_GOAL)" SYNTH_EFFORT="$(SYNTH_EFFORT)" SYNTH_BLACKBOX="$(6)" SYNTH_RESETS="$(8)" SYNTH_THREADS=$(THREADS) \
 	$(SYNTH) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -30 $(2)/synth.log; exit 1; }
 	grep -A3 -i "^cells\|registers" $(2)/synth.log | head -20 || true

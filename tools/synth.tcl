@@ -26,7 +26,14 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages -removed $out/removed.txt
+# a speed grade may ask for another goal and effort; release 1.0 takes the defaults
+set build_options {}
+foreach {variable option} {SYNTH_GOAL -goal SYNTH_EFFORT -effort} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend build_options $option $::env($variable)
+  }
+}
+synthesize {*}$build_options -stages $out/stages -removed $out/removed.txt
 
 report_results
 report_cell_usage
