@@ -3,8 +3,17 @@ include tools/flow.mk
 # a stage is redone when its inputs change in content, not in date
 RESTAMP := $(shell python3 scripts/restamp.py)
 
-TILE := build/dpu_tile
-TOP := build/dpu_cluster
+# GRADE names a speed grade built from the same sources into folders of its
+# own; empty, it is release 1.0 at 850 MHz
+GRADE ?=
+G := $(if $(GRADE),-$(GRADE))
+export FLOW_GRADE := $(GRADE)
+
+TILE := build/dpu_tile$(G)
+TOP := build/dpu_cluster$(G)
+TILE_SDC := constraints/dpu_tile$(G).func.sdc
+TOP_SDC := constraints/dpu_cluster$(G).func.sdc
+FIGURES := doc/figures/$(if $(GRADE),$(GRADE)/)
 
 TILE_RTL := rtl/dpu_pkg.sv rtl/dpu_tile.sv rtl/wt_store.sv rtl/mul.sv rtl/align_csa.sv \
   rtl/acc_loop.sv rtl/acc_store.sv rtl/sram_sp_256x64.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv
@@ -32,22 +41,22 @@ synth: synth-tile synth-top
 synth-tile: $(TILE)/synth/dpu_tile.v
 synth-top: $(TOP)/synth/dpu_cluster.v
 
-$(TILE)/synth/dpu_tile.v: $(TILE_RTL) constraints/dpu_tile.func.sdc tools/synth.tcl build/macros/dpu_tile.macros
-	$(call synthesize,dpu_tile,$(TILE)/synth,$(TILE_RTL),constraints/dpu_tile.func.sdc,build/macros/dpu_tile.macros,,,rst_n)
+$(TILE)/synth/dpu_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl build/macros/dpu_tile.macros
+	$(call synthesize,dpu_tile,$(TILE)/synth,$(TILE_RTL),$(TILE_SDC),build/macros/dpu_tile.macros,,,rst_n)
 
 # the tile is a hardened block at the top, timed by the view of its placed
 # database
-$(TOP)/synth/dpu_cluster.v: $(TOP_RTL) constraints/dpu_cluster.func.sdc tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
-	$(call synthesize,dpu_cluster,$(TOP)/synth,$(TOP_RTL),constraints/dpu_cluster.func.sdc,build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
+$(TOP)/synth/dpu_cluster.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
+	$(call synthesize,dpu_cluster,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
 
 # tile layout, one database per stage
 $(TILE)/pnr/%: export FLOW_LEVEL = dpu_tile
 $(TILE)/pnr/%: export FLOW_BUILD = $(TILE)/pnr
 $(TILE)/pnr/%: export FLOW_MACROS = build/macros/dpu_tile.macros
 $(TILE)/pnr/%: export FLOW_NETLIST = $(TILE)/synth/dpu_tile.v
-$(TILE)/pnr/%: export FLOW_SDC = constraints/dpu_tile.func.sdc
+$(TILE)/pnr/%: export FLOW_SDC = $(TILE_SDC)
 $(TILE)/pnr/%: export FLOW_DONT_USE = $(LAYOUT_DONT_USE)
-TILE_FLOW := flow/setup.tcl flow/dpu_tile.tcl
+TILE_FLOW := flow/setup.tcl flow/dpu_tile.tcl $(if $(GRADE),flow/dpu_tile-$(GRADE).tcl)
 
 floorplan: $(TILE)/pnr/1_floorplan.odb
 scan: $(TILE)/pnr/2_scan.odb
@@ -55,7 +64,7 @@ grid: $(TILE)/pnr/3_grid.odb
 place: $(TILE)/pnr/4_place.odb
 check-tile: $(TILE)/pnr/check.log
 
-$(TILE)/pnr/1_floorplan.odb: $(TILE)/synth/dpu_tile.v flow/floorplan.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+$(TILE)/pnr/1_floorplan.odb: $(TILE)/synth/dpu_tile.v flow/floorplan.tcl $(TILE_SDC) $(TILE_FLOW)
 	mkdir -p $(@D)
 	$(call pnr,flow/floorplan.tcl,$(@D)/floorplan.log)
 
@@ -65,7 +74,7 @@ $(TILE)/pnr/2_scan.odb: $(TILE)/pnr/1_floorplan.odb flow/scan.tcl $(TILE_FLOW)
 $(TILE)/pnr/3_grid.odb: $(TILE)/pnr/2_scan.odb flow/grid.tcl $(TILE_FLOW)
 	$(call pnr,flow/grid.tcl,$(@D)/grid.log)
 
-$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def &: $(TILE)/pnr/3_grid.odb flow/place.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def &: $(TILE)/pnr/3_grid.odb flow/place.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
 	grep -E "^(wns|tns|Design area)" $(@D)/place.log
 
@@ -91,19 +100,19 @@ ci-flow: check-tile check-targets check-withdrawn early-tile
 
 # sign-off before routing
 early-tile: $(TILE)/pnr/placed.def macro-power
-	signoff run signoff/dpu_tile.toml --early $< --out build/signoff_early_tile
+	signoff run signoff/dpu_tile$(G).toml --early $< --out build/signoff_early_tile$(G)
 
 early-top: $(TOP)/synth/dpu_cluster.v views macro-power
-	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top
+	signoff run signoff/dpu_cluster$(G).toml --early $< --out build/signoff_early_top$(G)
 
-picture: doc/figures/dpu_tile_placed.png doc/figures/dpu_tile_congestion.png
+picture: $(FIGURES)dpu_tile_placed.png $(FIGURES)dpu_tile_congestion.png
 
-doc/figures/dpu_tile_placed.png: $(TILE)/pnr/placed.def scripts/picture.tcl
+$(FIGURES)dpu_tile_placed.png: $(TILE)/pnr/placed.def scripts/picture.tcl
 	mkdir -p $(@D)
 	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=placed FLOW_STRAPS=M6 \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1
 
-doc/figures/dpu_tile_congestion.png: $(TILE)/pnr/placed.def scripts/congestion_picture.tcl
+$(FIGURES)dpu_tile_congestion.png: $(TILE)/pnr/placed.def scripts/congestion_picture.tcl
 	mkdir -p $(@D)
 	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LAYERS=M2-M6 \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/congestion_picture.tcl \
@@ -115,7 +124,7 @@ clean:
 # top level
 
 TILE_VIEWS := $(TILE)/views
-TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(TOP)/pnr/dpu_cluster.macros
+TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(if $(GRADE),flow/dpu_cluster-$(GRADE).tcl) $(TOP)/pnr/dpu_cluster.macros
 
 .PHONY: views top-floorplan top-scan top-grid top-place top-check top-early top-picture
 
@@ -129,18 +138,18 @@ $(TILE_VIEWS)/%: export FLOW_LEVEL = dpu_tile
 $(TILE_VIEWS)/%: export FLOW_BUILD = $(TILE)/pnr
 $(TILE_VIEWS)/%: export FLOW_VIEWS = $(TILE_VIEWS)
 $(TILE_VIEWS)/%: export FLOW_MACROS = build/macros/dpu_tile.macros
-$(TILE_VIEWS)/%: export FLOW_SDC = constraints/dpu_tile.func.sdc
+$(TILE_VIEWS)/%: export FLOW_SDC = $(TILE_SDC)
 
 $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib $(TILE_VIEWS)/dpu_tile.v $(TILE_VIEWS)/dpu_tile.sdc \
-  $(TILE_VIEWS)/dpu_tile_ss.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl constraints/dpu_tile.func.sdc
+  $(TILE_VIEWS)/dpu_tile_ss.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl $(TILE_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
 
-$(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_tt.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl constraints/dpu_tile.func.sdc
+$(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_tt.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl $(TILE_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
 
-$(TILE_VIEWS)/dpu_tile_ff.lib $(TILE_VIEWS)/dpu_tile_ff.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl constraints/dpu_tile.func.sdc
+$(TILE_VIEWS)/dpu_tile_ff.lib $(TILE_VIEWS)/dpu_tile_ff.spef &: $(TILE)/pnr/7_final.odb flow/views.tcl $(TILE_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
 
@@ -149,7 +158,7 @@ $(TOP)/pnr/%: export FLOW_LEVEL = dpu_cluster
 $(TOP)/pnr/%: export FLOW_BUILD = $(TOP)/pnr
 $(TOP)/pnr/%: export FLOW_MACROS = $(TOP)/pnr/dpu_cluster.macros
 $(TOP)/pnr/%: export FLOW_NETLIST = $(TOP)/synth/dpu_cluster.v
-$(TOP)/pnr/%: export FLOW_SDC = constraints/dpu_cluster.func.sdc
+$(TOP)/pnr/%: export FLOW_SDC = $(TOP_SDC)
 $(TOP)/pnr/%: export FLOW_DONT_USE = $(LAYOUT_DONT_USE)
 
 $(TOP)/pnr/dpu_cluster.macros: build/macros/dpu_cluster.macros $(TILE_VIEWS)/dpu_tile.lef $(TILE_VIEWS)/dpu_tile.lib
@@ -162,7 +171,7 @@ top-scan: $(TOP)/pnr/2_scan.odb
 top-grid: $(TOP)/pnr/3_grid.odb
 top-place: $(TOP)/pnr/4_place.odb
 
-$(TOP)/pnr/1_floorplan.odb: $(TOP)/synth/dpu_cluster.v flow/top_floorplan.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW)
+$(TOP)/pnr/1_floorplan.odb: $(TOP)/synth/dpu_cluster.v flow/top_floorplan.tcl $(TOP_SDC) $(TOP_FLOW)
 	$(call pnr,flow/top_floorplan.tcl,$(@D)/floorplan.log)
 
 $(TOP)/pnr/2_scan.odb: $(TOP)/pnr/1_floorplan.odb flow/scan.tcl $(TOP_FLOW)
@@ -171,7 +180,7 @@ $(TOP)/pnr/2_scan.odb: $(TOP)/pnr/1_floorplan.odb flow/scan.tcl $(TOP_FLOW)
 $(TOP)/pnr/3_grid.odb: $(TOP)/pnr/2_scan.odb flow/top_grid.tcl $(TOP_FLOW)
 	$(call pnr,flow/top_grid.tcl,$(@D)/grid.log)
 
-$(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def &: $(TOP)/pnr/3_grid.odb flow/place.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW)
+$(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def &: $(TOP)/pnr/3_grid.odb flow/place.tcl $(TOP_SDC) $(TOP_FLOW)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
 	grep -E "^(wns|tns|Design area)" $(@D)/place.log
 
@@ -182,11 +191,11 @@ $(TOP)/pnr/check.log: $(TOP)/pnr/4_place.odb flow/check.tcl
 	mv $(@D)/check.run.log $@
 
 top-early: $(TOP)/pnr/placed.def
-	signoff run signoff/dpu_cluster.toml --early $< --out build/signoff_early_top
+	signoff run signoff/dpu_cluster$(G).toml --early $< --out build/signoff_early_top$(G)
 
-top-picture: doc/figures/dpu_cluster_placed.png
+top-picture: $(FIGURES)dpu_cluster_placed.png
 
-doc/figures/dpu_cluster_placed.png: $(TOP)/pnr/placed.def scripts/picture.tcl $(TOP)/pnr/dpu_cluster.macros
+$(FIGURES)dpu_cluster_placed.png: $(TOP)/pnr/placed.def scripts/picture.tcl $(TOP)/pnr/dpu_cluster.macros
 	mkdir -p $(@D)
 	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=placed FLOW_STRAPS=M7 \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TOP)/pnr/picture.log 2>&1
@@ -208,16 +217,16 @@ vectors-check:
 # channel, a spine macro moved against its column, and a netlist naming the
 # withdrawn macro
 check-targets-rejects: $(TILE)/pnr/placed.def
-	mkdir -p build/targets_bad/turned build/targets_bad/moved
-	sed '0,/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $< > build/targets_bad/turned/placed.def
+	mkdir -p build/targets_bad$(G)/turned build/targets_bad$(G)/moved
+	sed '0,/\(fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $< > build/targets_bad$(G)/turned/placed.def
 	sed 's/\(g_bank\\\[1\\\]\.g_slice\\\[2\\\]\.u_sram\.u_mem fakeregfile_64x64 + FIXED ( \)[0-9]*/\147768/' \
-	  $< > build/targets_bad/moved/placed.def
+	  $< > build/targets_bad$(G)/moved/placed.def
 	for bad in turned moved; do \
-	  ! cmp -s $< build/targets_bad/$$bad/placed.def || { echo "no $$bad macro in the bad copy"; exit 1; }; \
-	  if FLOW_LEVEL=dpu_tile FLOW_BUILD=build/targets_bad/$$bad FLOW_MACROS=build/macros/dpu_tile.macros \
-	    openroad -threads $(THREADS) -exit scripts/check_targets.tcl > build/targets_bad/$$bad/check.log 2>&1; then \
+	  ! cmp -s $< build/targets_bad$(G)/$$bad/placed.def || { echo "no $$bad macro in the bad copy"; exit 1; }; \
+	  if FLOW_LEVEL=dpu_tile FLOW_BUILD=build/targets_bad$(G)/$$bad FLOW_MACROS=build/macros/dpu_tile.macros \
+	    openroad -threads $(THREADS) -exit scripts/check_targets.tcl > build/targets_bad$(G)/$$bad/check.log 2>&1; then \
 	    echo "the target check passed a $$bad macro"; exit 1; fi; \
-	  grep "in front of its pins" build/targets_bad/$$bad/check.log || exit 1; \
+	  grep "in front of its pins" build/targets_bad$(G)/$$bad/check.log || exit 1; \
 	done
 
 check-withdrawn-rejects:
@@ -232,25 +241,26 @@ check-withdrawn-rejects:
 # Clock tree and later stages repair at the slow and the fast corner together.
 # The setting is private, so that the stages before them read the same corners
 # whichever target builds them.
-BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/6_eco.odb $(TILE)/pnr/7_final.odb
+BACK_END := $(TILE)/pnr/5_cts.odb $(TILE)/pnr/6_route.odb $(TILE)/pnr/6_eco.odb $(TILE)/pnr/7_final.odb \
+  $(TILE)/pnr/final.def $(TILE)/pnr/final.v
 $(BACK_END): private export FLOW_CORNERS = SS FF
 
 cts: $(TILE)/pnr/5_cts.odb
 
-$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/cts.tcl,$(@D)/cts.log)
 	grep -E "^(worst slack|tns|Design area)" $(@D)/cts.log
 
 route: $(TILE)/pnr/6_route.odb
 
-$(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+$(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/route.tcl,$(@D)/route.log)
 	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
 
 eco: $(TILE)/pnr/6_eco.odb
 
 # repair on the routed database's extracted parasitics, and routing of what changed
-$(TILE)/pnr/6_eco.odb: $(TILE)/pnr/6_route.odb flow/eco.tcl constraints/dpu_tile.func.sdc $(TILE_FLOW)
+$(TILE)/pnr/6_eco.odb: $(TILE)/pnr/6_route.odb flow/eco.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/eco.rpt
 
@@ -285,11 +295,11 @@ $(MACRO_POWER)/fakeram_256x64.lib $(MACRO_POWER)/fakeregfile_64x64.lib &: build/
 	python3 scripts/strip_power.py --out $(MACRO_POWER) $$(awk '{print $$3}' $<)
 
 signoff-tile: $(TILE)/pnr/final.def $(TILE_GDS) $(MACRO_POWER)/fakeram_256x64.lib
-	signoff run signoff/dpu_tile.toml $(SIGNOFF_FLAGS) --out build/signoff_tile
+	signoff run signoff/dpu_tile$(G).toml $(SIGNOFF_FLAGS) --out build/signoff_tile$(G)
 
-routed-picture: doc/figures/dpu_tile_routed.png
+routed-picture: $(FIGURES)dpu_tile_routed.png
 
-doc/figures/dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
+$(FIGURES)dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 	mkdir -p $(@D)
 	FLOW_MACROS=build/macros/dpu_tile.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TILE)/pnr/picture.log 2>&1
@@ -308,19 +318,19 @@ $(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def: private export FLOW_CORNERS = SS F
 
 top-cts: $(TOP)/pnr/5_cts.odb
 
-$(TOP)/pnr/5_cts.odb: $(TOP)/pnr/4_place.odb flow/top_cts.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+$(TOP)/pnr/5_cts.odb: $(TOP)/pnr/4_place.odb flow/top_cts.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/top_cts.tcl,$(@D)/cts.log)
 	grep -E "^(hold buffers|worst slack|tns|Design area)" $(@D)/cts.log
 
 top-route: $(TOP)/pnr/6_route.odb
 
-$(TOP)/pnr/6_route.odb: $(TOP)/pnr/5_cts.odb flow/route.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+$(TOP)/pnr/6_route.odb: $(TOP)/pnr/5_cts.odb flow/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/route.tcl,$(@D)/route.log)
 	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
 
 top-eco: $(TOP)/pnr/6_eco.odb
 
-$(TOP)/pnr/6_eco.odb: $(TOP)/pnr/6_route.odb flow/eco.tcl constraints/dpu_cluster.func.sdc $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+$(TOP)/pnr/6_eco.odb: $(TOP)/pnr/6_route.odb flow/eco.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/eco.rpt
 
@@ -354,18 +364,18 @@ $(TOP_VIEWS)/%: export FLOW_LEVEL = dpu_cluster
 $(TOP_VIEWS)/%: export FLOW_BUILD = $(TOP)/pnr
 $(TOP_VIEWS)/%: export FLOW_VIEWS = $(TOP_VIEWS)
 $(TOP_VIEWS)/%: export FLOW_MACROS = $(TOP)/pnr/dpu_cluster.macros
-$(TOP_VIEWS)/%: export FLOW_SDC = constraints/dpu_cluster.func.sdc
+$(TOP_VIEWS)/%: export FLOW_SDC = $(TOP_SDC)
 
 $(TOP_VIEWS)/dpu_cluster.lef $(TOP_VIEWS)/dpu_cluster.lib $(TOP_VIEWS)/dpu_cluster.v $(TOP_VIEWS)/dpu_cluster.sdc \
-  $(TOP_VIEWS)/dpu_cluster_ss.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl constraints/dpu_cluster.func.sdc
+  $(TOP_VIEWS)/dpu_cluster_ss.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
 
-$(TOP_VIEWS)/dpu_cluster_tt.lib $(TOP_VIEWS)/dpu_cluster_tt.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl constraints/dpu_cluster.func.sdc
+$(TOP_VIEWS)/dpu_cluster_tt.lib $(TOP_VIEWS)/dpu_cluster_tt.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
 
-$(TOP_VIEWS)/dpu_cluster_ff.lib $(TOP_VIEWS)/dpu_cluster_ff.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl constraints/dpu_cluster.func.sdc
+$(TOP_VIEWS)/dpu_cluster_ff.lib $(TOP_VIEWS)/dpu_cluster_ff.spef &: $(TOP)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
 
@@ -396,11 +406,11 @@ signoff/dpu_cluster.bumps.toml: $(TOP)/pnr/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --pitch 40 --pad 16 --points 5 --out $@ $<
 
 signoff-top: $(TOP)/pnr/final.def $(TOP_GDS) $(MACRO_POWER)/fakeram_256x64.lib
-	signoff run signoff/dpu_cluster.toml $(SIGNOFF_FLAGS) --out build/signoff_top
+	signoff run signoff/dpu_cluster$(G).toml $(SIGNOFF_FLAGS) --out build/signoff_top$(G)
 
-top-routed-picture: doc/figures/dpu_cluster_routed.png
+top-routed-picture: $(FIGURES)dpu_cluster_routed.png
 
-doc/figures/dpu_cluster_routed.png: $(TOP)/pnr/final.def scripts/picture.tcl $(TOP)/pnr/dpu_cluster.macros
+$(FIGURES)dpu_cluster_routed.png: $(TOP)/pnr/final.def scripts/picture.tcl $(TOP)/pnr/dpu_cluster.macros
 	mkdir -p $(@D)
 	FLOW_MACROS=$(TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit scripts/picture.tcl > $(TOP)/pnr/picture.log 2>&1

@@ -1,7 +1,7 @@
 # hand-off of both routed levels, each level in a folder of its own under
 # build/handoff with a manifest of sizes and checksums
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(G)
 HANDOFF_CORNERS := ss tt ff
 
 .PHONY: handoff handoff-rejects
@@ -16,7 +16,7 @@ define handoff_copy
 	cp $< $@
 endef
 
-# $(call handoff_level,LEVEL,LAYOUT_MACRO_LIST)
+# $(call handoff_level,LEVEL,LAYOUT_MACRO_LIST,BUILD)
 define handoff_level
 $(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _tt.lib _ff.lib \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
@@ -25,21 +25,21 @@ $(1)_HANDOFF_SDC := $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
   $(HANDOFF)/$(1)/$(1).func.resolved.sdc
 
 # routed views and netlist
-$$($(1)_HANDOFF_VIEWS): $(HANDOFF)/$(1)/%: build/$(1)/views/%
+$$($(1)_HANDOFF_VIEWS): $(HANDOFF)/$(1)/%: $(3)/views/%
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1)_ss.lib: build/$(1)/views/$(1).lib
+$(HANDOFF)/$(1)/$(1)_ss.lib: $(3)/views/$(1).lib
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/pnr/final.v
+$(HANDOFF)/$(1)/$(1).v: $(3)/pnr/final.v
 	$$(handoff_copy)
 
 # constraints of both modes, and the functional mode as the timer wrote it from
 # the routed level, with the mean clock arrival resolved to a reference pin
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1)$(G).%.sdc
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).func.resolved.sdc: build/$(1)/views/$(1).sdc
+$(HANDOFF)/$(1)/$(1).func.resolved.sdc: $(3)/views/$(1).sdc
 	$$(handoff_copy)
 
 # memory list, and the withdrawn-macro check on the netlist as handed off
@@ -53,10 +53,10 @@ $(HANDOFF)/$(1)/$(1).withdrawn.txt: $(HANDOFF)/$(1)/$(1).v scripts/check_withdra
 	cat $$@
 
 # checks of the views, each log kept only when its check passes
-$(HANDOFF)/checks/$(1).lef.log: $(HANDOFF)/$(1)/$(1).lef build/$(1)/pnr/final.def scripts/check_handoff_lef.py
+$(HANDOFF)/checks/$(1).lef.log: $(HANDOFF)/$(1)/$(1).lef $(3)/pnr/final.def scripts/check_handoff_lef.py
 	rm -f $(HANDOFF)/$(1)/MANIFEST $$@
 	mkdir -p $$(@D)
-	python3 scripts/check_handoff_lef.py --lef $$< --def build/$(1)/pnr/final.def --macro $(1) \
+	python3 scripts/check_handoff_lef.py --lef $$< --def $(3)/pnr/final.def --macro $(1) \
 	  > $$@.run 2>&1 || { cat $$@.run; rm $$@.run; exit 1; }
 	mv $$@.run $$@
 	cat $$@
@@ -87,11 +87,11 @@ $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) $$($(1)_H
 	cat $$@
 endef
 
-$(eval $(call handoff_level,dpu_tile,$(HANDOFF)/dpu_tile/dpu_tile.macros))
+$(eval $(call handoff_level,dpu_tile,$(HANDOFF)/dpu_tile/dpu_tile.macros,$(TILE)))
 
 # the top's layout read the memory list with the tile's abstract and slow view
 # added, and that list goes with the top
-$(eval $(call handoff_level,dpu_cluster,$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros))
+$(eval $(call handoff_level,dpu_cluster,$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros,$(TOP)))
 
 $(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros: $(TOP)/pnr/dpu_cluster.macros
 	$(handoff_copy)

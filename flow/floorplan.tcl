@@ -54,6 +54,14 @@ set core_width [expr {ceil($placed_area / $utilization / $core_height / 0.432) *
 if {$core_height / $core_width > $max_aspect} {
   set core_height [expr {floor($core_width * $max_aspect / 0.27) * 0.27}]
 }
+# a speed grade keeps release 1.0's outline, whatever its cells need
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set rows [expr {round($core_height / 0.27)}]
+  set taps_per_row [expr {ceil($core_width / (2 * $tap_distance)) + 2}]
+  set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
+  set placed_area [expr {($cell_area + $scan_area) * (1 + $layout_growth) + $tap_area + $macro_area}]
+}
 
 proc column_height {names} {
   set height 0.0

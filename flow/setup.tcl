@@ -2,6 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 source [file dirname [info script]]/$level.tcl
+# a speed grade's own settings, over release 1.0's
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file dirname [info script]]/$level-$::env(FLOW_GRADE).tcl
+}
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -2,6 +2,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 source [file dirname [info script]]/../flow/$level.tcl
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file dirname [info script]]/../flow/$level-$::env(FLOW_GRADE).tcl
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -88,7 +91,9 @@ set rows_box_area [expr {[um [expr {$rows_xmax - $rows_xmin}]] * [um [expr {$row
 puts [format "targets: rows' box %.2f x %.2f um (%.0f um2), utilization %.1f%% of it, as sign-off counts it" \
   [um [expr {$rows_xmax - $rows_xmin}]] [um [expr {$rows_ymax - $rows_ymin}]] $rows_box_area \
   [expr {100 * $placed / $rows_box_area}]]
-if {abs($used - $utilization) > 0.02} {
+if {[info exists utilization_recorded]} {
+  puts [format "targets: utilization %.1f%% inside release 1.0's outline, recorded for the grade" [expr {100 * $used}]]
+} elseif {abs($used - $utilization) > 0.02} {
   fail [format "utilization %.1f%%, not within 2 points of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]] \
     ${level}_utilization
 }

@@ -36,6 +36,11 @@ step top_function signoff run signoff/dpu_cluster.toml --only lock,design,bench,
 step tile_flow make ci-flow
 step tile_equivalence make equiv-tile
 
+# the 1 GHz grade's configurations, and its tile through global placement
+step grade_tile_config signoff validate signoff/dpu_tile-1g.toml
+step grade_top_config signoff validate signoff/dpu_cluster-1g.toml
+step grade_tile_flow make GRADE=1g ci-flow
+
 # top: synthesis against the tile's views, then its constraints before layout
 step top_early make early-top
 step top_reset_paths make check-reset-paths

@@ -1,4 +1,4 @@
-include = "signoff/dpu_tile.limits.toml"
+include = ["signoff/dpu_tile.limits.toml", "signoff/dpu_tile.common.toml"]
 design = "designs/dpu_tile.json"
 
 [files]
@@ -24,34 +24,3 @@ input_ns = [0.0, 0.706]
 output_ns = [0.0, 0.588]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
-lib = "build/macros/power/fakeram_256x64.lib"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-lib = "build/macros/power/fakeregfile_64x64.lib"
-
-# The tile has no reset synchronizer for test_mode to bypass: the port stands
-# in the RTL so that every level has the same test ports.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the tile takes its reset registered from the top, so test_mode has nothing to bypass inside it"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"

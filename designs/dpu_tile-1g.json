@@ -1,0 +1,85 @@
+{
+  "top": "dpu_tile",
+  "files": [
+    "rtl/dpu_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_2p_64x64.sv",
+    "rtl/wt_store.sv",
+    "rtl/mul.sv",
+    "rtl/align_csa.sv",
+    "rtl/acc_loop.sv",
+    "rtl/acc_store.sv",
+    "rtl/dpu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dpu_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/op_rx.sv",
+      "rtl/act_buf.sv",
+      "rtl/job_seq.sv",
+      "rtl/bcast.sv",
+      "rtl/drain_norm.sv",
+      "rtl/res_buf.sv",
+      "rtl/reg_port.sv",
+      "rtl/dpu_cluster.sv",
+      "tb/dpu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=r1_wrap",
+      "+test=short_rows",
+      "+test=zeros",
+      "+test=specials",
+      "+test=passes16",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=regs",
+      "+test=tiny_terms",
+      "+test=stalled_drain"
+    ],
+    "instance": "dut.u_tile0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpu_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dpu_tile.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Augmented Arithmetic Operations Proposed for IEEE-754 2018"
+    ]
+  }
+}

@@ -1,0 +1,33 @@
+include = ["signoff/dpu_tile.limits.toml", "signoff/dpu_tile.common.toml"]
+design = "designs/dpu_tile-1g.json"
+
+[files]
+synth = "build/dpu_tile-1g/synth/dpu_tile.v"
+def = "build/dpu_tile-1g/pnr/final.def"
+gds = "build/dpu_tile-1g/views/dpu_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpu_tile-1g.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpu_tile-1g.shift.sdc"]
+
+# Every tile port runs flop to flop with one register at each end, so the
+# period is shared with the top's side of each path: 60% of it for the top's
+# clock-to-output and wire on inputs, 50% for the tile's own outputs.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# the grade keeps release 1.0's abstract, so that it drops into the cluster's
+# floorplan unchanged
+[frozen]
+start = "build/dpu_tile/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1 GHz grade has release 1.0's ports, pin shapes and order, die and core"
