@@ -421,3 +421,4 @@ include tools/sim.mk
 include tools/flat.mk
 include handoff.mk
 include notes.mk
+include ir.mk

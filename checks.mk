@@ -10,10 +10,10 @@ TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile$(G)/report.json
 TOP_REPORT ?= build/signoff_top$(G)/report.json
 
 PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency check-reset-paths \
-  $(if $(GRADE),check-release-abstract)
+  $(if $(GRADE),check-release-abstract check-ir-scaled)
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
-  check-release-abstract-rejects
+  check-release-abstract-rejects check-ir-scaled-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects $(PROJECT_CHECKS) $(CHECK_REJECTS)
 
