@@ -45,6 +45,7 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+set m7_strap_offset 1.0
 
 # at 4.8 um three straps of each rail lie wholly under every 16 um bump pad,
 # wherever the pad falls; wide M8 and M9 need 1 um between the rails

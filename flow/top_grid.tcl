@@ -34,7 +34,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset 1.0 -extend_to_boundary
+set m7_pairs [expr {[info exists m7_strap_spacing] ? [list -spacing $m7_strap_spacing] : {}}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width {*}$m7_pairs -pitch $m7_strap_pitch \
+  -offset $m7_strap_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
