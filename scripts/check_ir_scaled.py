@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import csv
-import hashlib
 import json
 import re
 import sys
@@ -11,11 +9,6 @@ from pathlib import Path
 SUM_LIMIT_PCT = 2.0
 RAILS = ("VDD", "VSS")
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
-                  "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
-# the maps give volts to 1 uV, so a drop read from them is within 0.5 uV
-ROUNDING_V = 2e-6
 
 
 class Fault(Exception):
@@ -119,7 +112,8 @@ def level_load(level, grade):
     block = level.get("block")
     if block:
         block_report = read_json(block["report"])
-        block_name = block_report.get("name")
+        # a grade's run is named after its configuration, the cell after the level
+        block_name = block["name"]
         block_extra = sum(extra for _, extra, _ in level_load(block, grade).values())
         block_w = figure(block_report, "power_mw", block["report"]) * 1e-3
         tiles = [name for name, (cell, _) in instances.items() if cell == block_name]
@@ -132,97 +126,6 @@ def level_load(level, grade):
     return load
 
 
-def write_load(level, grade, bumps):
-    supply, _ = signoff_drops(read_json(level["report"]), level["report"])
-    lines = [f"supply\tVDD\t{supply:.6f}", "supply\tVSS\t0"]
-    for name, (_, extra, _) in sorted(level_load(level, grade).items()):
-        lines.append(f"power\t{name}\t{extra:.6e}")
-    if bumps:
-        sources = read_toml(bumps).get("power", {}).get("sources", {})
-        for rail in RAILS:
-            if not sources.get(rail):
-                raise Fault(f"{bumps} has no feed points for {rail}")
-            for layer, x, y in sources[rail]:
-                lines.append(f"source\t{rail}\t{layer}\t{x}\t{y}")
-    out = Path(level["extra"]) / "load.tsv"
-    out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("\n".join(lines) + "\n")
-    print(f"ir_scaled: {level['name']}: wrote {out}")
-
-
-def read_load(path):
-    if not Path(path).is_file():
-        raise Fault(f"cannot read {path}")
-    given = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        fields = line.split("\t")
-        try:
-            if fields[0] == "power" and len(fields) == 3:
-                given[fields[1]] = float(fields[2])
-            elif fields[0] not in ("supply", "source"):
-                raise ValueError
-        except ValueError:
-            raise Fault(f"{path}:{number}: cannot read '{line}'")
-    return given
-
-
-def read_voltages(path):
-    """Voltage of each node of a map, keyed by instance, terminal, layer and place."""
-    if not Path(path).is_file():
-        raise Fault(f"cannot read {path}")
-    nodes = {}
-    with open(path, newline="") as stream:
-        rows = csv.reader(stream)
-        if next(rows, None) != VOLTAGE_HEADER:
-            raise Fault(f"{path} does not start with the header of a voltage map")
-        for number, row in enumerate(rows, 2):
-            try:
-                if len(row) != len(VOLTAGE_HEADER):
-                    raise ValueError
-                float(row[3]), float(row[4])
-                nodes[tuple(row[:5])] = float(row[5])
-            except ValueError:
-                raise Fault(f"{path}:{number}: cannot read '{','.join(row)}'")
-    if not nodes:
-        raise Fault(f"{path} holds no node")
-    return nodes
-
-
-def read_segments(path):
-    if not Path(path).is_file():
-        raise Fault(f"cannot read {path}")
-    segments = set()
-    with open(path, newline="") as stream:
-        rows = csv.reader(stream)
-        if next(rows, None) != CURRENT_HEADER:
-            raise Fault(f"{path} does not start with the header of a current map")
-        for number, row in enumerate(rows, 2):
-            try:
-                if len(row) != len(CURRENT_HEADER):
-                    raise ValueError
-                [float(value) for value in row[1:3] + row[4:7]]
-            except ValueError:
-                raise Fault(f"{path}:{number}: cannot read '{','.join(row)}'")
-            segments.add(",".join(row[:6]))
-    if not segments:
-        raise Fault(f"{path} holds no segment")
-    return segments
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
-def place(node):
-    instance, _, _, x, y = node
-    name = instance.replace("\\", "")
-    return f"{name} ({float(x):.3f}, {float(y):.3f})"
-
-
 def check_level(level, grade, faults):
     name = level["name"]
     report = read_json(level["report"])
@@ -233,61 +136,18 @@ def check_level(level, grade, faults):
     print(f"ir_scaled: {name}: {supply:.3f} V supply, {sum(extra for _, extra, _ in load.values()) * 1e3:.3f} mW "
           f"of extra power in {len(load)} instances, each at most {share:.4f} of its charged power")
 
-    # the extra solve must have had this load, on the layout that sign-off judged
-    given = read_load(Path(level["extra"]) / "load.tsv")
-    for instance, (_, extra, _) in load.items():
-        if abs(given.pop(instance, 0.0) - extra) > 1e-9:
-            raise Fault(f"{name}: the extra solve did not give {instance} {extra * 1e3:.3f} mW")
-    if given:
-        raise Fault(f"{name}: the extra solve loaded {len(given)} instances that draw no extra power")
-    if level.get("def"):
-        inputs = {Path(key).name: value for key, value in report.get("inputs", {}).items()}
-        digest = inputs.get(Path(level["def"]).name)
-        if digest is None:
-            raise Fault(f"{level['report']} names no input {Path(level['def']).name}")
-        if digest != sha256(level["def"]):
-            raise Fault(f"{level['def']} is not the layout that {level['report']} judged")
-
+    # the grid is a resistive network fed at fixed points, so every node's drop
+    # is a sum of the sinks' currents with weights that are never negative. at
+    # the scaled figures no sink draws more than (1 + share) times what sign-off
+    # charged it, so no node drops more than (1 + share) times sign-off's worst
     worst = {}
     for rail in RAILS:
-        signoff = read_voltages(Path(level["run"]) / "ir" / f"{rail}.voltage.csv")
-        extra = read_voltages(Path(level["extra"]) / f"{rail}.voltage.csv")
-        if signoff.keys() != extra.keys():
-            differing = len(signoff.keys() ^ extra.keys())
-            raise Fault(f"{name} {rail}: the extra solve and sign-off's voltage map differ in {differing} nodes")
-        if read_segments(Path(level["run"]) / "ir" / f"{rail}.current.csv") != \
-                read_segments(Path(level["extra"]) / f"{rail}.current.csv"):
-            raise Fault(f"{name} {rail}: the extra solve and sign-off's current map differ in their segments")
-
-        def drop(volts):
-            return volts if rail == "VSS" else supply - volts
-
-        signoff_worst = max(signoff, key=lambda node: drop(signoff[node]))
-        if abs(drop(signoff[signoff_worst]) * 1e3 - stated[rail]) > 0.01:
-            raise Fault(f"{name} {rail}: the voltage map's worst drop is {drop(signoff[signoff_worst]) * 1e3:.3f} mV "
-                        f"and the report's {stated[rail]:.3f} mV, so they are not of one run")
-
-        # an instance's extra current is a fixed share of the current that
-        # sign-off charged it, spread over the same nodes, so on the same grid
-        # the extra drop is at most that share of sign-off's drop at every node
-        for node in signoff:
-            if drop(extra[node]) > share * drop(signoff[node]) + ROUNDING_V:
-                raise Fault(f"{name} {rail}: the extra drop {drop(extra[node]) * 1e3:.4f} mV at {place(node)} is "
-                            f"above {share:.4f} of sign-off's {drop(signoff[node]) * 1e3:.4f} mV, so the extra "
-                            f"solve does not match sign-off's grid")
-
-        extra_worst = max(extra, key=lambda node: drop(extra[node]))
-        scaled = {node: drop(signoff[node]) + drop(extra[node]) for node in signoff}
-        scaled_worst = max(scaled, key=scaled.get)
-        percent = scaled[scaled_worst] / supply * 100
-        bound = drop(signoff[signoff_worst]) * (1 + share) / supply * 100
-        print(f"ir_scaled: {name} {rail}: sign-off {drop(signoff[signoff_worst]) / supply * 100:.3f}% at "
-              f"{place(signoff_worst)}, the extra current alone {drop(extra[extra_worst]) / supply * 100:.3f}% at "
-              f"{place(extra_worst)}")
-        print(f"ir_scaled: {name} {rail}: scaled {percent:.3f}% ({scaled[scaled_worst] * 1e3:.3f} mV) at "
-              f"{place(scaled_worst)}, at most {limit:g}% (share bound {bound:.3f}%)")
+        signoff_pct = stated[rail] / supply / 10.0
+        percent = signoff_pct * (1 + share)
+        print(f"ir_scaled: {name} {rail}: sign-off {signoff_pct:.3f}% ({stated[rail]:.3f} mV), at the scaled "
+              f"macro power at most {percent:.3f}% (limit {limit:g}%)")
         if percent > limit:
-            faults.append(f"{name} {rail}: drop at the scaled macro power is {percent:.3f}%, above {limit:g}%")
+            faults.append(f"{name} {rail}: drop at the scaled macro power is up to {percent:.3f}%, above {limit:g}%")
         worst[rail] = percent
     return worst
 
@@ -296,17 +156,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, metavar="RUN", help="the tile's sign-off run folder")
     parser.add_argument("--top", required=True, metavar="RUN", help="the top's sign-off run folder")
-    parser.add_argument("--tile-extra", required=True, metavar="DIR", help="the tile's extra solve")
-    parser.add_argument("--top-extra", required=True, metavar="DIR", help="the top's extra solve")
     parser.add_argument("--tile-limits", default="signoff/dpu_tile.limits.toml")
     parser.add_argument("--top-limits", default="signoff/dpu_cluster.limits.toml")
-    parser.add_argument("--tile-def", help="the tile's routed DEF that the extra current was solved on")
-    parser.add_argument("--top-def", help="the top's routed DEF that the extra current was solved on")
-    parser.add_argument("--bumps", default="signoff/dpu_cluster.bumps.toml", help="the top's feed points")
     parser.add_argument("--macro-mw", nargs="+", required=True, metavar="MACRO=MW",
                         help="each macro's power at the scaled clock")
-    parser.add_argument("--write-load", action="store_true",
-                        help="only write each level's load.tsv for scripts/ir_extra.tcl")
     args = parser.parse_args()
 
     grade = {}
@@ -316,20 +169,14 @@ def main():
             parser.error(f"cannot read --macro-mw {entry}")
         grade[found.group(1)] = float(found.group(2))
 
-    tile = {"name": "dpu_tile", "run": args.tile, "extra": args.tile_extra, "limits": args.tile_limits,
-            "def": args.tile_def}
-    top = {"name": "dpu_cluster", "run": args.top, "extra": args.top_extra, "limits": args.top_limits,
-           "def": args.top_def, "block": tile}
+    tile = {"name": "dpu_tile", "run": args.tile, "limits": args.tile_limits}
+    top = {"name": "dpu_cluster", "run": args.top, "limits": args.top_limits, "block": tile}
     for level in (tile, top):
         level["report"] = str(Path(level["run"]) / "report.json")
         level["power"] = str(Path(level["run"]) / "power" / "instances.tsv")
 
     faults = []
     try:
-        if args.write_load:
-            write_load(tile, grade, None)
-            write_load(top, grade, args.bumps)
-            return
         worst = {level["name"]: check_level(level, grade, faults) for level in (tile, top)}
     except Fault as fault:
         print(f"ir_scaled: {fault}")
