@@ -269,6 +269,17 @@ describe the fixed design. Bench runs are named as selected with
      - The top was rebuilt and signed off with the new tile.
      - ``make check-channels``, ``make check-ir-sum``, flat timing, top
        sign-off
+   * - R27
+     - high
+     - At the 1 GHz grade's macro power (4.71 and 3.53 mW a macro), with the
+       cells still at 850 MHz, release 1.0's top grid can drop up to 1.637% on
+       VSS against 1.5%, because each tile
+       draws its current through M6 pins that lie up to 3.5 um from the
+       nearest M7 strap of their rail. Sign-off charges the locked 850 MHz
+       figures and cannot see it.
+     - The grade's top pairs a VDD and a VSS M7 strap on every tile's centre
+       line, at a ninth of the tile pitch. Release 1.0 keeps its grid.
+     - ``make check-ir-scaled``, ``make check-ir-scaled-rejects``
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -276,7 +287,8 @@ R13 changed the RTL after its first freeze, and the other three were already
 settled in the specification or the build. R16 came from the sign-off of that
 second pass and changed the reset synchronizer. R17 to R26 come from a review
 of the rearranged tile floorplan on a trial route, made before the build of
-both levels.
+both levels. R27 comes from the drop maps of release 1.0 at the 1 GHz grade's
+macro power.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.
