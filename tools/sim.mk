@@ -6,7 +6,7 @@ SIM_MK := 1
 
 POPPY ?= poppy
 SIM_SEED ?= 1
-SIM := build/sim
+SIM := build/sim$(G)
 SIM_OPTIONS := --timescale 1ns/1ps --threads $(THREADS) --seed $(SIM_SEED)
 MACRO_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv
 
