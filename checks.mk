@@ -32,7 +32,7 @@ check-channels:
 	  $(firstword $(wildcard $(TOP)/pnr/final.def) $(TOP)/pnr/placed.def)
 
 check-ir-sum:
-	python3 scripts/check_ir_sum.py $(TILE_REPORT) $(TOP_REPORT)
+	python3 scripts/check_ir_sum.py --netlist $(TOP)/synth/dpu_cluster.v $(TILE_REPORT) $(TOP_REPORT)
 
 check-latency: $(TILE_UNIT)/sim.log
 	python3 scripts/check_latency.py $<

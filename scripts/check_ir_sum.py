@@ -50,11 +50,12 @@ def instances(netlist, cell):
 def tile_power(args, block_path, top_path, pending):
     block_report = json.loads(Path(block_path).read_text())
     top_report = json.loads(Path(top_path).read_text())
-    block = block_report.get("name")
-    top = top_report.get("name", top_path)
-    if not block:
+    if not block_report.get("name"):
         pending.fail(f"{block_path} names no design")
         return
+    # a grade's run is named after its configuration, the cell after the level
+    block = args.block
+    top = top_report.get("name", top_path)
     for path in (args.netlist, args.macros, args.limits):
         if not Path(path).is_file():
             pending.fail(f"cannot read {path}")
@@ -97,6 +98,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--netlist", default="build/dpu_cluster/synth/dpu_cluster.v", help="the top's netlist")
+    parser.add_argument("--block", default="dpu_tile", help="the tile's cell in the top's netlist")
     parser.add_argument("--macros", default="build/macros/dpu_cluster.macros", help="the top's macro list")
     parser.add_argument("--limits", default="signoff/dpu_cluster.limits.toml", help="the top's limits")
     parser.add_argument("reports", nargs="+", metavar="REPORT", help="the tile's report, then the top's")
