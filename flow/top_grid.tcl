@@ -39,6 +39,54 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width {*}$m7_pairs -pitch $
   -offset $m7_strap_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 1.0 -extend_to_boundary
+
+# a grade may add a strap of each rail close to every tile's centre line, where
+# the tile's supply pins meet the top's M7. each stops at the core's edge, so
+# the top's abstract keeps release 1.0's supply pins at the die's edges.
+if {[info exists m7_tile_straps] && $m7_tile_straps} {
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set placed {}
+  for {set x [expr {$core_x + $m7_strap_offset}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $m7_strap_pitch}]} {
+    lappend placed [list $x VDD] [list [expr {$x + $m7_strap_pitch / 2}] VSS]
+  }
+  set clearance [expr {$m7_strap_width + $m7_tile_strap_spacing}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      continue
+    }
+    set bounds [$inst getBBox]
+    set centre [expr {([$bounds xMin] + [$bounds xMax]) / 2.0 / $dbu}]
+    foreach net {VDD VSS} {
+      set near 0
+      foreach strap $placed {
+        lassign $strap x strap_net
+        if {$strap_net eq $net && abs($x - $centre) < $clearance} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      for {set step 0} {$step < 200} {incr step} {
+        set x [expr {$centre + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * 0.048}]
+        set free 1
+        foreach strap $placed {
+          if {abs([lindex $strap 0] - $x) < $clearance} {
+            set free 0
+          }
+        }
+        if {$free} {
+          break
+        }
+      }
+      lappend placed [list $x $net]
+      add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch [expr {[$die xMax] / double($dbu)}] \
+        -offset [expr {$x - $core_x}] -number_of_straps 1 -nets $net
+      puts [format "grid: %s M7 strap at %.3f um for [$inst getName], whose centre is at %.3f um" $net $x $centre]
+    }
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
