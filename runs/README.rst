@@ -51,6 +51,12 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (final)  sign-off PASS
 009 top      GDS, release   +100.5   0        +7.6     0         0      2,510
     (final)  sign-off PASS
+010 dpu_tile GDS, release   +48.3    0        +10.0    0         0      2,755
+    (1 GHz)  sign-off PASS
+010 top      GDS, release   +38.6    0        +10.8    0         0      2,595
+    (1 GHz)  sign-off PASS
+010 cluster  flat timing,   +39.8    0        +10.0    n/a       n/a    n/a
+    (1 GHz)  PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
