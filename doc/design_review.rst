@@ -277,8 +277,9 @@ describe the fixed design. Bench runs are named as selected with
        draws its current through M6 pins that lie up to 3.5 um from the
        nearest M7 strap of their rail. Sign-off charges the locked 850 MHz
        figures and cannot see it.
-     - The grade's top pairs a VDD and a VSS M7 strap on every tile's centre
-       line, at a ninth of the tile pitch. Release 1.0 keeps its grid.
+     - The grade's top adds an M7 strap of each rail on every tile's centre
+       line, stopping at the core's edge so that the top's abstract is
+       unchanged. Release 1.0 keeps its grid.
      - ``make check-ir-scaled``, ``make check-ir-scaled-rejects``
 
 R1 to R10 were found before design work started. R11 to R15 come from a second

@@ -827,6 +827,14 @@ Each view is checked before the manifest is written, and the logs are kept in
 ``build/handoff/checks``. A check that cannot read its inputs fails.
 ``make handoff-rejects`` shows each check failing on a small bad input.
 
+``make handoff GRADE=1g`` writes the 1 GHz grade's hand-off into
+``build/handoff-1g`` with the same files, constraints of the grade's own and
+the same checks, and one more: each level's abstract must equal release 1.0's
+in size, pin directions, uses and shapes, so that the grade drops into a
+floorplan made for release 1.0. Its pin order, timing budgets at the links and
+register port, and clocking are those given above, at a core period of
+1.000 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 35 45

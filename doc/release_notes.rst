@@ -1,6 +1,61 @@
 =====================
-Release 1.0
+Release notes
 =====================
+
+Release 1.1
+===========
+
+Release 1.1 adds a 1 GHz grade of the cluster to release 1.0. The grade is
+built from the same RTL, and keeps release 1.0's outline, macro places and pins
+at both levels, so it drops into the chip floorplan unchanged. Release 1.0 is
+built and signed off as before. Release 1.1 is commit ``a61d8bc``.
+
+Contents
+--------
+
+``make handoff GRADE=1g`` writes the grade's hand-off into
+``build/handoff-1g/LEVEL``, with the same files and checks as release 1.0's,
+and a check that each level's abstract equals release 1.0's in size, pins and
+pin shapes. The grade's constraints are ``constraints/dpu_tile-1g.*.sdc`` and
+``constraints/dpu_cluster-1g.*.sdc``.
+
+Changes from release 1.0
+------------------------
+
+- The core clock is 1.000 ns. The links keep their budgets in picoseconds,
+  and the tile's port budgets and the crossing bound follow the period as the
+  specification derives them.
+- Synthesis builds the grade for speed at high effort. The RTL is unchanged.
+- The grade's top adds an M7 strap of each rail on every tile's centre line, so that
+  the drop at the 1 GHz macro power stays within its limits (R27 of the design
+  review).
+- The post-route stage of the grade's top repairs hold to 16 ps instead of
+  10 ps.
+
+What was run
+------------
+
+From a clean checkout, ``make signoff`` and then ``make signoff GRADE=1g``
+build and sign off release 1.0 and the grade with the release bars, run the
+project's checks of each, including the grade's abstract, macro places and
+drop at the 1 GHz macro power, and write both hand-offs.
+``make flat-timing GRADE=1g`` times the grade flat at SS, TT and FF. The
+release run and its figures are in the run records (runs/010).
+
+What was not run
+----------------
+
+- Sign-off's power and IR checks charge the macros at their 850 MHz figures,
+  so for the grade they understate the macros' share by 6.02 mW a tile and
+  28.3 mW in all. The project's own check bounds the drop at the 1 GHz
+  figures instead of solving it.
+- No fresh checkout of the release commit was built from empty. The release
+  run updated a clean checkout of ``7b072d2``, where release 1.0 had passed,
+  and rebuilt what the two later commits changed.
+- Everything listed for release 1.0 below applies to the grade too.
+
+Release 1.0
+===========
 
 Release 1.0 of Parinacota-DPU is the cluster ``dpu_cluster`` with four copies
 of the hardened tile ``dpu_tile``, routed on ASAP7 for 850 MHz and handed to
@@ -8,7 +63,7 @@ chip integration. Both levels pass the sign-off command with its release bars,
 and nothing is listed as pending.
 
 Contents
-========
+--------
 
 ``make handoff`` writes the hand-off of each level into
 ``build/handoff/LEVEL`` from a full build. The interface document lists the
@@ -36,7 +91,7 @@ files and the checks that each passes.
        the design review and the run records
 
 What was run
-============
+------------
 
 From a clean checkout of the release commit, ``make signoff`` builds both
 levels from the RTL to GDS and runs:
@@ -58,7 +113,7 @@ placement and equivalence, the early sign-off of the top and every check's
 rejection of a bad input.
 
 What was not run
-================
+----------------
 
 - No silicon exists, and no measurement of one is implied.
 - Every timing, power and IR figure that involves a memory macro rests on the
@@ -72,7 +127,7 @@ What was not run
   testbench, which hold over the bench's twelve runs and are not proofs.
 
 Known limitations
-=================
+-----------------
 
 - Ties of exactly half a unit at the accumulator's alignment round away from
   zero. A long run of such ties moves a sum by a unit each, within the error

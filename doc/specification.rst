@@ -765,6 +765,38 @@ places an ASAP7 ICG with its test enable on ``scan_en``, and it gates the
 weight store, the datapath of an idle tile, the accumulators and the buffers.
 Macro clocks are gated with the macro enables.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is built from the same RTL, with the outline, macro places and
+pins of the 850 MHz release, so that it drops into the chip floorplan
+unchanged. Only the period of ``clk`` changes, to 1.000 ns, and every budget
+is derived from it as above. Uncertainty stays at 35 ps for setup and 8 ps for
+hold, and the register port and scan shift keep 10 ns with 5 ns each way.
+
+========================= ============ ============ ======================
+Budget                    850 MHz      1 GHz        Rule
+========================= ============ ============ ======================
+core period               1,176 ps     1,000 ps
+link input delay          530 ps       530 ps       link, fixed in ps
+pin to register, links    611 ps       435 ps       period - 530 - 35
+link output delay         470 ps       470 ps       link, fixed in ps
+register to pin, links    671 ps       495 ps       period - 470 - 35
+tile input delay          706 ps       600 ps       60% of the period
+tile output delay         588 ps       500 ps       50% of the period
+crossing bound            1,176 ps     1,000 ps     one core period
+========================= ============ ============ ======================
+
+The links still enter and leave through registers with only buffering in front
+of or behind them, so 435 ps and 495 ps are ample. The accumulate loop keeps
+its single cycle and the row-switch read its 4 cycles. The grade's logic is
+synthesized for speed rather than balanced against area. The tile's slowest
+path at placement, from the multiplier's exponent register to the alignment's
+shift register, then arrives after 893 ps at the slow corner, where the
+balanced build's slowest arrives after 1,015 ps, with no change of RTL. The
+macros are taken to draw power in proportion to the clock, 4.71 mW for a
+``fakeram_256x64`` and 3.53 mW for a ``fakeregfile_64x64``.
+
 
 Power grid and IR drop
 ======================
@@ -789,6 +821,24 @@ and these figures are the whole power of a macro. A tile's macros take
 internal power on every clock edge of a macro, so the build strips it from a
 run-time copy of the macros' Liberty for the power analysis, to avoid counting
 macro power twice.
+
+At 1 GHz the macros draw 4.71 mW and 3.53 mW, but the power analysis of
+sign-off charges the 850 MHz figures, so its drop understates the macros'
+share. The grid is a resistive network fed at fixed points, so every node's
+drop is a sum of the sinks' currents with weights that are never negative.
+No sink draws more at 1 GHz than 1 + s times what the analysis charged it,
+where s is the largest extra share, 0.71 / 4 = 0.1775 for a ``fakeram_256x64``
+(0.1767 for a ``fakeregfile_64x64``, and 6.02 mW on a tile's 44.6 mW at the
+top). Each level's drop at the 1 GHz macro power is therefore at most 1 + s
+times the drop that sign-off reports, and ``make check-ir-scaled`` holds that
+bound to 0.5%, 1.5% and 2% summed per rail. By this bound release 1.0's top
+grid can drop 1.64% on VSS at the 1 GHz macro power, because each tile draws
+its current through M6 pins that lie up to 3.5 um from the nearest M7 strap of
+their rail. The 1 GHz grade therefore keeps release 1.0's M7 straps and adds a
+strap of each rail within a strap's width of every tile's centre line, at
+least 0.4 um from its neighbours, where no strap of that rail is as close
+already. The added straps stop at the core's edge, so the top's abstract keeps
+release 1.0's supply pins at the die's edges. Release 1.0 keeps its grid.
 
 
 Size and COLUMNS

@@ -1,9 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``2aea57b``, tagged ``v1.0``. Its design, constraints and
-flow are those of ``3253a25`` (runs/008), and it adds the record of that build's
-figures, the generated integration notes and the release documents.
+Release 1.0 is commit ``2aea57b``, which the repository carries no tag for. Its
+design, constraints and flow are those of ``3253a25`` (runs/008), and it adds
+the record of that build's figures, the generated integration notes and the
+release documents.
 ``make signoff`` in a clean checkout of ``2aea57b`` took 17 minutes on 8
 threads and ended::
 
