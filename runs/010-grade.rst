@@ -72,6 +72,16 @@ stage's own reading. The top has 2,236 hold buffers, against 1,794 in release
 1.0, of which 1,140 are on the link inputs into ``u_op_rx``. The table gives
 the final build.
 
+The grade's tile tree takes 195 ps at SS, as release 1.0's takes 196 ps, and
+the top's tree brings each tile's registers to within 15.2 ps of its own at SS
+(``make top-clocks GRADE=1g``)::
+
+  clocks ss: top registers at 339.8 ps on average
+  clocks ss: u_tile0 clk at 132.3 ps, slew 36.8 ps, its tree 195.4 ps, registers at 327.8 ps, -12.0 ps from the top's
+  clocks ss: u_tile1 clk at 130.1 ps, slew 33.7 ps, its tree 194.5 ps, registers at 324.6 ps, -15.2 ps from the top's
+  clocks ss: u_tile2 clk at 138.6 ps, slew 35.2 ps, its tree 195.0 ps, registers at 333.6 ps, -6.2 ps from the top's
+  clocks ss: u_tile3 clk at 139.9 ps, slew 36.8 ps, its tree 195.5 ps, registers at 335.4 ps, -4.4 ps from the top's
+
 Power and IR drop
 -----------------
 
@@ -160,10 +170,16 @@ checkout ``make flat-timing GRADE=1g`` gave::
   flat FF hold: wns +10.0 ps, tns 0.0 ps; sign-off top +10.8 ps, tile +10.0 ps
   flat TT setup: wns +157.0 ps, tns 0.0 ps; sign-off top +161.5 ps, tile +196.6 ps
 
-and passed at SS, TT and FF. CI (``.ci/run`` with an empty ``HOME``, in a
-fresh clone of ``7b072d2``) passed 17 of 17 steps, among them the grade's
-configurations and its tile through placement. Its steps took 1,816 s in all
-there, on a machine that was running both levels' sign-off at the same time.
+and passed at SS, TT and FF. CI (``.ci/run`` with an empty ``HOME``) passed
+17 of 17 steps in a fresh clone of ``7b072d2`` and again in one of
+``a61d8bc``, among them the grade's configurations and its tile through
+placement. Its steps took 1,816 s and 1,392 s in all, on a machine that was
+running sign-off at the same time.
+
+The top's rows in ``runs/signoff.csv`` were then recorded again from the
+release run's layout in a run of their own (``--record``), which passed with
+setup +38.6 ps, hold +10.8 ps and 212.40 mW, so that the record holds the
+released top and not the build with paired straps.
 No fresh checkout of ``a61d8bc`` was built from empty.
 
 .. figure:: ../doc/figures/1g/dpu_cluster_routed.png

@@ -14,19 +14,19 @@ dpu_cluster,synth_cells,10419
 dpu_cluster,timed_endpoints,18036
 dpu_cluster,wire_length_um,264280
 dpu_cluster-1g,bench_pass_cycles,32812
-dpu_cluster-1g,cell_area_um2,2558.73
+dpu_cluster-1g,cell_area_um2,2595.01
 dpu_cluster-1g,core_area_um2,26675.2
 dpu_cluster-1g,die_area_um2,93014.5
 dpu_cluster-1g,excepted_endpoints,686
 dpu_cluster-1g,exceptions,16
-dpu_cluster-1g,hold_slack_ns,0.013758
+dpu_cluster-1g,hold_slack_ns,0.010753
 dpu_cluster-1g,max_delays_ns,1
 dpu_cluster-1g,period_ns,1
-dpu_cluster-1g,power_mw,212.581
-dpu_cluster-1g,setup_slack_ns,0.047137
+dpu_cluster-1g,power_mw,212.404
+dpu_cluster-1g,setup_slack_ns,0.038586
 dpu_cluster-1g,synth_cells,10188
 dpu_cluster-1g,timed_endpoints,18036
-dpu_cluster-1g,wire_length_um,265504
+dpu_cluster-1g,wire_length_um,265545
 dpu_tile,bench_pass_cycles,32813
 dpu_tile,cell_area_um2,2629.55
 dpu_tile,core_area_um2,13025.4
