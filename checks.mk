@@ -10,7 +10,7 @@ TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile$(G)/report.json
 TOP_REPORT ?= build/signoff_top$(G)/report.json
 
 PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency check-reset-paths \
-  $(if $(GRADE),check-release-abstract check-ir-scaled)
+  check-release-abstract $(if $(GRADE),check-ir-scaled)
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
   check-release-abstract-rejects check-ir-scaled-rejects
@@ -45,19 +45,18 @@ check-reset-paths:
 	  RESET_TILE_LIB=$(TILE_VIEW) RESET_TOP=dpu_cluster RESET_PORTS="rst_n cfg_rst_n" \
 	  openroad -threads $(THREADS) -exit scripts/check_reset_paths.tcl
 
-# a grade has release 1.0's abstract at both levels, and its macros stand where
-# release 1.0 has them
-RELEASE_TILE := build/dpu_tile
-RELEASE_TOP := build/dpu_cluster
+# every build has release 1.0's abstract at both levels, and its macros stand
+# where release 1.0 has them, as the committed reference files give them
+REFERENCE := reference/release-1.0
 
 check-release-abstract:
 	python3 scripts/check_release_abstract.py --macro dpu_tile \
-	  --release-lef $(RELEASE_TILE)/views/dpu_tile.lef --grade-lef $(TILE_VIEWS)/dpu_tile.lef \
-	  --release-def $(RELEASE_TILE)/pnr/final.def --grade-def $(TILE)/pnr/final.def \
+	  --release-lef $(REFERENCE)/dpu_tile.lef --build-lef $(TILE_VIEWS)/dpu_tile.lef \
+	  --release-def $(REFERENCE)/dpu_tile.def --build-def $(TILE)/pnr/final.def \
 	  --masters fakeram_256x64 fakeregfile_64x64
 	python3 scripts/check_release_abstract.py --macro dpu_cluster \
-	  --release-lef $(RELEASE_TOP)/views/dpu_cluster.lef --grade-lef $(TOP_VIEWS)/dpu_cluster.lef \
-	  --release-def $(RELEASE_TOP)/pnr/final.def --grade-def $(TOP)/pnr/final.def \
+	  --release-lef $(REFERENCE)/dpu_cluster.lef --build-lef $(TOP_VIEWS)/dpu_cluster.lef \
+	  --release-def $(REFERENCE)/dpu_cluster.def --build-def $(TOP)/pnr/final.def \
 	  --masters fakeram_256x64 dpu_tile
 
 project-checks: $(PROJECT_CHECKS)
@@ -121,11 +120,11 @@ check-reset-paths-rejects:
 check-release-abstract-rejects:
 	mkdir -p build/rejects
 	! python3 scripts/check_release_abstract.py --macro abstract_bad \
-	  --release-lef tests/cases/release_abstract/release.lef --grade-lef tests/cases/release_abstract/grade.lef \
-	  --release-def tests/cases/release_abstract/release.def --grade-def tests/cases/release_abstract/grade.def \
+	  --release-lef tests/cases/release_abstract/release.lef --build-lef tests/cases/release_abstract/grade.lef \
+	  --release-def tests/cases/release_abstract/release.def --build-def tests/cases/release_abstract/grade.def \
 	  --masters fakeram_256x64 > build/rejects/release_abstract.log 2>&1
-	grep "pin a has M3 2.448 0 2.466 0.288 in the grade only" build/rejects/release_abstract.log
-	grep "macro u_mem stands at (2160 4320) N in the grade, (2160 2160) N in release 1.0" build/rejects/release_abstract.log
+	grep "pin a has M3 2.448 0 2.466 0.288 in the build only" build/rejects/release_abstract.log
+	grep "macro u_mem stands at (2160 4320) N in the build, (2160 2160) N in release 1.0" build/rejects/release_abstract.log
 
 checks-rejects: $(CHECK_REJECTS)
 
@@ -133,15 +132,12 @@ checks-rejects: $(CHECK_REJECTS)
 # The steps after it run one at a time and all of them run, so the target fails
 # after the last one if any failed. The tile's run goes to build/signoff/dpu_tile
 # because the top's levels check looks for it there.
-# A grade is held to release 1.0's abstract, so release 1.0 is built first. The
-# integration notes are release 1.0's.
 signoff:
-	$(if $(GRADE),$(MAKE) GRADE= all top-gds top-views)
 	$(MAKE) all top-gds top-views top-clocks top-hold
 	$(MAKE) -k signoff-steps
 
 .NOTPARALLEL: signoff-steps
-signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS) handoff $(if $(GRADE),,integration-notes-check)
+signoff-steps: signoff-tile-run signoff-top $(PROJECT_CHECKS) handoff integration-notes-check
 
 signoff-tile-run:
 	signoff run signoff/dpu_tile$(G).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpu_tile$(G)

@@ -79,11 +79,11 @@ $(HANDOFF)/checks/$(1).sdc.log: $(HANDOFF)/$(1)/$(1).v $$($(1)_HANDOFF_SDC) $(2)
 	mv $$@.run $$@
 	cat $$@
 
-# a grade's abstract is release 1.0's in size and pins
-$(HANDOFF)/checks/$(1).release.log: $(HANDOFF)/$(1)/$(1).lef build/$(1)/views/$(1).lef scripts/check_release_abstract.py
+# the abstract is release 1.0's in size and pins
+$(HANDOFF)/checks/$(1).release.log: $(HANDOFF)/$(1)/$(1).lef $(REFERENCE)/$(1).lef scripts/check_release_abstract.py
 	rm -f $(HANDOFF)/$(1)/MANIFEST $$@
 	mkdir -p $$(@D)
-	python3 scripts/check_release_abstract.py --macro $(1) --release-lef build/$(1)/views/$(1).lef --grade-lef $$< \
+	python3 scripts/check_release_abstract.py --macro $(1) --release-lef $(REFERENCE)/$(1).lef --build-lef $$< \
 	  > $$@.run 2>&1 || { cat $$@.run; rm $$@.run; exit 1; }
 	mv $$@.run $$@
 	cat $$@
@@ -91,7 +91,7 @@ $(HANDOFF)/checks/$(1).release.log: $(HANDOFF)/$(1)/$(1).lef build/$(1)/views/$(
 $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_SDC) $(2) \
   $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).macros $(HANDOFF)/$(1)/$(1).withdrawn.txt \
   $(HANDOFF)/checks/$(1).lef.log $(HANDOFF)/checks/$(1).liberty.log $(HANDOFF)/checks/$(1).sdc.log \
-  $(if $(GRADE),$(HANDOFF)/checks/$(1).release.log) scripts/handoff_manifest.py
+  $(HANDOFF)/checks/$(1).release.log scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $$@ $$(sort $$(filter $(HANDOFF)/$(1)/%,$$^))
 	cat $$@
 endef

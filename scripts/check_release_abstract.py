@@ -9,33 +9,33 @@ from check_handoff_lef import Unparsed, read_lef  # noqa: E402
 NAME = "release_abstract"
 
 
-# a grade's abstract against release 1.0's: size, origin, and every pin's
+# a build's abstract against release 1.0's: size, origin, and every pin's
 # direction, use and shapes
-def compare_lef(release_path, grade_path, macro):
+def compare_lef(release_path, build_path, macro):
     release = read_lef(release_path, macro)
-    grade = read_lef(grade_path, macro)
+    build = read_lef(build_path, macro)
     faults = []
     for key in ("size", "origin"):
-        if release[key] != grade[key]:
-            faults.append(f"{key} {grade[key]} in the grade, {release[key]} in release 1.0")
-    for pin in sorted(set(release["pins"]) | set(grade["pins"])):
-        if pin not in grade["pins"]:
-            faults.append(f"pin {pin} is missing from the grade")
+        if release[key] != build[key]:
+            faults.append(f"{key} {build[key]} in the build, {release[key]} in release 1.0")
+    for pin in sorted(set(release["pins"]) | set(build["pins"])):
+        if pin not in build["pins"]:
+            faults.append(f"pin {pin} is missing from the build")
             continue
         if pin not in release["pins"]:
             faults.append(f"pin {pin} is not in release 1.0")
             continue
         for key in ("direction", "use"):
-            if release["pins"][pin][key] != grade["pins"][pin][key]:
-                faults.append(f"pin {pin} is {grade['pins'][pin][key]} in the grade, "
+            if release["pins"][pin][key] != build["pins"][pin][key]:
+                faults.append(f"pin {pin} is {build['pins'][pin][key]} in the build, "
                               f"{release['pins'][pin][key]} in release 1.0")
-        ours = set(grade["pins"][pin]["shapes"])
+        ours = set(build["pins"][pin]["shapes"])
         theirs = set(release["pins"][pin]["shapes"])
         for layer, x0, y0, x1, y1 in sorted(ours - theirs):
-            faults.append(f"pin {pin} has {layer} {x0:g} {y0:g} {x1:g} {y1:g} in the grade only")
+            faults.append(f"pin {pin} has {layer} {x0:g} {y0:g} {x1:g} {y1:g} in the build only")
         for layer, x0, y0, x1, y1 in sorted(theirs - ours):
             faults.append(f"pin {pin} has {layer} {x0:g} {y0:g} {x1:g} {y1:g} in release 1.0 only")
-    return faults, f"{macro}: size {grade['size'][0]:.3f} x {grade['size'][1]:.3f} um, {len(grade['pins'])} pins"
+    return faults, f"{macro}: size {build['size'][0]:.3f} x {build['size'][1]:.3f} um, {len(build['pins'])} pins"
 
 
 def def_components(path, masters):
@@ -76,48 +76,48 @@ def def_components(path, masters):
     raise Unparsed(f"{path}: no COMPONENTS section")
 
 
-# every macro of release 1.0 stands in the grade at the same place and
-# orientation, and the grade has no macro that release 1.0 lacks
-def compare_macros(release_path, grade_path, masters):
+# every macro of release 1.0 stands in the build at the same place and
+# orientation, and the build has no macro that release 1.0 lacks
+def compare_macros(release_path, build_path, masters):
     release = def_components(release_path, masters)
-    grade = def_components(grade_path, masters)
+    build = def_components(build_path, masters)
     if not release:
         raise Unparsed(f"{release_path}: no macro of {', '.join(sorted(masters))}")
     faults = []
-    for name in sorted(set(release) | set(grade)):
-        if name not in grade:
-            faults.append(f"macro {name} is missing from the grade")
+    for name in sorted(set(release) | set(build)):
+        if name not in build:
+            faults.append(f"macro {name} is missing from the build")
         elif name not in release:
             faults.append(f"macro {name} is not in release 1.0")
-        elif release[name] != grade[name]:
-            master, x, y, orient = grade[name]
+        elif release[name] != build[name]:
+            master, x, y, orient = build[name]
             _, rx, ry, rorient = release[name]
-            faults.append(f"macro {name} stands at ({x} {y}) {orient} in the grade, ({rx} {ry}) {rorient} "
+            faults.append(f"macro {name} stands at ({x} {y}) {orient} in the build, ({rx} {ry}) {rorient} "
                           f"in release 1.0")
-    return faults, f"{len(grade)} macros"
+    return faults, f"{len(build)} macros"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release-lef")
-    parser.add_argument("--grade-lef")
+    parser.add_argument("--build-lef")
     parser.add_argument("--macro")
     parser.add_argument("--release-def")
-    parser.add_argument("--grade-def")
+    parser.add_argument("--build-def")
     parser.add_argument("--masters", nargs="+")
     args = parser.parse_args()
     faults = []
     try:
-        if args.release_lef or args.grade_lef:
-            if not (args.release_lef and args.grade_lef and args.macro):
-                parser.error("--release-lef needs --grade-lef and --macro")
-            found, summary = compare_lef(args.release_lef, args.grade_lef, args.macro)
+        if args.release_lef or args.build_lef:
+            if not (args.release_lef and args.build_lef and args.macro):
+                parser.error("--release-lef needs --build-lef and --macro")
+            found, summary = compare_lef(args.release_lef, args.build_lef, args.macro)
             faults += found
             print(f"{NAME}: abstract {summary}")
-        if args.release_def or args.grade_def:
-            if not (args.release_def and args.grade_def and args.masters):
-                parser.error("--release-def needs --grade-def and --masters")
-            found, summary = compare_macros(args.release_def, args.grade_def, set(args.masters))
+        if args.release_def or args.build_def:
+            if not (args.release_def and args.build_def and args.masters):
+                parser.error("--release-def needs --build-def and --masters")
+            found, summary = compare_macros(args.release_def, args.build_def, set(args.masters))
             faults += found
             print(f"{NAME}: placement of {summary}")
         if not (args.release_lef or args.release_def):

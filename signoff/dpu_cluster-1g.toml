@@ -36,6 +36,6 @@ gds = "build/dpu_tile-1g/views/dpu_tile.gds"
 report = "build/signoff/dpu_tile-1g/report.json"
 
 [frozen]
-start = "build/dpu_cluster/pnr/final.def"
+start = "reference/release-1.0/dpu_cluster.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1 GHz grade has release 1.0's ports, pin shapes and order, die and core"
+reason = "the 1 GHz grade keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"

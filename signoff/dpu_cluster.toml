@@ -33,3 +33,8 @@ name = "dpu_tile"
 lef = "build/dpu_tile/views/dpu_tile.lef"
 lib = { slow = "build/dpu_tile/views/dpu_tile.lib", typical = "build/dpu_tile/views/dpu_tile_tt.lib", fast = "build/dpu_tile/views/dpu_tile_ff.lib" }
 gds = "build/dpu_tile/views/dpu_tile.gds"
+
+[frozen]
+start = "reference/release-1.0/dpu_cluster.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"

@@ -28,6 +28,6 @@ load_ff = 10.0
 # the grade keeps release 1.0's abstract, so that it drops into the cluster's
 # floorplan unchanged
 [frozen]
-start = "build/dpu_tile/pnr/final.def"
+start = "reference/release-1.0/dpu_tile.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1 GHz grade has release 1.0's ports, pin shapes and order, die and core"
+reason = "the 1 GHz grade keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"

@@ -24,3 +24,8 @@ input_ns = [0.0, 0.706]
 output_ns = [0.0, 0.588]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[frozen]
+start = "reference/release-1.0/dpu_tile.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"
