@@ -3,10 +3,12 @@
 # nothing, and the clock reports come from make top-clocks, which make all and
 # make signoff do not run.
 
-NOTES := doc/integration
-NOTES_CHECK := build/notes/check
+# a grade's notes lie in a folder of their own beside release 1.0's
+NOTES := doc/integration$(if $(GRADE),/$(GRADE))
+NOTES_CHECK := build/notes$(G)/check
 CLOCK_REPORTS ?= $(TOP)/pnr
-NOTES_INPUTS = --build build --tile-report $(TILE_REPORT) --top-report $(TOP_REPORT) --cells $(CELL_LIBS)
+NOTES_INPUTS = --build build --tile-report $(TILE_REPORT) --top-report $(TOP_REPORT) --cells $(CELL_LIBS) \
+  $(if $(GRADE),--grade $(GRADE))
 
 .PHONY: integration-notes integration-notes-check integration-notes-rejects
 
@@ -23,7 +25,7 @@ integration-notes-check:
 
 # the check must fail on a copy of the notes with one pin edited by hand, on a
 # clock report with a line that does not parse and on a missing sign-off report
-NOTES_BAD := build/notes/bad
+NOTES_BAD := build/notes$(G)/bad
 
 integration-notes-rejects:
 	rm -rf $(NOTES_BAD)

@@ -72,7 +72,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/dpu_tile.func.sdc"
+      "constraints/dpu_tile-1g.func.sdc"
     ]
   },
   "goal": null,

@@ -751,8 +751,12 @@ def scan_table(top_netlist, tile_netlist, top_name, tile_name, libraries, macro_
 
 # timing views and constraints
 
+# a grade's builds and sign-off configurations carry its suffix (dpu_tile-1g)
+SUFFIX = ""
+
+
 def view_paths(build, level):
-    folder = Path(build) / level / "views"
+    folder = Path(build) / (level + SUFFIX) / "views"
     return {"SS": folder / f"{level}.lib", "TT": folder / f"{level}_tt.lib", "FF": folder / f"{level}_ff.lib"}
 
 
@@ -760,7 +764,7 @@ def views_tables(build, levels, signoff_folder):
     corner_rows = []
     mode_rows = []
     for level in levels:
-        folder = Path(build) / level / "views"
+        folder = Path(build) / (level + SUFFIX) / "views"
         for corner, path in view_paths(build, level).items():
             name, volts, celsius = conditions(path)
             if not name.lower().endswith(corner.lower()):
@@ -771,10 +775,11 @@ def views_tables(build, levels, signoff_folder):
             corner_rows.append([code(level), corner, f"{fixed(volts, 2)} V, {fixed(celsius, 0)} C",
                                 code(path.relative_to(build).as_posix()), code(spef.relative_to(build).as_posix())])
 
-        configuration = tomllib.loads(read_text(Path(signoff_folder) / f"{level}.toml", "sign-off configuration"))
+        configuration = tomllib.loads(read_text(Path(signoff_folder) / f"{level}{SUFFIX}.toml",
+                                                "sign-off configuration"))
         modes = configuration.get("mode", [])
         if not modes:
-            raise NotesError(f"{signoff_folder}/{level}.toml names no mode")
+            raise NotesError(f"{signoff_folder}/{level}{SUFFIX}.toml names no mode")
 
         # the views were written from one mode's constraints less the driving
         # cell, so that mode is the one whose remaining lines match
@@ -875,15 +880,18 @@ def main():
     parser.add_argument("--makefile", default="Makefile")
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--cells", nargs="+", required=True, help="standard-cell Liberty of the slow corner")
+    parser.add_argument("--grade", default="", help="a speed grade's name, such as 1g")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
+    global SUFFIX
+    SUFFIX = f"-{options.grade}" if options.grade else ""
     try:
         build = Path(options.build)
         if not build.is_dir():
             raise NotesError(f"no build folder at {build}")
-        top = Layout(build / options.top / "pnr" / "final.def")
-        tile = Layout(build / options.tile / "pnr" / "final.def")
+        top = Layout(build / (options.top + SUFFIX) / "pnr" / "final.def")
+        tile = Layout(build / (options.tile + SUFFIX) / "pnr" / "final.def")
         for layout, name in ((top, options.top), (tile, options.tile)):
             if layout.design != name:
                 raise NotesError(f"{layout.path} holds {layout.design}, not {name}")
@@ -896,7 +904,7 @@ def main():
         macro_lists = [build / "macros" / f"{name}.macros" for name in (options.tile, options.top)]
         lefs = sorted({line.split()[1] for path in macro_lists for line in read_text(path, "macro list").splitlines()
                        if line.strip()})
-        netlists = [build / name / "pnr" / "final.v" for name in (options.top, options.tile)]
+        netlists = [build / (name + SUFFIX) / "pnr" / "final.v" for name in (options.top, options.tile)]
 
         files = {
             "outline.rst": outline_tables(levels),
