@@ -17,8 +17,8 @@ FIGURES := doc/figures/$(if $(GRADE),$(GRADE)/)
 
 TILE_RTL := rtl/dpu_pkg.sv rtl/dpu_tile.sv rtl/wt_store.sv rtl/mul.sv rtl/align_csa.sv \
   rtl/acc_loop.sv rtl/acc_store.sv rtl/sram_sp_256x64.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv
-TOP_RTL := rtl/dpu_pkg.sv rtl/dpu_cluster.sv rtl/op_rx.sv rtl/act_buf.sv rtl/job_seq.sv rtl/bcast.sv \
-  rtl/drain_norm.sv rtl/res_buf.sv rtl/reg_port.sv rtl/sram_sp_256x64.sv rtl/clock_gate.sv \
+TOP_RTL := rtl/dpu_pkg.sv rtl/dpu_rev_pkg.sv rtl/dpu_cluster.sv rtl/op_rx.sv rtl/act_buf.sv rtl/job_seq.sv \
+  rtl/bcast.sv rtl/drain_norm.sv rtl/res_buf.sv rtl/metal_rev.sv rtl/reg_port.sv rtl/sram_sp_256x64.sv rtl/clock_gate.sv \
   rtl/sync_2ff.sv rtl/reset_sync.sv rtl/dpu_tile.sv
 TILE_VIEW := $(TILE)/views/dpu_tile.lib
 

@@ -2,6 +2,7 @@
   "top": "dpu_cluster",
   "files": [
     "rtl/dpu_pkg.sv",
+    "rtl/dpu_rev_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
@@ -19,6 +20,7 @@
     "rtl/bcast.sv",
     "rtl/drain_norm.sv",
     "rtl/res_buf.sv",
+    "rtl/metal_rev.sv",
     "rtl/reg_port.sv",
     "rtl/dpu_cluster.sv"
   ],

@@ -28,6 +28,7 @@
   "bench": {
     "top": "dpu_tb",
     "files": [
+      "rtl/dpu_rev_pkg.sv",
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/op_rx.sv",
@@ -36,6 +37,7 @@
       "rtl/bcast.sv",
       "rtl/drain_norm.sv",
       "rtl/res_buf.sv",
+      "rtl/metal_rev.sv",
       "rtl/reg_port.sv",
       "rtl/dpu_cluster.sv",
       "tb/dpu_tb.sv"

@@ -435,8 +435,9 @@ falls within 6 cycles of its fall, so a whole access takes at most 12
 Registers
 ---------
 
-Every register is 32 bits and unused bits read 0. All registers except ID are
-reset to 0 by the core reset.
+Every register is 32 bits and unused bits read 0. All registers except ID and
+REV are reset to 0 by the core reset. ID and REV are constants that neither
+reset changes.
 
 .. list-table::
    :header-rows: 1
@@ -495,13 +496,29 @@ reset to 0 by the core reset.
      - R
      - [31:0]
      - 32'h5044_5055.
-   * - 7 to 15
+   * - 7
+     - REV
+     - R
+     - [15:8] BASE
+     - Base revision, set in the RTL. 8'd1 in release 1.2.
+   * -
+     -
+     -
+     - [7:0] METAL
+     - Metal revision, read from tie cells. 8'd0 in release 1.2.
+   * - 8 to 15
      -
      -
      -
      - Read 0, writes ignored.
 
 Writes to read-only registers and bits are ignored.
+
+REV reads 32'h0000_0100 in release 1.2. Releases 1.0 and 1.1 have no REV and
+read 0 at address 7. Each bit of METAL is driven by one of a pair of tie cells,
+one tied high and one tied low, and both cells of every pair are placed. A
+metal-only change can then set a new metal revision by moving a bit's
+connection to the other cell of its pair.
 
 
 Job sequence

@@ -79,6 +79,10 @@ Units
      - top
      - Four-phase handshake in ``cfg_clk``, synchronized into ``clk``.
        Register file in ``clk``.
+   * - ``metal_rev``
+     - top
+     - Eight pairs of kit tie cells inside ``reg_port`` that give the metal
+       revision field of REV.
    * - ``wt_store``
      - tile
      - Four ``fakeram_256x64``, 256 entries of 16 BF16 weights (8 per
@@ -109,6 +113,18 @@ give ``fakeregfile_64x64`` single-port pins that do not match its LEF and
 Liberty. The write mask is tied to all ones. ``fakeregfile_128x64`` has been
 withdrawn from the memory release. The build removes it from the macro list,
 and a check fails if any netlist of either level names it.
+
+The revision register REV at address 7 reads the base revision in bits [15:8]
+and the metal revision in bits [7:0], and 32'h0000_0100 in release 1.2. The
+base revision is the constant ``dpu_rev_pkg::BASE_REV``. Each metal revision
+bit has a ``TIEHIx1`` and a ``TIELOx1`` cell of its own in ``metal_rev``, and
+``dpu_rev_pkg::METAL_REV`` selects which of the two drives the bit. Synthesis
+keeps both cells of every pair, the unused one too, and does not fold their
+constants into the read multiplexer, so each bit reaches the read-data holding
+register from a tie cell's output. A metal-only change can then set a new metal
+revision by moving a bit's connection to the other cell of its pair. Releases
+1.0 and 1.1 read 0 at address 7. The register map is given in the interface
+document, section Register port.
 
 
 Number formats and arithmetic

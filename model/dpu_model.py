@@ -339,6 +339,34 @@ def run_job(rows, chunks, weights, activations):
     return [[drain(record) for record in row] for row in records]
 
 
+# register port
+
+ADDR_CTRL = 0
+ADDR_ROWS = 1
+ADDR_CHUNKS = 2
+ADDR_PASSES = 3
+ADDR_STATUS = 4
+ADDR_JOBS = 5
+ADDR_ID = 6
+ADDR_REV = 7
+
+ID_VALUE = 0x50445055
+BASE_REV = 1
+
+
+def rev_value(metal=0):
+    assert 0 <= metal <= 0xFF
+    return (BASE_REV << 8) | metal
+
+
+# every address as read after reset; ROWS, CHUNKS and PASSES hold their counts less one
+def reset_reads(metal=0):
+    reads = [0] * 16
+    reads[ADDR_ID] = ID_VALUE
+    reads[ADDR_REV] = rev_value(metal)
+    return reads
+
+
 # link formats
 
 def job_word(rows, chunks, passes):

@@ -383,6 +383,7 @@ CASE_LIST = [
     ("regs", lambda: small_jobs(0x4E65)),
     ("tiny_terms", tiny_terms),
     ("stalled_drain", stalled_drain),
+    ("rev", lambda: small_jobs(0x7E7)),
 ]
 
 

@@ -33,6 +33,7 @@ module reg_port
   localparam logic [3:0] ADDR_STATUS = 4'd4;
   localparam logic [3:0] ADDR_JOBS = 4'd5;
   localparam logic [3:0] ADDR_ID = 4'd6;
+  localparam logic [3:0] ADDR_REV = 4'd7;
 
   logic        req_sync;
   logic        ack_flag;
@@ -48,6 +49,7 @@ module reg_port
   logic        we_held;
   logic [3:0]  addr_held;
   logic [31:0] wdata_held;
+  logic [7:0]  metal_revision;
 
   // The request and its address and data are registered in cfg_clk before
   // they cross, so the core reads flops that are stable for as long as the
@@ -97,6 +99,13 @@ module reg_port
     end
   end
 
+  // metal revision from tie cells
+  metal_rev #(
+    .VALUE (dpu_rev_pkg::METAL_REV)
+  ) u_metal_rev (
+    .rev (metal_revision)
+  );
+
   // register file
   always_comb begin
     case (addr_held)
@@ -106,6 +115,7 @@ module reg_port
       ADDR_STATUS: read_value = {29'd0, kind_sticky, draining, busy};
       ADDR_JOBS: read_value = {16'd0, jobs};
       ADDR_ID: read_value = ID_VALUE;
+      ADDR_REV: read_value = {16'd0, dpu_rev_pkg::BASE_REV, metal_revision};
       default: read_value = '0;
     endcase
   end

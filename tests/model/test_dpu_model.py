@@ -1,4 +1,6 @@
+import re
 from fractions import Fraction
+from pathlib import Path
 
 import pytest
 
@@ -336,3 +338,29 @@ def test_error_bound():
         record = model.accumulate(record, model.form_chunk(products))
         error = abs((record.value << record.exponent) - record.exact)
         assert error < 9 * (step + 1) << record.exponent
+
+
+# register port
+
+def package_revisions(path):
+    text = (Path(__file__).resolve().parents[2] / path).read_text()
+    found = dict(re.findall(r"localparam logic \[7:0\] (\w+) = 8'd(\d+);", text))
+    return int(found["BASE_REV"]), int(found["METAL_REV"])
+
+
+def test_reset_reads():
+    reads = model.reset_reads()
+    assert reads[model.ADDR_ID] == 0x50445055
+    assert reads[model.ADDR_REV] == 0x00000100
+    assert [address for address, value in enumerate(reads) if value] == [model.ADDR_ID, model.ADDR_REV]
+
+
+@pytest.mark.parametrize("metal, expected", [(0, 0x100), (1, 0x101), (0xFF, 0x1FF)])
+def test_rev_fields(metal, expected):
+    assert model.rev_value(metal) == expected
+    assert model.rev_value(metal) >> 16 == 0
+
+
+def test_rev_matches_packages():
+    assert package_revisions("rtl/dpu_rev_pkg.sv") == (model.BASE_REV, 0)
+    assert package_revisions("eco/rev_metal_1/dpu_rev_pkg.sv") == (model.BASE_REV, 1)
