@@ -5,11 +5,12 @@
 POPPY ?= poppy
 GUARDS := build/guards
 GUARD_TESTS := workload r1_wrap short_rows zeros specials passes16 backpressure reset_core reset_cfg \
-  regs tiny_terms stalled_drain
+  regs tiny_terms stalled_drain rev
 GUARD_PERIOD := 1.176
 GUARD_RTL := $(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))
-GUARD_BENCH := tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv rtl/models/fakeram_256x64.sv \
-  rtl/models/fakeregfile_64x64.sv tb/dpu_checks.sv tb/dpu_tb.sv
+GUARD_BENCH := tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv tb/cells/TIEHIx1_ASAP7_75t_L.sv \
+  tb/cells/TIELOx1_ASAP7_75t_L.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv tb/dpu_checks.sv \
+  tb/dpu_tb.sv
 
 .PHONY: mutant-guards mutant-guards-rejects mutant-guard-5-rejects mutant-guard-5-tile-rejects \
   mutant-guard-25-rejects mutant-guard-101-rejects mutant-guard-103-rejects

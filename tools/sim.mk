@@ -18,7 +18,8 @@ $(TOP)/pnr/4_place.v: $(TOP)/pnr/4_place.odb flow/netlist.tcl
 	FLOW_BUILD=$(TOP)/pnr FLOW_STAGE=4_place $(call pnr,flow/netlist.tcl,$(TOP)/pnr/netlist.log)
 
 .PHONY: gate-sims scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top \
-  scan-sim-tile-bad scan-sim-rejects reset-sim-top-bad reset-sim-rejects
+  scan-sim-tile-bad scan-sim-rejects reset-sim-top-bad reset-sim-rejects rev-sim-top rev-sim-top-bad \
+  rev-sim-rejects rev-rtl rev-rtl-rejects
 
 gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top scan-sim-rejects reset-sim-rejects
 
@@ -59,6 +60,19 @@ reset-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/reset_tb.s
 	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
 	$(call simulate,$(SIM)/top,reset_tb,reset_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER)
 
+# REV as the routed top reads it: base revision 1, metal revision 0 for
+# release 1.2
+REV_EXPECT ?= 00000100
+
+rev-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/rev_tb.sv
+	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top,rev_tb,rev_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,+rev=$(REV_EXPECT))
+
+# the same netlist against a metal revision with its lowest bit flipped
+rev-sim-top-bad: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/rev_tb.sv
+	$(call cell_models,$(SIM)/top_rev_bad,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top_rev_bad,rev_tb,rev_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,+rev=$$(printf '%08x' $$((0x$(REV_EXPECT) ^ 1))))
+
 # a tile copy with the scan input of the register halfway along chain 0 left
 # open; its scan simulation has to fail
 scan-sim-tile-bad: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py scripts/netlist_fault.py tb/scan_tb.sv
@@ -89,5 +103,42 @@ reset-sim-rejects:
 	if $(MAKE) --no-print-directory reset-sim-top-bad > $(SIM)/reset_bad.log 2>&1; then \
 	  echo "the reset simulation passed a control register without reset"; exit 1; fi
 	grep -E "netlist_fault|RESET FAIL" $(SIM)/reset_bad.log
+
+# REV on the RTL, as released and with the metal revision of the ECO rehearsal
+REV_RTL := $(SIM)/rev_rtl
+REV_ECO_PKG := eco/rev_metal_1/dpu_rev_pkg.sv
+REV_UNSET_PKG := tests/cases/rev_unset/dpu_rev_pkg.sv
+
+# $(call rev_rtl_sim,PACKAGE,PLUSARGS,LOG) runs the bench's rev test with PACKAGE
+# in place of rtl/dpu_rev_pkg.sv
+define rev_rtl_sim
+$(POPPY) sim --top dpu_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 -I rtl \
+  $(patsubst rtl/dpu_rev_pkg.sv,$(1),$(GUARD_RTL)) $(GUARD_BENCH) +test=rev $(2) +period_ns=$(GUARD_PERIOD) > $(3) 2>&1
+endef
+
+rev-rtl: $(GUARD_RTL) $(GUARD_BENCH) $(REV_ECO_PKG)
+	mkdir -p $(REV_RTL)
+	$(call rev_rtl_sim,rtl/dpu_rev_pkg.sv,,$(REV_RTL)/release.log) || { tail -5 $(REV_RTL)/release.log; exit 1; }
+	test "$$(tail -1 $(REV_RTL)/release.log)" = "BENCH PASS"
+	$(call rev_rtl_sim,$(REV_ECO_PKG),+metal_rev=1,$(REV_RTL)/metal_1.log) || { tail -5 $(REV_RTL)/metal_1.log; exit 1; }
+	test "$$(tail -1 $(REV_RTL)/metal_1.log)" = "BENCH PASS"
+	echo "rev on the RTL: BENCH PASS for metal revision 0 and 1"
+
+# a package that leaves REV at 0, as releases 1.0 and 1.1 read it, and the ECO
+# package against the released value; both runs have to fail on REV
+rev-rtl-rejects: $(GUARD_RTL) $(GUARD_BENCH) $(REV_ECO_PKG) $(REV_UNSET_PKG)
+	mkdir -p $(REV_RTL)
+	$(call rev_rtl_sim,$(REV_UNSET_PKG),,$(REV_RTL)/unset.log) || true
+	test "$$(tail -1 $(REV_RTL)/unset.log)" != "BENCH PASS" || { echo "the bench passed a REV of 0"; exit 1; }
+	grep -m 1 "REV after reset" $(REV_RTL)/unset.log
+	$(call rev_rtl_sim,$(REV_ECO_PKG),,$(REV_RTL)/metal_1_bad.log) || true
+	test "$$(tail -1 $(REV_RTL)/metal_1_bad.log)" != "BENCH PASS" || { echo "the bench passed metal revision 1 as 0"; exit 1; }
+	grep -m 1 "REV after reset" $(REV_RTL)/metal_1_bad.log
+
+rev-sim-rejects:
+	mkdir -p $(SIM)
+	if $(MAKE) --no-print-directory rev-sim-top-bad > $(SIM)/rev_bad.log 2>&1; then \
+	  echo "the REV simulation passed a wrong metal revision"; exit 1; fi
+	grep -E "error: REV|REV FAIL" $(SIM)/rev_bad.log
 
 endif
