@@ -74,7 +74,7 @@ $(TILE)/pnr/2_scan.odb: $(TILE)/pnr/1_floorplan.odb flow/scan.tcl $(TILE_FLOW)
 $(TILE)/pnr/3_grid.odb: $(TILE)/pnr/2_scan.odb flow/grid.tcl $(TILE_FLOW)
 	$(call pnr,flow/grid.tcl,$(@D)/grid.log)
 
-$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def &: $(TILE)/pnr/3_grid.odb flow/place.tcl $(TILE_SDC) $(TILE_FLOW)
+$(TILE)/pnr/4_place.odb $(TILE)/pnr/placed.def &: $(TILE)/pnr/3_grid.odb flow/place.tcl flow/spares.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
 	grep -E "^(wns|tns|Design area)" $(@D)/place.log
 
@@ -180,7 +180,7 @@ $(TOP)/pnr/2_scan.odb: $(TOP)/pnr/1_floorplan.odb flow/scan.tcl $(TOP_FLOW)
 $(TOP)/pnr/3_grid.odb: $(TOP)/pnr/2_scan.odb flow/top_grid.tcl $(TOP_FLOW)
 	$(call pnr,flow/top_grid.tcl,$(@D)/grid.log)
 
-$(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def &: $(TOP)/pnr/3_grid.odb flow/place.tcl $(TOP_SDC) $(TOP_FLOW)
+$(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def &: $(TOP)/pnr/3_grid.odb flow/place.tcl flow/spares.tcl $(TOP_SDC) $(TOP_FLOW)
 	$(call pnr,flow/place.tcl,$(@D)/place.log)
 	grep -E "^(wns|tns|Design area)" $(@D)/place.log
 

@@ -10,12 +10,13 @@ TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile$(G)/report.json
 TOP_REPORT ?= build/signoff_top$(G)/report.json
 
 PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency check-reset-paths \
-  check-release-abstract $(if $(GRADE),check-ir-scaled)
+  check-spares check-release-abstract $(if $(GRADE),check-ir-scaled)
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
-  check-release-abstract-rejects check-ir-scaled-rejects
+  check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects
 
-.PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects $(PROJECT_CHECKS) $(CHECK_REJECTS)
+.PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
+  $(CHECK_REJECTS)
 
 # the checks read the layouts and reports as they stand, and build nothing, so
 # that a check never starts a layout run of its own
@@ -58,6 +59,23 @@ check-release-abstract:
 	  --release-lef $(REFERENCE)/dpu_cluster.lef --build-lef $(TOP_VIEWS)/dpu_cluster.lef \
 	  --release-def $(REFERENCE)/dpu_cluster.def --build-def $(TOP)/pnr/final.def \
 	  --masters fakeram_256x64 dpu_tile
+
+# spare groups and metal-revision tie pairs of each level; the tile's on its
+# routed layout once it exists, else the placed one, and the top's on its
+# routed layout. The maps go to build/spares.
+SPARE_LEFS := $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARES_TILE_DEF ?= $(firstword $(wildcard $(TILE)/pnr/final.def) $(TILE)/pnr/placed.def)
+
+check-spares-tile:
+	mkdir -p build/spares$(G)
+	python3 scripts/spare_map.py --level dpu_tile --def $(SPARES_TILE_DEF) $(SPARE_LEFS) \
+	  $$(awk '{print "--lef", $$2}' build/macros/dpu_tile.macros) \
+	  --json build/spares$(G)/dpu_tile.json --text build/spares$(G)/dpu_tile.txt
+
+check-spares: check-spares-tile
+	python3 scripts/spare_map.py --level dpu_cluster --def $(TOP)/pnr/final.def $(SPARE_LEFS) \
+	  $$(awk '{print "--lef", $$2}' $(TOP)/pnr/dpu_cluster.macros) \
+	  --json build/spares$(G)/dpu_cluster.json --text build/spares$(G)/dpu_cluster.txt
 
 project-checks: $(PROJECT_CHECKS)
 
@@ -125,6 +143,19 @@ check-release-abstract-rejects:
 	  --masters fakeram_256x64 > build/rejects/release_abstract.log 2>&1
 	grep "pin a has M3 2.448 0 2.466 0.288 in the build only" build/rejects/release_abstract.log
 	grep "macro u_mem stands at (2160 4320) N in the build, (2160 2160) N in release 1.0" build/rejects/release_abstract.log
+
+# a group without an AOI22, a spare input on a logic net, a spare output with a
+# load, too many spares for the logic, and a tie pair one site apart
+check-spares-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/spare_map.py --level dpu_tile --def tests/cases/spares/dpu_tile.def $(SPARE_LEFS) \
+	  --json build/rejects/spares.json --text build/rejects/spares.txt > build/rejects/spares.log 2>&1
+	grep "group 00 lacks an AOI22 or OAI22" build/rejects/spares.log
+	grep "spare_g00_nand2_1/B is on n1, not a tie net" build/rejects/spares.log
+	grep "spare_g00_inv_1/Y drives n2" build/rejects/spares.log
+	grep "spares are 111.11% of 9 logic cells, outside 1-2%" build/rejects/spares.log
+	grep "tie pair u_reg_port.u_metal_rev.g_bit\[0\].u_tie_\* does not abut" build/rejects/spares.log
+	! grep "^spares: .*g_bit\[1\]" build/rejects/spares.log
 
 checks-rejects: $(CHECK_REJECTS)
 

@@ -46,6 +46,23 @@ set signal_layers M2-M6
 set scan_chains {clk {0 1}}
 set scan_band 10.8
 
+# spare cells, about 1.4% of the logic cells. a group holds what a status bit,
+# a read-mux bit, a compare or a counter bit needs; the kit has no MUX2
+set spare_groups 20
+set spare_cells {
+  dff DFFHQNx1_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_sample 4000
+set spare_rounds 30
+set spare_clock_vote 25
+
 # clock tree
 set clock_layers M4-M6
 set clock_wire_layer M5

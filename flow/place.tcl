@@ -119,10 +119,141 @@ dict for {domain chains} $scan_chains {
 
 global_placement -timing_driven -incremental -density $place_density
 
+source [file dirname [info script]]/spares.tcl
+
+# metal-revision tie pairs. both cells of a pair abut in one row next to the
+# cell that the pair feeds, and stay fixed so that detailed placement
+# legalizes the rest around them
+proc abutting {left right} {
+  set a [$left getBBox]
+  set b [$right getBBox]
+  expr {[$a yMin] == [$b yMin] && [$a xMax] == [$b xMin]}
+}
+
+proc pair_target {cells} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          return [centre [$load getInst]]
+        }
+      }
+    }
+  }
+  centre [lindex $cells 0]
+}
+
+proc obstacles_near {x y reach} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach
+        || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+      continue
+    }
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set area [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+    lappend found $area
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $found
+}
+
+proc free_span {x0 y0 x1 y1 obstacles} {
+  foreach area $obstacles {
+    lassign $area a0 b0 a1 b1
+    if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[string match {*u_metal_rev*u_tie_*} [$inst getName]]} {
+    regexp {^(.*)u_tie_(hi|lo)$} [$inst getName] -> bit side
+    dict set pairs $bit $side $inst
+  }
+}
+set reach [expr {20 * $dbu}]
+dict for {bit pair} $pairs {
+  if {![dict exists $pair hi] || ![dict exists $pair lo]} {
+    error "tie pair ${bit}u_tie_*: [dict keys $pair] only"
+  }
+  set cells [list [dict get $pair hi] [dict get $pair lo]]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  lassign [pair_target $cells] x y
+  set obstacles [obstacles_near $x $y $reach]
+  set best ""
+  set best_distance Inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance_y [expr {abs([$box yMin] - $y)}]
+    if {$distance_y > $reach || $distance_y >= $best_distance} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        set distance [expr {$distance_y + abs($left + $width / 2 - $x)}]
+        if {$left < [$box xMin] || $left + $width > [$box xMax] || $distance >= $best_distance} {
+          continue
+        }
+        if {[free_span $left [$box yMin] [expr {$left + $width}] [$box yMax] $obstacles]} {
+          set best [list $row $left]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "tie pair ${bit}u_tie_*: no free site within [expr {$reach / $dbu}] um of its load"
+  }
+  lassign $best row left
+  foreach inst $cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr left [[$inst getMaster] getWidth]
+  }
+  puts [format "tie pair %s at (%.3f %.3f)" $bit [expr {double([lindex $best 1]) / $dbu}] \
+    [expr {double([[$row getBBox] yMin]) / $dbu}]]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+dict for {bit pair} $pairs {
+  if {![abutting [dict get $pair hi] [dict get $pair lo]]} {
+    error "tie pair ${bit}u_tie_*: the cells do not abut after detailed placement"
+  }
+}
 
 save_stage 4_place
 write_def $build/placed.def

@@ -19,6 +19,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 # top's. -no_insertion_delay must never be given here.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
 
+# spare registers could not be held while the tree took them as sinks; from
+# here on no repair may size or swap them
+set_dont_touch [get_cells spare_g*_dff_*]
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

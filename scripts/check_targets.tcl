@@ -263,7 +263,8 @@ set registers 0
 set chained 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^DFF} $name]} {
+  # spare registers stay off the chains
+  if {[regexp {^DFF} $name] && ![regexp {^spare_g[0-9]+_} [$inst getName]]} {
     fail "[$inst getName] is no scan register"
   }
   if {[regexp {^SDF} $name]} {

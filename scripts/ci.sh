@@ -32,9 +32,10 @@ step vectors_current make vectors-check
 step tile_function signoff run signoff/dpu_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile_function
 step top_function signoff run signoff/dpu_cluster.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
-# tile through global placement, its checks and its equivalence with the RTL
+# tile through global placement, its checks, its equivalence with the RTL and its spare cells
 step tile_flow make ci-flow
 step tile_equivalence make equiv-tile
+step tile_spares make check-spares-tile
 
 # the 1 GHz grade's configurations, and its tile through global placement
 step grade_tile_config signoff validate signoff/dpu_tile-1g.toml
