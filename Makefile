@@ -422,3 +422,4 @@ include tools/flat.mk
 include handoff.mk
 include notes.mk
 include ir.mk
+include eco.mk

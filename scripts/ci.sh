@@ -52,6 +52,11 @@ step targets_check_rejects make check-targets-rejects
 step equivalence_rejects make equiv-tile-rejects
 step project_checks_reject make checks-rejects
 
+# the metal-only ECO: its configuration, and the plan's and the comparison's checks
+step eco_config signoff validate signoff/dpu_cluster-eco.toml
+step eco_plan make check-eco-plan
+step eco_checks_reject make check-eco-rejects check-eco-compare-rejects
+
 # the top's mutant survivors, each settled by a proof or a check that is seen to bite
 step mutant_survivors make mutant-checks mutant-rejects
 

@@ -1,0 +1,83 @@
+# metal-only ECO of a routed top: a reviewed description, its plan against the
+# base netlist, and a layout that differs from the base only in the wires of
+# the nets the plan touches
+
+.PHONY: eco-plan eco-stage eco-gds eco-synth check-eco-plan check-eco-rejects check-eco-compare-rejects
+
+ECO ?= eco/rev_metal_1.eco
+BASE ?= build/dpu_cluster
+OUT ?= build/dpu_cluster-eco
+ECO_MACROS := $(BASE)/pnr/dpu_cluster.macros
+ECO_LEFS = $(TILE_LEFS) $$(awk '{print $$2}' $(ECO_MACROS))
+
+eco-plan: $(OUT)/pnr/eco.plan
+eco-stage: $(OUT)/pnr/7_final.odb
+eco-gds: $(OUT)/views/dpu_cluster.gds
+
+$(OUT)/pnr/eco.plan: $(ECO) $(BASE)/pnr/final.v scripts/eco_plan.py $(ECO_MACROS)
+	mkdir -p $(@D)
+	python3 scripts/eco_plan.py $(ECO) --netlist $(BASE)/pnr/final.v --lef $(ECO_LEFS) --out $@
+
+# A failed comparison removes the database, so that the stage runs again and
+# nothing downstream takes a layout that moved other wires.
+$(OUT)/pnr/7_final.odb $(OUT)/pnr/final.def $(OUT)/pnr/final.v &: $(OUT)/pnr/eco.plan $(BASE)/pnr/7_final.odb \
+  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/setup.tcl flow/dpu_cluster.tcl $(TOP_SDC) scripts/eco_compare.py
+	cp $(ECO_MACROS) $(@D)/dpu_cluster.macros
+	FLOW_LEVEL=dpu_cluster FLOW_BASE=$(BASE)/pnr FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) \
+	  FLOW_SDC=$(TOP_SDC) FLOW_CORNERS="SS FF" $(call pnr,flow/metal_eco.tcl,$(@D)/metal_eco.log)
+	python3 scripts/eco_compare.py $(BASE)/pnr/final.def $(@D)/final.def --plan $< \
+	  --report $(@D)/eco_compare.rpt || { rm -f $(@D)/7_final.odb; exit 1; }
+	cat $(@D)/metal_eco.rpt
+
+$(OUT)/views/dpu_cluster.gds: $(OUT)/pnr/final.def $(TILE_GDS) scripts/gds_merge.py $(ECO_MACROS)
+	mkdir -p $(@D)
+	klayout -zz -rd routed=$< -rd top=dpu_cluster -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lefs="$(TILE_LEFS) $$(awk '{print $$2}' $(ECO_MACROS) | xargs realpath)" \
+	  -rd cells="$(TILE_CELL_GDS) $(abspath $(TILE_GDS))" -rd empty='fake(ram|regfile)_.*' -rd out=$@ \
+	  -r scripts/gds_merge.py > $(OUT)/pnr/gds.log 2>&1 || { tail -20 $(OUT)/pnr/gds.log; exit 1; }
+	tail -3 $(OUT)/pnr/gds.log
+
+# synthesis of the top with metal revision 1's package in place of the
+# release's, the netlist that sign-off proves the ECO layout against
+ECO_PACKAGE := eco/rev_metal_1/dpu_rev_pkg.sv
+ECO_RTL := $(patsubst rtl/dpu_rev_pkg.sv,$(ECO_PACKAGE),$(TOP_RTL))
+
+eco-synth: build/dpu_cluster-eco/synth/dpu_cluster.v
+
+build/dpu_cluster-eco/synth/dpu_cluster.v: $(ECO_RTL) $(ECO_PACKAGE) $(TOP_SDC) tools/synth.tcl \
+  build/macros/dpu_cluster.macros $(TILE_VIEW)
+	$(if $(filter $(ECO_PACKAGE),$(ECO_RTL)),,$(error the top's file list has no rtl/dpu_rev_pkg.sv to replace))
+	$(call synthesize,dpu_cluster,$(@D),$(ECO_RTL),$(TOP_SDC),build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
+
+# the plan's checks, on a small netlist with a tie pair and a spare group
+ECO_CASE_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+check-eco-plan:
+	mkdir -p build/eco_cases
+	for eco in tests/cases/eco_plan/spare_nand2.eco eco/rev_metal_1.eco; do \
+	  python3 scripts/eco_plan.py $$eco --netlist tests/cases/eco_refuse/base.v --lef $(ECO_CASE_LEFS) \
+	    --out build/eco_cases/$$(basename $$eco .eco).plan || exit 1; \
+	done
+	grep -q "^connect {spare_g00_nand2_0} Y {eco_status}" build/eco_cases/spare_nand2.plan
+	grep -q "^connect {u_reg_port.u_metal_rev.g_bit\\\\\[0\\\\\].u_tie_hi} H" build/eco_cases/rev_metal_1.plan
+
+# each refusal is seen with its own reason
+check-eco-rejects:
+	mkdir -p build/eco_cases
+	for case in non_spare_output:"neither a spare" missing_instance:"does not exist" \
+	  unreleased_input:"was not released first" cell_edit:"would add, move, resize or remove"; do \
+	  eco=tests/cases/eco_refuse/$${case%%:*}.eco; \
+	  if python3 scripts/eco_plan.py $$eco --netlist tests/cases/eco_refuse/base.v --lef $(ECO_CASE_LEFS) \
+	    > build/eco_cases/$${case%%:*}.log 2>&1; then echo "the ECO check passed $$eco"; exit 1; fi; \
+	  grep "$${case#*:}" build/eco_cases/$${case%%:*}.log || exit 1; \
+	done
+
+# the layout comparison fails on a result with a moved cell and an untouched
+# net whose wires changed
+check-eco-compare-rejects:
+	mkdir -p build/eco_cases
+	if python3 scripts/eco_compare.py tests/cases/eco_moved/base.def tests/cases/eco_moved/result.def \
+	  --plan tests/cases/eco_moved/eco.plan --report build/eco_cases/eco_moved.rpt > build/eco_cases/eco_moved.log; then \
+	  echo "the ECO comparison passed a moved cell and a changed net"; exit 1; fi
+	grep "^moved _12_" build/eco_cases/eco_moved.rpt
+	grep "^rewired n2" build/eco_cases/eco_moved.rpt
