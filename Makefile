@@ -260,7 +260,7 @@ $(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl $(TILE_SDC) $(TILE
 eco: $(TILE)/pnr/6_eco.odb
 
 # repair on the routed database's extracted parasitics, and routing of what changed
-$(TILE)/pnr/6_eco.odb: $(TILE)/pnr/6_route.odb flow/eco.tcl $(TILE_SDC) $(TILE_FLOW)
+$(TILE)/pnr/6_eco.odb: $(TILE)/pnr/6_route.odb flow/eco.tcl flow/extract.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/eco.rpt
 
@@ -330,7 +330,7 @@ $(TOP)/pnr/6_route.odb: $(TOP)/pnr/5_cts.odb flow/route.tcl $(TOP_SDC) $(TOP_FLO
 
 top-eco: $(TOP)/pnr/6_eco.odb
 
-$(TOP)/pnr/6_eco.odb: $(TOP)/pnr/6_route.odb flow/eco.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+$(TOP)/pnr/6_eco.odb: $(TOP)/pnr/6_route.odb flow/eco.tcl flow/extract.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/eco.rpt
 

@@ -13,7 +13,7 @@ PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum ch
   check-spares check-release-abstract $(if $(GRADE),check-ir-scaled)
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
-  check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects
+  check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects check-extraction-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
   $(CHECK_REJECTS)
@@ -156,6 +156,15 @@ check-spares-rejects:
 	grep "spares are 111.11% of 9 logic cells, outside 1-2%" build/rejects/spares.log
 	grep "tie pair u_reg_port.u_metal_rev.g_bit\[0\].u_tie_\* does not abut" build/rejects/spares.log
 	! grep "^spares: .*g_bit\[1\]" build/rejects/spares.log
+
+# a placed layout of two inverters without a routed wire
+check-extraction-rejects:
+	mkdir -p build/rejects
+	: > build/rejects/no_macros
+	! FLOW_MACROS=build/rejects/no_macros FLOW_DEF=tests/cases/unrouted_extraction/unrouted.def \
+	  FLOW_SPEF=build/rejects/unrouted.spef openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl \
+	  > build/rejects/extraction.log 2>&1
+	grep "extraction: no routed net in tests/cases/unrouted_extraction/unrouted.def" build/rejects/extraction.log
 
 checks-rejects: $(CHECK_REJECTS)
 

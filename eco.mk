@@ -21,7 +21,8 @@ $(OUT)/pnr/eco.plan: $(ECO) $(BASE)/pnr/final.v scripts/eco_plan.py $(ECO_MACROS
 # A failed comparison removes the database, so that the stage runs again and
 # nothing downstream takes a layout that moved other wires.
 $(OUT)/pnr/7_final.odb $(OUT)/pnr/final.def $(OUT)/pnr/final.v &: $(OUT)/pnr/eco.plan $(BASE)/pnr/7_final.odb \
-  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/setup.tcl flow/dpu_cluster.tcl $(TOP_SDC) scripts/eco_compare.py
+  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/extract.tcl flow/setup.tcl flow/dpu_cluster.tcl $(TOP_SDC) \
+  scripts/eco_compare.py
 	cp $(ECO_MACROS) $(@D)/dpu_cluster.macros
 	FLOW_LEVEL=dpu_cluster FLOW_BASE=$(BASE)/pnr FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) \
 	  FLOW_SDC=$(TOP_SDC) FLOW_CORNERS="SS FF" $(call pnr,flow/metal_eco.tcl,$(@D)/metal_eco.log)

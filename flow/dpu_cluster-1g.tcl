@@ -6,8 +6,3 @@
 # of each rail is added within a strap's width of every tile's centre line.
 set m7_tile_straps 1
 set m7_tile_strap_spacing 0.4
-
-# post-route repair. at 1 GHz the session with both corners loaded read the
-# link inputs' hold 6.5 ps better than sign-off's session of the fast corner
-# alone (+10.0 against +3.5 ps into u_op_rx), so the margin covers that
-set eco_hold_margin 16

@@ -94,8 +94,7 @@ set route_top M7
 set route_threads 8
 set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# post-route repair. a session with both corners loaded reads hold a few ps
-# better than sign-off's session of one corner
+# post-route repair
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_hold_buffer BUFx2_ASAP7_75t_R

@@ -1,10 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build/6_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set extraction [file join [file dirname [info script]] extract.tcl]
 
 set block [ord::get_db_block]
 set report [open $build/eco.rpt w]
@@ -29,13 +28,26 @@ proc free_of_case {body} {
   return $result
 }
 
-# extracted timing of the routed database, slow corner for setup and fast for hold
-proc extracted_slack {stage} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/eco_$stage.spef
+# The routed database is extracted by the open tool that sign-off runs, with its
+# commands and cut resistances. The router's own extraction of the same layout
+# gave the clock nets less and the data nets more capacitance than sign-off's,
+# and the link inputs' hold read 1.6 ps better.
+proc extract_layout {stage} {
+  set ::env(FLOW_DEF) $::build/eco_$stage.def
+  set ::env(FLOW_SPEF) $::build/eco_$stage.spef
+  write_def $::env(FLOW_DEF)
+  exec openroad -no_splash -no_init -threads 1 -exit $::extraction >& $::build/eco_$stage.extract.log
+  read_parasitics $stage
+}
+
+proc read_parasitics {stage} {
   foreach corner [string tolower $::corners] {
     read_spef -corner $corner $::build/eco_$stage.spef
   }
+}
+
+# extracted timing of the routed database, slow corner for setup and fast for hold
+proc extracted_slack {stage} {
   set setup [sta::worst_slack -max -corner [string tolower [lindex $::corners 0]]]
   set hold [sta::worst_slack -min -corner [string tolower [lindex $::corners end]]]
   set ::limits [free_of_case {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
@@ -80,6 +92,15 @@ proc hold_delays {} {
   return $inserted
 }
 
+# The constraints come after the parasitics, as in sign-off. The port budgets
+# refer to the register nearest the mean clock arrival. Chosen before
+# extraction, that register was clocked 4.5 ps later at the fast corner than
+# sign-off's choice, and the link inputs' hold read 4 ps better. The parasitics are read again once
+# the constraints have set the port loads.
+extract_layout before
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_parasitics before
 lassign [extracted_slack before] setup hold
 set original [placement]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -140,6 +161,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_connect
   detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom \
     -top_routing_layer $route_top -verbose 1
+  extract_layout "round$round"
   lassign [extracted_slack "round$round"] setup hold
 }
 

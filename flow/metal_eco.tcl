@@ -1,7 +1,5 @@
 source [file dirname [info script]]/setup.tcl
 read_db $::env(FLOW_BASE)/7_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -123,14 +121,24 @@ dict for {name state} $base {
 }
 note "cells added $added, changed $changed, removed $removed"
 
-# extraction leaves patches out of the database, so it is written first
+# the database is written ahead of extraction, which reads its DEF
 global_connect
 save_stage 7_final
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# Extraction is by the open tool that sign-off runs, and the constraints are
+# read after the parasitics, as in sign-off, so that hold reads as sign-off
+# reads it (see the post-route stage).
+set ::env(FLOW_DEF) $build/final.def
+set ::env(FLOW_SPEF) $build/final.spef
+exec openroad -no_splash -no_init -threads 1 -exit [file join [file dirname [info script]] extract.tcl] \
+  >& $build/extract.log
+foreach corner [string tolower $corners] {
+  read_spef -corner $corner $build/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 foreach corner [string tolower $corners] {
   read_spef -corner $corner $build/final.spef
 }
