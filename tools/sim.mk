@@ -21,7 +21,8 @@ $(TOP)/pnr/4_place.v: $(TOP)/pnr/4_place.odb flow/netlist.tcl
   scan-sim-tile-bad scan-sim-rejects reset-sim-top-bad reset-sim-rejects rev-sim-top rev-sim-top-bad \
   rev-sim-rejects rev-rtl rev-rtl-rejects
 
-gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top scan-sim-rejects reset-sim-rejects
+gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top scan-sim-rejects reset-sim-rejects \
+  rev-sim-rejects
 
 # $(call cell_models,FOLDER,NETLISTS) writes the models of the cells that the
 # netlists use into FOLDER/cells.v
