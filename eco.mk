@@ -82,3 +82,16 @@ check-eco-compare-rejects:
 	  echo "the ECO comparison passed a moved cell and a changed net"; exit 1; fi
 	grep "^moved _12_" build/eco_cases/eco_moved.rpt
 	grep "^rewired n2" build/eco_cases/eco_moved.rpt
+
+# The rehearsal sets metal revision 1 on release 1.2's routed top at 850 MHz:
+# the stage and its layout, the synthesis of the changed RTL, sign-off with the
+# base frozen, and REV read from the changed netlist at gate level. It is a
+# record and never a release.
+.PHONY: eco-rehearsal
+
+eco-rehearsal: $(OUT)/views/dpu_cluster.gds build/dpu_cluster-eco/synth/dpu_cluster.v
+	$(if $(GRADE),$(error the rehearsal is made at 850 MHz, without GRADE))
+	signoff run signoff/dpu_cluster-eco.toml --out build/signoff_eco > build/signoff_eco.log 2>&1 \
+	  || { tail -40 build/signoff_eco.log; exit 1; }
+	tail -3 build/signoff_eco.log
+	$(MAKE) --no-print-directory rev-sim-top TOP_GATES=$(OUT)/pnr/final.v REV_EXPECT=00000101 SIM=build/sim-eco

@@ -60,6 +60,9 @@ step eco_checks_reject make check-eco-rejects check-eco-compare-rejects
 # the top's mutant survivors, each settled by a proof or a check that is seen to bite
 step mutant_survivors make mutant-checks mutant-rejects
 
+# REV on the RTL at metal revision 0 and 1, and its check on two bad packages
+step rev_rtl make rev-rtl rev-rtl-rejects
+
 # the tile's gate-level scan shift and reset simulations
 step tile_scan_and_reset make scan-sim-tile reset-sim-tile scan-sim-rejects
 
