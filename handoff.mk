@@ -52,6 +52,14 @@ $(HANDOFF)/$(1)/$(1).withdrawn.txt: $(HANDOFF)/$(1)/$(1).v scripts/check_withdra
 	mv $$@.run $$@
 	cat $$@
 
+# spare groups of the routed level with their cells and places, and at the top
+# the places of the metal-revision tie pairs, written by the map's own check
+$(HANDOFF)/$(1)/$(1).spares.json $(HANDOFF)/$(1)/$(1).spares.txt &: $(3)/pnr/final.def $(2) scripts/spare_map.py
+	rm -f $(HANDOFF)/$(1)/MANIFEST
+	mkdir -p $$(@D)
+	python3 scripts/spare_map.py --level $(1) --def $$< $(SPARE_LEFS) $$$$(awk '{print "--lef", $$$$2}' $(2)) \
+	  --json $(HANDOFF)/$(1)/$(1).spares.json --text $(HANDOFF)/$(1)/$(1).spares.txt
+
 # checks of the views, each log kept only when its check passes
 $(HANDOFF)/checks/$(1).lef.log: $(HANDOFF)/$(1)/$(1).lef $(3)/pnr/final.def scripts/check_handoff_lef.py
 	rm -f $(HANDOFF)/$(1)/MANIFEST $$@
@@ -90,6 +98,7 @@ $(HANDOFF)/checks/$(1).release.log: $(HANDOFF)/$(1)/$(1).lef $(REFERENCE)/$(1).l
 
 $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_SDC) $(2) \
   $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).macros $(HANDOFF)/$(1)/$(1).withdrawn.txt \
+  $(HANDOFF)/$(1)/$(1).spares.json $(HANDOFF)/$(1)/$(1).spares.txt \
   $(HANDOFF)/checks/$(1).lef.log $(HANDOFF)/checks/$(1).liberty.log $(HANDOFF)/checks/$(1).sdc.log \
   $(HANDOFF)/checks/$(1).release.log scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $$@ $$(sort $$(filter $(HANDOFF)/$(1)/%,$$^))

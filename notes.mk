@@ -12,6 +12,20 @@ NOTES_INPUTS = --build build --tile-report $(TILE_REPORT) --top-report $(TOP_REP
 
 .PHONY: integration-notes integration-notes-check integration-notes-rejects
 
+# the hand-off carries the committed notes of its grade, which
+# integration-notes-check holds to the build
+HANDOFF_NOTES := $(addprefix $(HANDOFF)/notes/,$(notdir $(wildcard $(NOTES)/*.rst)))
+
+handoff: $(HANDOFF)/notes/MANIFEST
+
+$(HANDOFF)/notes/%.rst: $(NOTES)/%.rst
+	$(handoff_copy)
+
+$(HANDOFF)/notes/MANIFEST: $(HANDOFF_NOTES) scripts/handoff_manifest.py
+	$(if $(HANDOFF_NOTES),,$(error no integration notes in $(NOTES)))
+	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_NOTES)
+	cat $@
+
 integration-notes:
 	python3 scripts/integration_tables.py $(NOTES_INPUTS) --clock-reports $(CLOCK_REPORTS) --out $(NOTES)
 

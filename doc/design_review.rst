@@ -281,6 +281,58 @@ describe the fixed design. Bench runs are named as selected with
        line, stopping at the core's edge so that the top's abstract is
        unchanged. Release 1.0 keeps its grid.
      - ``make check-ir-scaled``, ``make check-ir-scaled-rejects``
+   * - R28
+     - medium
+     - A grade was held to release 1.0's abstract only through a rebuild of
+       release 1.0 in the same checkout, so a change of the flow that moved
+       both builds alike would have passed.
+     - Release 1.0's abstracts and macro places are committed in
+       ``reference/release-1.0``, written from commit ``2aea57b`` by
+       ``scripts/release_reference.sh``. Every build of both grades is held to
+       those files.
+     - ``make check-release-abstract`` and its rejects, sign-off ``frozen``
+       with the reference as start, the hand-off's abstract check
+   * - R29
+     - medium
+     - Sign-off's ``frozen`` pins check compares the shapes of the signal
+       ports only, so it passed a top whose supply pin shapes had moved.
+     - The project's abstract check compares every pin of the LEF, the
+       supplies included, with the size, the origin and every macro's place
+       and orientation.
+     - ``make check-release-abstract``, runs/011
+   * - R30
+     - high
+     - The top's post-route stage read the link inputs' hold 6.5 ps better
+       than sign-off at 1 GHz, and a 16 ps margin hid the disagreement. The
+       stage chose the budget's reference register before the parasitics were
+       read, and used the router's own extraction.
+     - The stage extracts with the open tool and rules that sign-off runs and
+       reads the constraints after the parasitics. The 20 worst hold endpoints
+       read within 0.3 ps of sign-off, and both grades repair to 10 ps. The
+       metal-only ECO stage reads timing the same way.
+     - ``make check-extraction-rejects``, sign-off slack at both grades,
+       runs/011
+   * - R31
+     - low
+     - The grade's design files named release 1.0's constraints in
+       ``flow.sdc``.
+     - Each grade's design files name its own constraints.
+     - sign-off ``sdc`` notes of the grade's runs
+   * - R32
+     - low
+     - The grade had no integration notes of its own, so its clock arrivals
+       and hold buffer counts stood only in its run record.
+     - The notes are generated from each grade's build, the grade's into
+       ``doc/integration/1g``, and checked in its sign-off run.
+     - ``make integration-notes-check GRADE=1g``
+   * - R33
+     - medium
+     - The top carries 2,236 hold buffers at 1 GHz in release 1.1, 1,140 of
+       them on the link inputs into ``u_op_rx``, because the links' minimum
+       input delay is 0 at the mean clock arrival.
+     - Open. Release 1.2 keeps the link budget. The stage's corrected hold
+       reading removes the extra margin that added buffers at 1 GHz.
+     - ``make top-hold``, runs/011
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -289,7 +341,8 @@ settled in the specification or the build. R16 came from the sign-off of that
 second pass and changed the reset synchronizer. R17 to R26 come from a review
 of the rearranged tile floorplan on a trial route, made before the build of
 both levels. R27 comes from the drop maps of release 1.0 at the 1 GHz grade's
-macro power.
+macro power. R28 to R33 come from a reading of release 1.1 ahead of release
+1.2.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

@@ -835,6 +835,11 @@ first, so a folder without one is incomplete.
        slow view added
    * - ``LEVEL.withdrawn.txt``
      - result of the withdrawn-macro check on ``LEVEL.v``
+   * - ``LEVEL.spares.txt``, ``LEVEL.spares.json``
+     - spare map of the routed level: every group with its cells, masters and
+       places, and at the top the places of the metal revision tie pairs
+   * - ``notes/``
+     - the integration notes of this chapter, as generated from the build
 
 The two mode files source the sign-off command's SDC helper from
 ``/opt/signoff``, which must be installed there wherever they are read. The
@@ -844,11 +849,17 @@ Each view is checked before the manifest is written, and the logs are kept in
 ``build/handoff/checks``. A check that cannot read its inputs fails.
 ``make handoff-rejects`` shows each check failing on a small bad input.
 
+Every level's abstract must equal release 1.0's in size, pin directions, uses
+and shapes, supplies included, and every macro must stand where release 1.0
+has it, so that each release drops into a floorplan made for release 1.0. The
+reference is release 1.0's abstract and macro places as committed in the
+repository, written from release 1.0's commit by
+``scripts/release_reference.sh``.
+
 ``make handoff GRADE=1g`` writes the 1 GHz grade's hand-off into
-``build/handoff-1g`` with the same files, constraints of the grade's own and
-the same checks, and one more: each level's abstract must equal release 1.0's
-in size, pin directions, uses and shapes, so that the grade drops into a
-floorplan made for release 1.0. Its pin order, timing budgets at the links and
+``build/handoff-1g`` with the same files, constraints of the grade's own, the
+same checks, and integration notes in the tables of this chapter generated
+from the grade's own build. Its pin order, timing budgets at the links and
 register port, and clocking are those given above, at a core period of
 1.000 ns.
 

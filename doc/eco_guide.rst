@@ -1,0 +1,173 @@
+Metal-only ECO guide
+====================
+
+Release 1.2 and later carry spare cells at both levels and a metal revision in
+the REV register, so that a logic fix can be made in metal and vias only, on
+base layers that are already made. A metal-only ECO is written as a
+description, applied to the routed database by a scripted stage, and signed
+off against the base with the base layers frozen.
+
+Spare cells
+-----------
+
+The layout flow inserts the spares after global placement, so they are not
+part of the RTL, the bench or its mutants. Every group holds the same cells,
+chosen for a status bit, a read-multiplexer bit, a compare or a counter bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cell
+     - count
+     - use
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - status bit, counter bit, a retimed flag
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - gating, an enable, a counter's carry
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - gating, a zero detect
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - one bit of a read multiplexer
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare bit, a counter's sum bit
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - polarity
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a long or loaded net
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every spare input of the group
+
+The kit has no two-input multiplexer, so the AOI22 stands in for a read-mux
+bit. The tile has 20 groups and the top 18, placed at the centres of a
+clustering of the placed logic, so that no logic cell is far from a group.
+The spare map of each level (``LEVEL.spares.txt`` and ``LEVEL.spares.json`` in
+the hand-off) gives every group's centre and every spare's cell and place,
+and ``make check-spares`` holds each group to its mix, its inputs to the tie
+net and its outputs to no load.
+
+Spare cells are named ``spare_gNN_KIND_K`` (``spare_g07_nand2_1``), and each
+group's tie cell is ``spare_gNN_tie_0`` on the net ``spare_gNN_tie``. The
+gates and the tie cell are ``dont_touch``, so that no repair resizes or
+removes them.
+
+A spare flip-flop's clock pin is connected to the clock port's net before the
+clock tree is built, so the tree builder takes it as a sink and the ECO never
+has to touch a cell of the tree. A spare flip-flop is then used by moving only
+its D and QN pins. Each group's flip-flops take the clock of the registers
+around the group. At the top, a group where ``cfg_clk`` holds at least a
+quarter of the 25 nearest registers has one flip-flop on each clock. Spare
+flip-flops have no reset and no scan input, and stay out of the scan chains.
+
+Metal revision
+--------------
+
+REV (register port, address 7) reads the base revision in bits [15:8] and the
+metal revision in bits [7:0]. Each metal revision bit has a pair of tie cells,
+``u_reg_port.u_metal_rev.g_bit[i].u_tie_hi`` and ``...u_tie_lo``, which abut
+in one row beside the register port's read path and are fixed. The bit's net
+connects to one cell of its pair, and the other cell drives an open net of its
+own. Every ECO sets a new metal revision by swapping the nets of the pairs
+whose bits change, as ``eco/rev_metal_1.eco`` does for bit 0. Release 1.2
+ships metal revision 0. The hand-off's spare map of the top gives the pairs'
+places.
+
+Writing a description
+---------------------
+
+An ECO description is a text file under ``eco/``, one for each ECO, and is
+reviewed like RTL. Each line is one step, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - step
+     - meaning
+   * - ``release INST/PIN``
+     - disconnects the pin from its net
+   * - ``connect INST/PIN NET``
+     - connects the pin to a net of the base, or to a new net of that name
+   * - ``connect INST/PIN @INST2/PIN2``
+     - connects the pin to the net that ``INST2/PIN2`` is on in the base
+
+Names are those of the routed netlist (``final.v``), written without escapes
+(``u_reg_port.u_metal_rev.g_bit[0].u_tie_lo/L``). A spare input must be
+released from its tie net before it is connected. A logic cell's input can be
+moved to a new driver by releasing it and connecting it again, but only a spare
+or a tie cell of a metal revision pair may drive a net that the ECO connects.
+A new net must not take the name of an instance.
+
+The description is refused, and the stage does not start, when it names an
+instance that is not in the base, drives a net from an output of a cell that
+is neither a spare nor a revision tie cell, connects an input of a logic cell
+that was not released first, connects a pin that is still on a net, leaves a
+net with two drivers or none, leaves a released input open, or asks to add,
+move, resize or remove a cell. ``make check-eco-rejects`` shows each refusal
+on a small netlist.
+
+Every ECO also changes the RTL. The changed RTL is committed beside the
+description, and its synthesis is the netlist that sign-off proves the
+changed layout against.
+
+Running the stage
+-----------------
+
+::
+
+  make eco-stage eco-gds ECO=eco/NAME.eco BASE=build/dpu_cluster OUT=build/dpu_cluster-NAME
+
+The stage reads the base's routed database, applies the description, and
+removes the wires of the nets that it touched only. The router then routes
+those nets around every other wire. The stage extracts the result with the
+rules and tool that sign-off uses, reads the constraints after the parasitics,
+as sign-off does, and fails on any of these:
+
+- a cell added, moved, resized or removed, fill and decap included;
+- a router or antenna violation anywhere in the layout;
+- negative setup slack at SS or hold slack at FF;
+- a pin over its slew or load limit.
+
+A comparison of the base and the result in DEF then fails the stage if any
+net that the description did not touch has other wires or pins. It writes
+``eco_compare.rpt`` with the nets rerouted, and ``metal_eco.rpt`` with the
+timing through every touched net. ``make eco-gds`` merges the result's GDS with
+the tile's.
+
+Signing off
+-----------
+
+Each ECO gets a sign-off configuration of its own, like
+``signoff/dpu_cluster-eco.toml``:
+
+- ``design`` names a design file whose file list holds the changed RTL, and
+  whose bench runs expect the new metal revision (``+metal_rev=N``);
+- ``files.synth`` is the synthesis of the changed RTL (``make eco-synth`` for
+  the rehearsal);
+- ``[frozen]`` starts from the base's ``final.def`` and keeps
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+
+Sign-off must give SIGNOFF PASS with ``frozen`` passing, and its figures
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` must
+be 0. ``make rev-sim-top TOP_GATES=OUT/pnr/final.v REV_EXPECT=HEX`` then reads
+REV from the changed netlist at gate level.
+
+``make eco-rehearsal`` does all of this for ``eco/rev_metal_1.eco`` on release
+1.2's routed top at 850 MHz. The rehearsal is a record of the flow and never a
+release. Its figures are in the release 1.2 run record.
+
+Limits
+------
+
+The stage works on the top level. A tile ECO would need the same stage on
+the tile's database and a new abstract and views for the top, and has not been
+tried. An ECO that needs more spares than one group holds near its logic
+takes longer wires, which the stage's timing checks judge.
