@@ -1,12 +1,17 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build/$::env(FLOW_STAGE).odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set corner [string tolower [lindex $corners 0]]
+
+# parasitics ahead of the constraints, as in sign-off
 if {[info exists ::env(FLOW_SPEF)]} {
   read_spef $::env(FLOW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  read_spef $::env(FLOW_SPEF)
 } else {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 }

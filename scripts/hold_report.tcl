@@ -1,10 +1,16 @@
 source [file dirname [info script]]/../flow/setup.tcl
 read_db $build/$::env(FLOW_STAGE).odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+
+# parasitics ahead of the constraints, as in sign-off, since the port budgets
+# take their reference register from the clock arrivals when they are read
 if {[info exists ::env(FLOW_SPEF)]} {
   read_spef $::env(FLOW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  read_spef $::env(FLOW_SPEF)
 } else {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
