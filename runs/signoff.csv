@@ -28,28 +28,28 @@ dpu_cluster-1g,synth_cells,10188
 dpu_cluster-1g,timed_endpoints,18036
 dpu_cluster-1g,wire_length_um,265545
 dpu_tile,bench_pass_cycles,32813
-dpu_tile,cell_area_um2,2629.55
+dpu_tile,cell_area_um2,2676.73
 dpu_tile,core_area_um2,13025.4
 dpu_tile,die_area_um2,14087.8
 dpu_tile,excepted_endpoints,0
 dpu_tile,exceptions,4
-dpu_tile,hold_slack_ns,0.006802
+dpu_tile,hold_slack_ns,0.010098
 dpu_tile,period_ns,1.176
-dpu_tile,power_mw,42.5706
-dpu_tile,setup_slack_ns,0.061686
+dpu_tile,power_mw,42.7634
+dpu_tile,setup_slack_ns,0.046202
 dpu_tile,synth_cells,14936
 dpu_tile,timed_endpoints,13698
-dpu_tile,wire_length_um,153179
+dpu_tile,wire_length_um,153128
 dpu_tile-1g,bench_pass_cycles,32812
-dpu_tile-1g,cell_area_um2,2754.53
+dpu_tile-1g,cell_area_um2,2802.01
 dpu_tile-1g,core_area_um2,13025.4
 dpu_tile-1g,die_area_um2,14087.8
 dpu_tile-1g,excepted_endpoints,0
 dpu_tile-1g,exceptions,4
-dpu_tile-1g,hold_slack_ns,0.010032
+dpu_tile-1g,hold_slack_ns,0.009739
 dpu_tile-1g,period_ns,1
-dpu_tile-1g,power_mw,44.6322
-dpu_tile-1g,setup_slack_ns,0.048332
+dpu_tile-1g,power_mw,44.6791
+dpu_tile-1g,setup_slack_ns,0.037931
 dpu_tile-1g,synth_cells,15948
 dpu_tile-1g,timed_endpoints,13698
-dpu_tile-1g,wire_length_um,157544
+dpu_tile-1g,wire_length_um,155518

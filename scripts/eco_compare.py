@@ -64,6 +64,19 @@ def net(item):
     return name, (pins, wiring)
 
 
+# the routing layer of a wire element and the vias that it places
+def element_layers(element):
+    words = element.split()
+    if words and words[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+        words = words[1:]
+    if not words:
+        return []
+    found = [words[0]]
+    found += [word for word in words[1:] if re.match(r"^[A-Za-z][A-Za-z0-9_]*$", word)
+              and word not in ("MASK", "RECT", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "SHAPE")]
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare an ECO layout's DEF with its base")
     parser.add_argument("base")
@@ -108,16 +121,22 @@ def main():
             reconnected.append(key[1])
         if new_wiring != wiring:
             rewired.append(key[1])
+    changed_layers = Counter()
     for name in touched:
         key = ("NETS", name)
         if key not in base_nets or nets.get(key) is None or nets[key][1] != base_nets[key][1]:
             rerouted += 1
+            old = base_nets[key][1] if key in base_nets else Counter()
+            new = nets[key][1] if nets.get(key) is not None else Counter()
+            for element in list((old - new).elements()) + list((new - old).elements()):
+                changed_layers.update(element_layers(element))
     extra = [key[1] for key in nets if key not in base_nets and key[1] not in touched]
 
     lines = [
         f"cells added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}",
         f"fill cells changed {len(fill)}",
         f"nets touched {len(touched)}, rerouted {rerouted}",
+        "layers changed: " + (", ".join(sorted(changed_layers)) or "none"),
         f"untouched nets {len(base_nets) - len([k for k in base_nets if k[1] in touched])}: "
         f"wiring changed {len(rewired)}, pins changed {len(reconnected)}, missing {len(missing)}, new {len(extra)}",
     ]
@@ -127,7 +146,7 @@ def main():
         lines += [f"{title} {name}" for name in names[:50]]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:4]))
+    print("\n".join(lines[:5]))
 
     bad = added or removed or resized or moved or fill or rewired or reconnected or missing or extra
     if bad:
