@@ -159,17 +159,24 @@ module acc_store
     end
   end
 
-  // The hazard checks start at a reset and never judge the state that a
-  // register held before it, either at power-up or after a scan shift, which
-  // leaves arbitrary values behind. The flag has no other load, so synthesis
-  // drops it.
+  // The hazard checks start once the reset has been held for four cycles, and
+  // never judge the state that a register held before it, either at power-up
+  // or after a scan shift, which leaves arbitrary values behind. From random
+  // power-up values the reset pipeline from the top's synchronizer can pulse
+  // for up to three cycles ahead of the real reset, with the top's state still
+  // arbitrary. The flags have no other load, so synthesis drops them.
+  logic [1:0] reset_cycles = '0;
   logic checked = 1'b0;
 
   always_ff @(posedge clk) begin
     if (scan_en) begin
+      reset_cycles <= '0;
       checked <= 1'b0;
     end else if (rst) begin
-      checked <= 1'b1;
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+      checked <= checked | (reset_cycles == 2'd3);
+    end else begin
+      reset_cycles <= '0;
     end
   end
 

@@ -91,15 +91,20 @@ module op_rx
   assign head_kind = read_ptr ? kind1 : kind0;
   assign head_data = read_ptr ? data1 : data0;
 
-  // The checks start at a reset and never judge the state that the
-  // registers held before it, which is arbitrary at power-up until the
-  // synchronized reset arrives. The flag has no other load, so synthesis
-  // drops it.
+  // The checks start once the reset has been held for four cycles, and never
+  // judge the state that the registers held before it, which is arbitrary at
+  // power-up until the synchronized reset arrives. From random power-up values
+  // the synchronizer can pulse the reset for a cycle or two ahead of the real
+  // one. The flags have no other load, so synthesis drops them.
+  logic [1:0] reset_cycles = '0;
   logic checked = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      checked <= 1'b1;
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+      checked <= checked | (reset_cycles == 2'd3);
+    end else begin
+      reset_cycles <= '0;
     end
   end
 
