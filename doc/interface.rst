@@ -885,6 +885,26 @@ register port, and clocking are those given above, at a core period of
      - any warning or error while the file is read, such as an object not
        found
 
+1 GHz grade
+-----------
+
+The 1 GHz grade has the outline, pins, pin order, macros and register map of
+the tables above. The tables below are generated from the grade's own build
+and sign-off reports by ``make integration-notes GRADE=1g``, and ``make
+integration-notes-check GRADE=1g`` holds them to the build.
+
+.. include:: integration/1g/outline.rst
+
+.. include:: integration/1g/grid.rst
+
+.. include:: integration/1g/power.rst
+
+.. include:: integration/1g/clocks.rst
+
+.. include:: integration/1g/scan.rst
+
+.. include:: integration/1g/views.rst
+
 Limitations
 -----------
 

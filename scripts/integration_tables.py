@@ -597,9 +597,9 @@ def power_tables(reports, limits, top_views):
                     ["level", "limit", "VDD, worst", "VSS, worst"], ir_rows, [16, 18, 33, 33])
 
     figures = "\n".join([
-        f".. |cluster power| replace:: {fixed(top_power, 0)} mW",
-        f".. |cluster current| replace:: {current}",
-        f".. |power corner| replace:: {corner}",
+        f".. {substitution('cluster power')} replace:: {fixed(top_power, 0)} mW",
+        f".. {substitution('cluster current')} replace:: {current}",
+        f".. {substitution('power corner')} replace:: {corner}",
     ])
     return document(power, figures, ir)
 
@@ -646,7 +646,7 @@ def clock_tables(top_name, top_report, top_report_path, views, clock_folder, til
     table = list_table(f"clock insertion delay, views at an input transition of {fixed(transitions.pop(), 0)} ps",
                        ["corner", "clock", "registers, mean in sign-off (ps)", "tree in the Liberty view, min to max (ps)",
                         "tile registers against the top's (ps)"], rows, [10, 12, 20, 30, 28])
-    figures = "\n".join(f".. |{clock} insertion| replace:: {', '.join(parts[:-1])} and {parts[-1]}"
+    figures = "\n".join(f".. {substitution(clock + ' insertion')} replace:: {', '.join(parts[:-1])} and {parts[-1]}"
                         for clock, parts in sentences.items())
     return document(table, figures)
 
@@ -751,8 +751,13 @@ def scan_table(top_netlist, tile_netlist, top_name, tile_name, libraries, macro_
 
 # timing views and constraints
 
-# a grade's builds and sign-off configurations carry its suffix (dpu_tile-1g)
+# a grade's builds and sign-off configurations carry its suffix (dpu_tile-1g),
+# and its substitutions its name, so that both sets of notes fit one document
 SUFFIX = ""
+
+
+def substitution(name):
+    return f"|{SUFFIX[1:]} {name}|" if SUFFIX else f"|{name}|"
 
 
 def view_paths(build, level):
