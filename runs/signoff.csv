@@ -1,32 +1,46 @@
 name,figure,value
 dpu_cluster,bench_pass_cycles,32813
-dpu_cluster,cell_area_um2,2510.14
+dpu_cluster,cell_area_um2,2554.26
 dpu_cluster,core_area_um2,26675.2
 dpu_cluster,die_area_um2,93014.5
 dpu_cluster,excepted_endpoints,686
 dpu_cluster,exceptions,16
-dpu_cluster,hold_slack_ns,0.007553
+dpu_cluster,hold_slack_ns,0.009654
 dpu_cluster,max_delays_ns,1.176
 dpu_cluster,period_ns,1.176
-dpu_cluster,power_mw,202.516
-dpu_cluster,setup_slack_ns,0.100472
-dpu_cluster,synth_cells,10419
+dpu_cluster,power_mw,203.379
+dpu_cluster,setup_slack_ns,0.053307
+dpu_cluster,synth_cells,10281
 dpu_cluster,timed_endpoints,18036
-dpu_cluster,wire_length_um,264280
+dpu_cluster,wire_length_um,264918
 dpu_cluster-1g,bench_pass_cycles,32812
-dpu_cluster-1g,cell_area_um2,2595.01
+dpu_cluster-1g,cell_area_um2,2550.95
 dpu_cluster-1g,core_area_um2,26675.2
 dpu_cluster-1g,die_area_um2,93014.5
 dpu_cluster-1g,excepted_endpoints,686
 dpu_cluster-1g,exceptions,16
-dpu_cluster-1g,hold_slack_ns,0.010753
+dpu_cluster-1g,hold_slack_ns,0.010222
 dpu_cluster-1g,max_delays_ns,1
 dpu_cluster-1g,period_ns,1
-dpu_cluster-1g,power_mw,212.404
-dpu_cluster-1g,setup_slack_ns,0.038586
-dpu_cluster-1g,synth_cells,10188
+dpu_cluster-1g,power_mw,212.588
+dpu_cluster-1g,setup_slack_ns,0.065384
+dpu_cluster-1g,synth_cells,10574
 dpu_cluster-1g,timed_endpoints,18036
-dpu_cluster-1g,wire_length_um,265545
+dpu_cluster-1g,wire_length_um,261922
+dpu_cluster-eco,bench_pass_cycles,32813
+dpu_cluster-eco,cell_area_um2,2554.26
+dpu_cluster-eco,core_area_um2,26675.2
+dpu_cluster-eco,die_area_um2,93014.5
+dpu_cluster-eco,excepted_endpoints,686
+dpu_cluster-eco,exceptions,16
+dpu_cluster-eco,hold_slack_ns,0.009654
+dpu_cluster-eco,max_delays_ns,1.176
+dpu_cluster-eco,period_ns,1.176
+dpu_cluster-eco,power_mw,203.379
+dpu_cluster-eco,setup_slack_ns,0.053307
+dpu_cluster-eco,synth_cells,10289
+dpu_cluster-eco,timed_endpoints,18036
+dpu_cluster-eco,wire_length_um,264918
 dpu_tile,bench_pass_cycles,32813
 dpu_tile,cell_area_um2,2676.73
 dpu_tile,core_area_um2,13025.4
