@@ -29,11 +29,12 @@ $(HANDOFF)/notes/MANIFEST: $(HANDOFF_NOTES) scripts/handoff_manifest.py
 integration-notes:
 	python3 scripts/integration_tables.py $(NOTES_INPUTS) --clock-reports $(CLOCK_REPORTS) --out $(NOTES)
 
-# the committed notes must be what the build gives now
+# the committed notes must be what the build gives now; a grade's notes in a
+# folder of their own are checked by that grade's run
 integration-notes-check:
 	rm -rf $(NOTES_CHECK)
 	python3 scripts/integration_tables.py $(NOTES_INPUTS) --clock-reports $(CLOCK_REPORTS) --out $(NOTES_CHECK)
-	diff -ru $(NOTES) $(NOTES_CHECK) > $(NOTES_CHECK).diff || \
+	diff -ru $(addprefix -x ,$(notdir $(patsubst %/,%,$(wildcard $(NOTES)/*/)))) $(NOTES) $(NOTES_CHECK) > $(NOTES_CHECK).diff || \
 	  { cat $(NOTES_CHECK).diff; echo "stale integration notes in $(NOTES), rerun make integration-notes"; exit 1; }
 	echo "integration notes in $(NOTES) match the build"
 
