@@ -49,7 +49,7 @@ integration-notes-rejects:
 	cp tests/cases/integration_notes/pins.rst $(NOTES_BAD)/edited/pins.rst
 	! $(MAKE) --no-print-directory integration-notes-check NOTES=$(NOTES_BAD)/edited \
 	  NOTES_CHECK=$(NOTES_BAD)/edited_check > $(NOTES_BAD)/edited.log 2>&1
-	grep "^diff -ru $(NOTES_BAD)/edited/pins.rst " $(NOTES_BAD)/edited.log
+	grep "^diff -ru .*$(NOTES_BAD)/edited/pins.rst " $(NOTES_BAD)/edited.log
 	! $(MAKE) --no-print-directory integration-notes-check CLOCK_REPORTS=tests/cases/integration_notes \
 	  NOTES_CHECK=$(NOTES_BAD)/clocks > $(NOTES_BAD)/clocks.log 2>&1
 	grep "clocks_ss.rpt: cannot read 'clocks ss: u_tile0 clk at" $(NOTES_BAD)/clocks.log
