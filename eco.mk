@@ -91,7 +91,7 @@ check-eco-compare-rejects:
 
 eco-rehearsal: $(OUT)/views/dpu_cluster.gds build/dpu_cluster-eco/synth/dpu_cluster.v
 	$(if $(GRADE),$(error the rehearsal is made at 850 MHz, without GRADE))
-	signoff run signoff/dpu_cluster-eco.toml --out build/signoff_eco > build/signoff_eco.log 2>&1 \
+	signoff run signoff/dpu_cluster-eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco > build/signoff_eco.log 2>&1 \
 	  || { tail -40 build/signoff_eco.log; exit 1; }
 	tail -3 build/signoff_eco.log
 	$(MAKE) --no-print-directory rev-sim-top TOP_GATES=$(OUT)/pnr/final.v REV_EXPECT=00000101 SIM=build/sim-eco
