@@ -2,6 +2,67 @@
 Release notes
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 makes both grades of the cluster ready for a change in metal only.
+It adds the revision register REV, spare cells at both levels of both grades
+and a scripted metal-only ECO stage with its sign-off. Every level keeps
+release 1.0's outline, pins, pin order and macro places. Release 1.2 is commit
+``abc8d90`` and ships metal revision 0. Plain ``make`` builds it at 850 MHz and
+``make GRADE=1g`` its 1 GHz grade. Releases 1.0 (``2aea57b``) and 1.1
+(``a61d8bc``) build from their own commits.
+
+Contents
+--------
+
+``make handoff`` and ``make handoff GRADE=1g`` write each grade's hand-off with
+the files and checks of release 1.1, and these additions:
+
+- ``LEVEL.spares.txt`` and ``LEVEL.spares.json``, the spare map of each level,
+  with the places of the metal revision tie pairs at the top;
+- ``notes/``, the integration notes generated from that grade's build;
+- the abstract check against release 1.0's committed abstract, for both
+  grades.
+
+The Metal-only ECO guide describes the spares, the metal revision, the ECO
+description, the stage and its sign-off.
+
+Changes from release 1.1
+------------------------
+
+- REV at address 7 reads the base revision (1) in bits [15:8] and the metal
+  revision in bits [7:0], from eight pairs of tie cells beside the register
+  port's read path. Releases 1.0 and 1.1 read 0 there.
+- Each level carries groups of spare cells, 20 in the tile and 18 at the top,
+  each with two flip-flops on the clock tree, nine gates and a tie cell, about 1.3% of the
+  level's cells.
+- The post-route stage extracts as sign-off does and reads the constraints
+  after the parasitics, so its hold reading agrees with sign-off's, and both
+  grades repair hold to 10 ps.
+- Every build is compared with release 1.0's abstract and macro places as
+  committed in the repository.
+- The design's hazard checks arm only after a reset of four cycles.
+
+What was run
+------------
+
+From a clean checkout, ``make signoff`` and ``make signoff GRADE=1g`` build and
+sign off both grades with the release bars, run the project's checks and write
+both hand-offs. ``make eco-rehearsal`` sets metal revision 1 on the 850 MHz
+cluster with the metal-only stage and signs it off with the base layers
+frozen, and reads REV from the changed netlist at gate level. ``make
+flat-timing`` times each grade flat at SS, TT and FF. The release run and its
+figures are in the run records (runs/011).
+
+What was not run
+----------------
+
+- The metal-only stage was run on the top only. No tile ECO was tried.
+- The hand-off views and parasitics, and flat timing, still use the router's
+  own extraction.
+- Everything listed for releases 1.1 and 1.0 below still applies.
+
 Release 1.1
 ===========
 

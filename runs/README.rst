@@ -57,6 +57,24 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
     (1 GHz)  sign-off PASS
 010 cluster  flat timing,   +39.8    0        +10.0    n/a       n/a    n/a
     (1 GHz)  PASS
+011 dpu_tile GDS, release   +46.2    0        +10.1    0         0      2,677
+    (1.2)    sign-off PASS
+011 top      GDS, release   +53.3    0        +9.7     0         0      2,554
+    (1.2)    sign-off PASS
+011 cluster  flat timing,   +35.5    0        +10.0    n/a       n/a    n/a
+    (1.2)    PASS
+011 dpu_tile GDS, release   +37.9    0        +9.7     0         0      2,802
+    (1.2,    sign-off PASS
+    1 GHz)
+011 top      GDS, release   +65.4    0        +10.2    0         0      2,551
+    (1.2,    sign-off PASS
+    1 GHz)
+011 cluster  flat timing,   +33.7    0        +10.1    n/a       n/a    n/a
+    (1.2,    PASS
+    1 GHz)
+011 top      metal-only     +53.3    0        +9.7     n/a       0      2,554
+    (ECO)    ECO, sign-off
+             PASS
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
