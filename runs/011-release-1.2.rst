@@ -358,6 +358,13 @@ chain of both netlists, found no unknown control output after reset, read REV
 as 0000_0100 from the release's top, and failed on each bad netlist as it
 must.
 
+CI (``.ci/run`` with an empty ``HOME``) passed 22 of 22 steps in a fresh clone
+of ``04540c5``, in 1,052 s from start to end including the package
+installation, on the machine with nothing else running. The slowest steps were
+the top's function checks (270 s), the mutant survivors' checks (133 s), the
+grade's tile flow and the top's early sign-off (122 s each) and the tile's
+function checks (111 s).
+
 The routed cluster at 850 MHz, with the spare groups and the tie pairs, from
 the working build whose layout equals this run's:
 
