@@ -95,3 +95,29 @@ eco-rehearsal: $(OUT)/views/dpu_cluster.gds build/dpu_cluster-eco/synth/dpu_clus
 	  || { tail -40 build/signoff_eco.log; exit 1; }
 	tail -3 build/signoff_eco.log
 	$(MAKE) --no-print-directory rev-sim-top TOP_GATES=$(OUT)/pnr/final.v REV_EXPECT=00000101 SIM=build/sim-eco
+
+# Release 1.3's change is a patch against release 1.2's RTL, which stays as
+# released so that the base layouts rebuild unchanged. The patched copy is what
+# synthesis, the bench at metal revision 1 and sign-off's equiv read.
+M1_PATCH := eco/m1/rtl.patch
+M1_RTL_DIR := build/eco-m1/rtl
+M1_RTL := $(patsubst rtl/%,$(M1_RTL_DIR)/%,$(TOP_RTL))
+M1_OUT := build/dpu_cluster$(G)-m1
+
+.PHONY: m1-rtl m1-synth
+
+m1-rtl: $(M1_RTL_DIR)/patched
+
+$(M1_RTL_DIR)/patched: $(M1_PATCH) $(wildcard rtl/*.sv rtl/models/*)
+	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
+	cp -r rtl $(@D)
+	patch -d $(dir $(@D)) -p1 --no-backup-if-mismatch --quiet < $(M1_PATCH)
+	touch $@
+
+$(M1_RTL): $(M1_RTL_DIR)/patched
+
+m1-synth: $(M1_OUT)/synth/dpu_cluster.v
+
+$(M1_OUT)/synth/dpu_cluster.v: $(M1_RTL_DIR)/patched $(TOP_SDC) tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
+	$(call synthesize,dpu_cluster,$(@D),$(M1_RTL),$(TOP_SDC),build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
