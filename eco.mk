@@ -4,9 +4,9 @@
 
 .PHONY: eco-plan eco-stage eco-gds eco-synth check-eco-plan check-eco-rejects check-eco-compare-rejects
 
-ECO ?= eco/rev_metal_1.eco
-BASE ?= build/dpu_cluster
-OUT ?= build/dpu_cluster-eco
+ECO ?= eco/m1/dpu_cluster$(G).eco
+BASE ?= build/dpu_cluster$(G)
+OUT ?= build/dpu_cluster$(G)-m1
 ECO_MACROS := $(BASE)/pnr/dpu_cluster.macros
 ECO_LEFS = $(TILE_LEFS) $$(awk '{print $$2}' $(ECO_MACROS))
 
@@ -18,14 +18,22 @@ $(OUT)/pnr/eco.plan: $(ECO) $(BASE)/pnr/final.v scripts/eco_plan.py $(ECO_MACROS
 	mkdir -p $(@D)
 	python3 scripts/eco_plan.py $(ECO) --netlist $(BASE)/pnr/final.v --lef $(ECO_LEFS) --out $@
 
+# The touched nets are routed in a session of their own, where every other net
+# is fixed special wiring, and their wiring is spliced into the edited layout.
 # A failed comparison removes the database, so that the stage runs again and
 # nothing downstream takes a layout that moved other wires.
 $(OUT)/pnr/7_final.odb $(OUT)/pnr/final.def $(OUT)/pnr/final.v &: $(OUT)/pnr/eco.plan $(BASE)/pnr/7_final.odb \
-  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/extract.tcl flow/setup.tcl flow/dpu_cluster.tcl $(TOP_SDC) \
-  scripts/eco_compare.py
+  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/extract.tcl $(TOP_FLOW) \
+  $(TOP_SDC) scripts/hold_nets.py scripts/splice_nets.py scripts/eco_compare.py
 	cp $(ECO_MACROS) $(@D)/dpu_cluster.macros
 	FLOW_LEVEL=dpu_cluster FLOW_BASE=$(BASE)/pnr FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) \
-	  FLOW_SDC=$(TOP_SDC) FLOW_CORNERS="SS FF" $(call pnr,flow/metal_eco.tcl,$(@D)/metal_eco.log)
+	  FLOW_SDC=$(TOP_SDC) $(call pnr,flow/metal_eco.tcl,$(@D)/metal_eco.log)
+	python3 scripts/hold_nets.py $(@D)/eco_edit.def --plan $< --tech-lef $(word 1,$(TILE_LEFS)) --out $(@D)/eco_held.def
+	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_MACROS=$(ECO_MACROS) FLOW_DEF=$(@D)/eco_held.def \
+	  FLOW_ROUTED=$(@D)/eco_routed.def $(call pnr,flow/eco_route.tcl,$(@D)/eco_route.log)
+	python3 scripts/splice_nets.py $(@D)/eco_edit.def $(@D)/eco_routed.def --plan $< --out $(@D)/final.def
+	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) FLOW_SDC=$(TOP_SDC) \
+	  FLOW_CORNERS="SS FF" $(call pnr,flow/eco_check.tcl,$(@D)/eco_check.log)
 	python3 scripts/eco_compare.py $(BASE)/pnr/final.def $(@D)/final.def --plan $< \
 	  --report $(@D)/eco_compare.rpt || { rm -f $(@D)/7_final.odb; exit 1; }
 	cat $(@D)/metal_eco.rpt
