@@ -236,7 +236,7 @@ check-withdrawn-rejects:
 
 # tile back end
 
-.PHONY: cts route eco finish gds macro-power signoff-tile routed-picture
+.PHONY: cts route eco finish gds macro-power signoff-tile tile-hold routed-picture
 
 # Clock tree and later stages repair at the slow and the fast corner together.
 # The setting is private, so that the stages before them read the same corners
@@ -296,6 +296,16 @@ $(MACRO_POWER)/fakeram_256x64.lib $(MACRO_POWER)/fakeregfile_64x64.lib &: build/
 
 signoff-tile: $(TILE)/pnr/final.def $(TILE_GDS) $(MACRO_POWER)/fakeram_256x64.lib
 	signoff run signoff/dpu_tile$(G).toml $(SIGNOFF_FLAGS) --out build/signoff_tile$(G)
+
+# hold buffers by the pins they serve and the start of their paths, at the
+# fast corner
+tile-hold: $(TILE)/pnr/hold_count.rpt
+
+$(TILE)/pnr/hold_count.rpt: $(TILE)/pnr/final.def $(TILE_VIEWS)/dpu_tile_ff.spef scripts/hold_count.tcl scripts/hold_setup.tcl
+	FLOW_CORNERS=FF FLOW_DEF=$(TILE)/pnr/final.def FLOW_SPEF=$(TILE_VIEWS)/dpu_tile_ff.spef \
+	  $(call pnr,scripts/hold_count.tcl,$@.log)
+	{ echo "# make tile-hold$(if $(GRADE), GRADE=$(GRADE))"; grep "^hold" $@.log; } > $@
+	cat $@
 
 routed-picture: $(FIGURES)dpu_tile_routed.png
 
@@ -393,7 +403,7 @@ $(TOP)/pnr/clocks_%.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_%.spef 
 # that the ports feed, at the fast corner
 top-hold: $(TOP)/pnr/hold_ff.rpt
 
-$(TOP)/pnr/hold_ff.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_ff.spef scripts/hold_report.tcl
+$(TOP)/pnr/hold_ff.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_ff.spef scripts/hold_report.tcl scripts/hold_setup.tcl
 	FLOW_CORNERS=FF FLOW_STAGE=7_final FLOW_SPEF=$(TOP_VIEWS)/dpu_cluster_ff.spef \
 	  $(call pnr,scripts/hold_report.tcl,$@.log)
 	grep "^hold" $@.log > $@

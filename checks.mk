@@ -13,7 +13,8 @@ PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum ch
   check-spares check-release-abstract $(if $(GRADE),check-ir-scaled)
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
-  check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects check-extraction-rejects
+  check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects check-extraction-rejects \
+  check-hold-count-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
   $(CHECK_REJECTS)
@@ -165,6 +166,30 @@ check-extraction-rejects:
 	  FLOW_SPEF=build/rejects/unrouted.spef openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl \
 	  > build/rejects/extraction.log 2>&1
 	grep "extraction: no routed net in tests/cases/unrouted_extraction/unrouted.def" build/rejects/extraction.log
+
+# a layout with a hold buffer that drives nothing, beside buffers that serve an
+# input port, registers through an inverter or a gate, and scan inputs, and the
+# same layout with its hold buffers renamed
+HOLD_CASE := FLOW_LEVEL=dpu_tile FLOW_BUILD=build/rejects FLOW_MACROS=build/rejects/no_macros FLOW_CORNERS=FF \
+  FLOW_SDC=tests/cases/hold_count/hold_count.sdc
+
+check-hold-count-rejects:
+	mkdir -p build/rejects
+	: > build/rejects/no_macros
+	! $(HOLD_CASE) FLOW_DEF=tests/cases/hold_count/hold_count.def \
+	  $(PNR) -threads 1 -exit scripts/hold_count.tcl > build/rejects/hold_count.log 2>&1
+	grep "cannot classify hold3: drives no pin" build/rejects/hold_count.log
+	grep "1 of 6 hold buffers unclassified" build/rejects/hold_count.log
+	grep "input ports: d_in: 1 hold buffers serving 1 endpoints" build/rejects/hold_count.log
+	grep "others: into ff2: 1 hold buffers" build/rejects/hold_count.log
+	grep "others: into ff3: 1 hold buffers" build/rejects/hold_count.log
+	grep "scan: shift: 1 hold buffers serving 1 endpoints" build/rejects/hold_count.log
+	grep "scan: scan_in ports: 1 hold buffers serving 2 endpoints" build/rejects/hold_count.log
+	sed 's/\<hold\([0-9]\)/spare\1/g' tests/cases/hold_count/hold_count.def > build/rejects/no_hold.def
+	! grep -q "\<hold[0-9]" build/rejects/no_hold.def
+	! $(HOLD_CASE) FLOW_DEF=build/rejects/no_hold.def \
+	  $(PNR) -threads 1 -exit scripts/hold_count.tcl > build/rejects/no_hold.log 2>&1
+	grep "no hold buffers in hold_count" build/rejects/no_hold.log
 
 checks-rejects: $(CHECK_REJECTS)
 
