@@ -2,7 +2,8 @@
 # base netlist, and a layout that differs from the base only in the wires of
 # the nets the plan touches
 
-.PHONY: eco-plan eco-stage eco-gds eco-synth check-eco-plan check-eco-rejects check-eco-compare-rejects
+.PHONY: eco-plan eco-stage eco-gds check-eco-plan check-eco-rejects check-eco-compare-rejects \
+  check-eco-hold-rejects
 
 ECO ?= eco/m1/dpu_cluster$(G).eco
 BASE ?= build/dpu_cluster$(G)
@@ -46,24 +47,12 @@ $(OUT)/views/dpu_cluster.gds: $(OUT)/pnr/final.def $(TILE_GDS) scripts/gds_merge
 	  -r scripts/gds_merge.py > $(OUT)/pnr/gds.log 2>&1 || { tail -20 $(OUT)/pnr/gds.log; exit 1; }
 	tail -3 $(OUT)/pnr/gds.log
 
-# synthesis of the top with metal revision 1's package in place of the
-# release's, the netlist that sign-off proves the ECO layout against
-ECO_PACKAGE := eco/rev_metal_1/dpu_rev_pkg.sv
-ECO_RTL := $(patsubst rtl/dpu_rev_pkg.sv,$(ECO_PACKAGE),$(TOP_RTL))
-
-eco-synth: build/dpu_cluster-eco/synth/dpu_cluster.v
-
-build/dpu_cluster-eco/synth/dpu_cluster.v: $(ECO_RTL) $(ECO_PACKAGE) $(TOP_SDC) tools/synth.tcl \
-  build/macros/dpu_cluster.macros $(TILE_VIEW)
-	$(if $(filter $(ECO_PACKAGE),$(ECO_RTL)),,$(error the top's file list has no rtl/dpu_rev_pkg.sv to replace))
-	$(call synthesize,dpu_cluster,$(@D),$(ECO_RTL),$(TOP_SDC),build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
-
 # the plan's checks, on a small netlist with a tie pair and a spare group
 ECO_CASE_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 check-eco-plan:
 	mkdir -p build/eco_cases
-	for eco in tests/cases/eco_plan/spare_nand2.eco eco/rev_metal_1.eco; do \
+	for eco in tests/cases/eco_plan/spare_nand2.eco tests/cases/eco_plan/rev_metal_1.eco; do \
 	  python3 scripts/eco_plan.py $$eco --netlist tests/cases/eco_refuse/base.v --lef $(ECO_CASE_LEFS) \
 	    --out build/eco_cases/$$(basename $$eco .eco).plan || exit 1; \
 	done
@@ -91,19 +80,6 @@ check-eco-compare-rejects:
 	grep "^moved _12_" build/eco_cases/eco_moved.rpt
 	grep "^rewired n2" build/eco_cases/eco_moved.rpt
 
-# The rehearsal sets metal revision 1 on release 1.2's routed top at 850 MHz:
-# the stage and its layout, the synthesis of the changed RTL, sign-off with the
-# base frozen, and REV read from the changed netlist at gate level. It is a
-# record and never a release.
-.PHONY: eco-rehearsal
-
-eco-rehearsal: $(OUT)/views/dpu_cluster.gds build/dpu_cluster-eco/synth/dpu_cluster.v
-	$(if $(GRADE),$(error the rehearsal is made at 850 MHz, without GRADE))
-	signoff run signoff/dpu_cluster-eco.toml $(SIGNOFF_FLAGS) --out build/signoff_eco > build/signoff_eco.log 2>&1 \
-	  || { tail -40 build/signoff_eco.log; exit 1; }
-	tail -3 build/signoff_eco.log
-	$(MAKE) --no-print-directory rev-sim-top TOP_GATES=$(OUT)/pnr/final.v REV_EXPECT=00000101 SIM=build/sim-eco
-
 # Release 1.3's change is a patch against release 1.2's RTL, which stays as
 # released so that the base layouts rebuild unchanged. The patched copy is what
 # synthesis, the bench at metal revision 1 and sign-off's equiv read.
@@ -129,3 +105,47 @@ m1-synth: $(M1_OUT)/synth/dpu_cluster.v
 
 $(M1_OUT)/synth/dpu_cluster.v: $(M1_RTL_DIR)/patched $(TOP_SDC) tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
 	$(call synthesize,dpu_cluster,$(@D),$(M1_RTL),$(TOP_SDC),build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
+
+# views of the changed top, each corner in a session of its own, as the base's
+M1_VIEWS := $(M1_OUT)/views
+
+.PHONY: m1-views
+
+m1-views: $(M1_VIEWS)/dpu_cluster.lef $(M1_VIEWS)/dpu_cluster.lib $(M1_VIEWS)/dpu_cluster_tt.lib \
+  $(M1_VIEWS)/dpu_cluster_ff.lib $(M1_VIEWS)/dpu_cluster.v $(M1_VIEWS)/dpu_cluster.sdc \
+  $(M1_VIEWS)/dpu_cluster_ss.spef $(M1_VIEWS)/dpu_cluster_tt.spef $(M1_VIEWS)/dpu_cluster_ff.spef
+
+$(M1_VIEWS)/%: export FLOW_LEVEL = dpu_cluster
+$(M1_VIEWS)/%: export FLOW_BUILD = $(M1_OUT)/pnr
+$(M1_VIEWS)/%: export FLOW_VIEWS = $(M1_VIEWS)
+$(M1_VIEWS)/%: export FLOW_MACROS = $(M1_OUT)/pnr/dpu_cluster.macros
+$(M1_VIEWS)/%: export FLOW_SDC = $(TOP_SDC)
+
+$(M1_VIEWS)/dpu_cluster.lef $(M1_VIEWS)/dpu_cluster.lib $(M1_VIEWS)/dpu_cluster.v $(M1_VIEWS)/dpu_cluster.sdc \
+  $(M1_VIEWS)/dpu_cluster_ss.spef &: $(M1_OUT)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
+
+$(M1_VIEWS)/dpu_cluster_tt.lib $(M1_VIEWS)/dpu_cluster_tt.spef &: $(M1_OUT)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
+
+$(M1_VIEWS)/dpu_cluster_ff.lib $(M1_VIEWS)/dpu_cluster_ff.spef &: $(M1_OUT)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
+
+# the routing session's hold refuses a touched net that still has wires, and the
+# splice refuses a touched net that the router left without wires
+check-eco-hold-rejects:
+	mkdir -p build/eco_cases
+	if python3 scripts/hold_nets.py tests/cases/eco_hold/wired.def --plan tests/cases/eco_hold/eco.plan \
+	  --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/wired_held.def > build/eco_cases/hold.log 2>&1; then \
+	  echo "the hold passed a touched net with wires"; exit 1; fi
+	grep "touched net moved still has wiring" build/eco_cases/hold.log
+	if python3 scripts/splice_nets.py tests/cases/eco_hold/edited.def tests/cases/eco_hold/unrouted.def \
+	  --plan tests/cases/eco_hold/eco.plan --out build/eco_cases/unrouted.def > build/eco_cases/splice.log 2>&1; then \
+	  echo "the splice passed a touched net without wires"; exit 1; fi
+	grep "the router left touched net moved without wiring" build/eco_cases/splice.log
+	python3 scripts/hold_nets.py tests/cases/eco_hold/edited.def --plan tests/cases/eco_hold/eco.plan \
+	  --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/held.def
+	grep -q "+ RECT M3 ( 3291 1291 ) ( 3309 1809 )" build/eco_cases/held.def

@@ -52,10 +52,11 @@ step targets_check_rejects make check-targets-rejects
 step equivalence_rejects make equiv-tile-rejects
 step project_checks_reject make checks-rejects
 
-# the metal-only ECO: its configuration, and the plan's and the comparison's checks
-step eco_config signoff validate signoff/dpu_cluster-eco.toml
+# the metal-only ECO: release 1.3's configurations, and the checks of the plan,
+# the held routing and the comparison
+step eco_config bash -c "signoff validate signoff/dpu_cluster-m1.toml && signoff validate signoff/dpu_cluster-1g-m1.toml"
 step eco_plan make check-eco-plan
-step eco_checks_reject make check-eco-rejects check-eco-compare-rejects
+step eco_checks_reject make check-eco-rejects check-eco-compare-rejects check-eco-hold-rejects
 
 # the top's mutant survivors, each settled by a proof or a check that is seen to bite
 step mutant_survivors make mutant-checks mutant-rejects
