@@ -149,3 +149,23 @@ check-eco-hold-rejects:
 	python3 scripts/hold_nets.py tests/cases/eco_hold/edited.def --plan tests/cases/eco_hold/eco.plan \
 	  --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/held.def
 	grep -q "+ RECT M3 ( 3291 1291 ) ( 3309 1809 )" build/eco_cases/held.def
+
+# setup at SS and hold at FF on the new bit's set, clear, hold and read paths,
+# timed on sign-off's netlist and parasitics of the changed top
+M1_SIGNOFF := build/signoff_top$(G)-m1
+M1_PATH_GROUPS := set m1_set_busy,m1_set_write clear m1_clear_n held m1_start_lost read m1_status_lost
+
+.PHONY: m1-paths
+
+m1-paths: $(M1_OUT)/pnr/paths.rpt
+
+$(M1_OUT)/pnr/paths.rpt: $(M1_SIGNOFF)/report.json scripts/eco_paths.tcl
+	for corner in SS FF; do \
+	  PATHS_CORNER=$$corner PATHS_MACROS=build/macros/dpu_tile.macros PATHS_NETLIST=$(M1_SIGNOFF)/layout/final.v \
+	    PATHS_SPEF=$(M1_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=$(TOP_SDC) \
+	    PATHS_TILE_VIEW=$(TILE_VIEWS)/dpu_tile$$(test $$corner = SS || echo _$$corner | tr A-Z a-z).lib \
+	    PATHS_GROUPS="$(M1_PATH_GROUPS)" $(PNR) -threads $(THREADS) -exit scripts/eco_paths.tcl \
+	    > $(@D)/paths_$$corner.log 2>&1 || { grep "^paths\|Error" $(@D)/paths_$$corner.log; exit 1; }; \
+	done
+	{ echo "# make m1-paths$(if $(GRADE), GRADE=$(GRADE))"; grep -h "^paths" $(@D)/paths_SS.log $(@D)/paths_FF.log; } > $@
+	cat $@

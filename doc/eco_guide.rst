@@ -76,9 +76,9 @@ metal revision in bits [7:0]. Each metal revision bit has a pair of tie cells,
 in one row beside the register port's read path and are fixed. The bit's net
 connects to one cell of its pair, and the other cell drives an open net of its
 own. Every ECO sets a new metal revision by swapping the nets of the pairs
-whose bits change, as ``eco/rev_metal_1.eco`` does for bit 0. Release 1.2
-ships metal revision 0. The hand-off's spare map of the top gives the pairs'
-places.
+whose bits change. Release 1.2 ships metal revision 0, and release 1.3 sets
+metal revision 1 by swapping the nets of bit 0's pair. The hand-off's spare
+map of the top gives the pairs' places.
 
 Writing a description
 ---------------------
@@ -114,30 +114,63 @@ net with two drivers or none, leaves a released input open, or asks to add,
 move, resize or remove a cell. ``make check-eco-rejects`` shows each refusal
 on a small netlist.
 
-Every ECO also changes the RTL. The changed RTL is committed beside the
-description, and its synthesis is the netlist that sign-off proves the
-changed layout against.
+Every ECO also changes the RTL. The change is committed as a patch against
+the base release's RTL (``eco/m1/rtl.patch`` for release 1.3), so that
+``rtl/`` stays as released and plain ``make`` rebuilds the base layouts
+unchanged. ``make m1-rtl`` applies the patch to a copy under
+``build/eco-m1/rtl``, and ``make m1-synth`` synthesizes the copy with the
+grade's constraints. That synthesis is the netlist that sign-off proves the
+changed layout against, and the copy is the RTL that the bench runs at the new
+metal revision.
+
+The two grades' spares stand in different places, so each grade has a
+description of its own (``eco/m1/dpu_cluster.eco`` and
+``eco/m1/dpu_cluster-1g.eco``). A description names the base nets that it
+reads by their names in the routed netlist, which differ between grades, and
+lists each one's function at the head of the file. Those functions are
+proved by sign-off's ``equiv`` against the synthesis of the patched RTL.
 
 Running the stage
 -----------------
 
 ::
 
-  make eco-stage eco-gds ECO=eco/NAME.eco BASE=build/dpu_cluster OUT=build/dpu_cluster-NAME
+  make eco-stage eco-gds [GRADE=1g] [ECO=eco/NAME.eco BASE=build/dpu_cluster OUT=build/dpu_cluster-NAME]
 
-The stage reads the base's routed database, applies the description, and
-removes the wires of the nets that it touched only. The router then routes
-those nets around every other wire. The stage extracts the result with the
-rules and tool that sign-off uses, reads the constraints after the parasitics,
-as sign-off does, and fails on any of these:
+The defaults are release 1.3's description and folders of the grade. The
+stage runs in three sessions:
 
-- a cell added, moved, resized or removed, fill and decap included;
+#. The edit session reads the base's routed database, applies the
+   description, removes the wires of the nets that it touched, and writes the
+   edited layout (``eco_edit.def``).
+#. The routing session reads the edited layout with every other net turned
+   into fixed special wiring of the same shapes (``scripts/hold_nets.py``),
+   routes the touched nets globally and in detail, and fails if the router
+   leaves a violation. Left as ordinary wires, the neighbours of a new
+   connection are ripped up and rerouted by the detailed router to clear its
+   own violations, whatever their wire type or ``dont_touch`` flag says.
+   Release 1.3's change at 850 MHz moved two untouched nets that way.
+#. The wiring of the touched nets is spliced into the edited layout
+   (``scripts/splice_nets.py``), and the check session reads the result, writes
+   the database and netlist, extracts with the rules and tool that sign-off
+   uses, reads the constraints after the parasitics, as sign-off does, and
+   fails on any of these:
+
 - a router or antenna violation anywhere in the layout;
 - negative setup slack at SS or hold slack at FF;
 - a pin over its slew or load limit.
 
-A comparison of the base and the result in DEF then fails the stage if any
-net that the description did not touch has other wires or pins. It writes
+A comparison of the base and the result in DEF then fails the stage if a
+cell was added, moved, resized or removed, fill and decap included, or if any
+net that the description did not touch has other wires or pins.
+
+Held wires carry the shapes of the base but not the clock nets' non-default
+rule, so the router spaces a new wire from a clock wire by the technology's
+own rules only. A pin whose access points are all covered by held wires stops
+the routing session with the pin's name, and the description has to take
+another spare. At 1 GHz that happened to one NOR2 output, and a NAND2 beside
+it left spacing faults among the new wires, so the read term of that grade
+takes a gate of a third group. It writes
 ``eco_compare.rpt`` with the nets rerouted, and ``metal_eco.rpt`` with the
 timing through every touched net. ``make eco-gds`` merges the result's GDS with
 the tile's.
@@ -145,24 +178,28 @@ the tile's.
 Signing off
 -----------
 
-Each ECO gets a sign-off configuration of its own, like
-``signoff/dpu_cluster-eco.toml``:
+Each ECO gets a sign-off configuration of its own for each grade, like
+``signoff/dpu_cluster-m1.toml`` and ``signoff/dpu_cluster-1g-m1.toml``:
 
-- ``design`` names a design file whose file list holds the changed RTL, and
+- ``design`` names a design file whose file list holds the patched RTL, and
   whose bench runs expect the new metal revision (``+metal_rev=N``);
-- ``files.synth`` is the synthesis of the changed RTL (``make eco-synth`` for
-  the rehearsal);
-- ``[frozen]`` starts from the base's ``final.def`` and keeps
-  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+- ``files.synth`` is the synthesis of the patched RTL (``make m1-synth``);
+- ``[frozen]`` starts from the base's ``final.def`` as ``make`` rebuilds it,
+  and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+  ``outline``;
+- ``[[goal]]`` entries hold ``cells_added``, ``cells_removed``,
+  ``cells_resized`` and ``cells_moved`` to 0, and ``nets_rerouted`` to the
+  number of nets that the description touches.
 
-Sign-off must give SIGNOFF PASS with ``frozen`` passing, and its figures
-``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` must
-be 0. ``make rev-sim-top TOP_GATES=OUT/pnr/final.v REV_EXPECT=HEX`` then reads
-REV from the changed netlist at gate level.
+Sign-off must give SIGNOFF PASS with the release bars. ``make m1-paths`` then
+times the new bit's set, clear, hold and read paths on sign-off's netlist and
+parasitics, and the gate-level runs read REV and the new bit from the changed
+netlist.
 
-``make eco-rehearsal`` does all of this for ``eco/rev_metal_1.eco`` on release
-1.2's routed top at 850 MHz. The rehearsal is a record of the flow and never a
-release. Its figures are in the release 1.2 run record.
+Release 1.2's rehearsal, which set metal revision 1 on the routed cluster at
+850 MHz with bit 0's pair alone, is retired. Its description remains a test
+case of the description check, and its figures remain in the release 1.2 run
+record.
 
 Limits
 ------
@@ -170,4 +207,7 @@ Limits
 The stage works on the top level. A tile ECO would need the same stage on
 the tile's database and a new abstract and views for the top, and has not been
 tried. An ECO that needs more spares than one group holds near its logic
-takes longer wires, which the stage's timing checks judge.
+takes longer wires, which the stage's timing checks judge. Release 1.3 took two
+groups at 850 MHz and two groups and a gate of a third at 1 GHz for one sticky
+bit with a synchronous reset, because a spare flip-flop has no reset and gives
+only QN, and the kit has no multiplexer.

@@ -77,6 +77,22 @@ def element_layers(element):
     return found
 
 
+# routed length of a net in microns: the segments of its path elements, vias
+# and patches aside
+def wire_length(wiring, units):
+    length = 0
+    for element, count in wiring.items():
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", element.split(" RECT ")[0])
+        last = None
+        for x, y in points:
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last is not None:
+                length += (abs(x - last[0]) + abs(y - last[1])) * count
+            last = (x, y)
+    return length / units
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare an ECO layout's DEF with its base")
     parser.add_argument("base")
@@ -94,6 +110,7 @@ def main():
 
     base_cells, base_nets = read_def(args.base)
     cells, nets = read_def(args.result)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", open(args.result).read(), re.M).group(1))
 
     added = sorted(set(cells) - set(base_cells))
     removed = sorted(set(base_cells) - set(cells))
@@ -132,6 +149,15 @@ def main():
                 changed_layers.update(element_layers(element))
     extra = [key[1] for key in nets if key not in base_nets and key[1] not in touched]
 
+    # wire of each touched net before and after, the longest first
+    lengths = []
+    for name in touched:
+        key = ("NETS", name)
+        before = wire_length(base_nets[key][1], units) if key in base_nets else 0.0
+        after = wire_length(nets[key][1], units) if nets.get(key) is not None else 0.0
+        lengths.append((after - before, name, before, after))
+    lengths.sort(reverse=True)
+
     lines = [
         f"cells added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}",
         f"fill cells changed {len(fill)}",
@@ -140,13 +166,16 @@ def main():
         f"untouched nets {len(base_nets) - len([k for k in base_nets if k[1] in touched])}: "
         f"wiring changed {len(rewired)}, pins changed {len(reconnected)}, missing {len(missing)}, new {len(extra)}",
     ]
+    if lengths:
+        lines.append(f"longest added wire {lengths[0][0]:.1f} um on {lengths[0][1]}")
+    lines += [f"wire {name}: {before:.1f} -> {after:.1f} um" for _, name, before, after in lengths]
     for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
                          ("fill", fill), ("rewired", rewired), ("reconnected", reconnected),
                          ("missing", missing), ("new net", extra)):
         lines += [f"{title} {name}" for name in names[:50]]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:5]))
+    print("\n".join(lines[:6]))
 
     bad = added or removed or resized or moved or fill or rewired or reconnected or missing or extra
     if bad:

@@ -123,7 +123,17 @@ def main():
     parser.add_argument("--text", required=True)
     parser.add_argument("--min-share", type=float, default=1.0)
     parser.add_argument("--max-share", type=float, default=2.0)
+    parser.add_argument("--plan", help="an ECO plan whose spares are in use and are listed with their nets")
     options = parser.parse_args()
+
+    used = set()
+    if options.plan:
+        for line in open(options.plan):
+            fields = line.split()
+            if fields[:1] in (["connect"], ["release"]):
+                name = fields[1].strip("{}").replace("\\", "")
+                if SPARE.match(name):
+                    used.add(name)
 
     masters = read_lef(options.lef)
     units, components, nets = read_def(options.def_path)
@@ -183,6 +193,12 @@ def main():
             if name in nets:
                 problems.append(f"{name} names both a cell and a net")
             points.append(centre(name))
+
+            # a spare that the change uses keeps its clock, and its other pins
+            # are the change's
+            if name in used:
+                cells[-1]["used"] = {pin: pin_net.get((name, pin)) for pin in sorted(masters[master]["pins"])}
+                continue
 
             for pin, direction in masters[master]["pins"].items():
                 net = pin_net.get((name, pin))
@@ -271,6 +287,16 @@ def main():
     lines.append(f"{totals['groups']} groups, {totals['cells']} cells, {totals['area_um2']:.2f} um2, "
                  f"{totals['share_percent']:.2f}% of {totals['logic_cells']} logic cells, "
                  f"farthest logic cell {totals['farthest_um']:.2f} um from a group centre ({farthest_cell})")
+    for group in report["groups"]:
+        for cell in group["cells"]:
+            if "used" in cell:
+                nets_text = " ".join(f"{pin}={net or '-'}" for pin, net in cell["used"].items())
+                lines.append(f"used: {cell['name']} {cell['master']} ({cell['x']:.3f} {cell['y']:.3f}) {nets_text}")
+    if options.plan:
+        missing = used - {cell["name"] for group in report["groups"] for cell in group["cells"]}
+        for name in sorted(missing):
+            problems.append(f"{name} of the plan is not a placed spare")
+        lines.append(f"{len(used)} spares in use by {options.plan}")
     for pair in report["tie_pairs"]:
         places = ", ".join(f"{side} ({cell['x']:.3f} {cell['y']:.3f}) {cell['status']}"
                            for side, cell in pair["cells"].items())
