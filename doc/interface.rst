@@ -485,6 +485,12 @@ reset changes.
      -
      - [2] KIND_ERR
      - A beat of the wrong kind was discarded. Sticky, cleared by writing 1.
+   * -
+     -
+     -
+     - [3] START_LOST
+     - A START was written while BUSY was 1 and ignored. Sticky, cleared by
+       writing 1, reset value 0. Present from metal revision 1 (release 1.3).
    * - 5
      - JOBS
      - R
@@ -500,12 +506,13 @@ reset changes.
      - REV
      - R
      - [15:8] BASE
-     - Base revision, set in the RTL. 8'd1 in release 1.2.
+     - Base revision, set in the RTL. 8'd1 in releases 1.2 and 1.3.
    * -
      -
      -
      - [7:0] METAL
-     - Metal revision, read from tie cells. 8'd0 in release 1.2.
+     - Metal revision, read from tie cells. 8'd0 in release 1.2 and 8'd1 in
+       release 1.3.
    * - 8 to 15
      -
      -
@@ -514,11 +521,22 @@ reset changes.
 
 Writes to read-only registers and bits are ignored.
 
-REV reads 32'h0000_0100 in release 1.2. Releases 1.0 and 1.1 have no REV and
-read 0 at address 7. Each bit of METAL is driven by one of a pair of tie cells,
+REV reads 32'h0000_0100 in release 1.2 and 32'h0000_0101 in release 1.3.
+Releases 1.0 and 1.1 have no REV and read 0 at address 7. Each bit of METAL is driven by one of a pair of tie cells,
 one tied high and one tied low, and both cells of every pair are placed. A
 metal-only change can then set a new metal revision by moving a bit's
 connection to the other cell of its pair.
+
+START_LOST is set in the ``clk`` cycle in which a START is written while BUSY
+is 1, which is exactly when the START is ignored. It stays set through later
+accesses and later jobs until the host writes 1 to STATUS[3]. Writing 0 to the
+bit leaves it as it is. The core reset clears it, and a register-port reset
+alone keeps it. Metal revision 0 (release 1.2 and earlier) has no START_LOST
+and reads STATUS[3] as 0, so software checks REV before it relies on the bit.
+
+Metal revision 1 was first set by a rehearsal of the metal-only flow on release
+1.2. That rehearsal is a record of the flow and was never released. Release
+1.3 takes metal revision 1, so REV 32'h0000_0101 always means release 1.3.
 
 
 Job sequence
@@ -555,12 +573,17 @@ one resource or one row, or states that the order is free.
    * - ROWS, CHUNKS or PASSES written during a job
      - The value is stored and reads back, but only the next START uses it.
    * - START while BUSY = 1
-     - Ignored, with no error.
+     - Ignored, and START_LOST is set.
    * - START in the ``clk`` cycle in which BUSY falls
-     - The order is free, and the START may or may not start a job. A host
-       reads BUSY = 0 before it writes START.
+     - Exactly one of two things happens. Either the START starts a job, or it
+       is ignored and START_LOST is set. A host reads BUSY = 0 before it
+       writes START.
    * - KIND_ERR cleared in the cycle in which a wrong-kind beat sets it
      - The bit stays set.
+   * - START_LOST cleared in the cycle in which a lost START sets it
+     - The bit stays set. The port performs one access at a time, so a START
+       and a write to STATUS never reach the register file in the same cycle
+       through it.
    * - STATUS or JOBS read in the cycle in which it changes
      - The order is free. The read returns the value before or after the
        change.
@@ -601,7 +624,7 @@ Core reset alone
 Let edge k be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 low. The synchronized core reset is asserted just after edge k+1. From then on
 ``op_ready`` and ``res_valid`` are low, and at edge k+2 the job, ``act_buf``,
-``res_buf`` and the register file are cleared. The tiles are cleared at edge
+``res_buf`` and the register file, START_LOST included, are cleared. The tiles are cleared at edge
 k+3 through their registered reset. Every beat of the interrupted job is lost,
 including beats transferred at edges k and k+1, and so is every result beat
 not transferred by edge k+1. The network interface starts again with a new job.
@@ -635,7 +658,7 @@ samples ``cfg_rst_n`` low. Once
 the core may have taken it, a write may or may not have taken effect, and read
 data is lost.
 The core, the register file and the job carry on, and both links are not
-affected.
+affected. In particular KIND_ERR and START_LOST keep their values.
 
 While the port is in reset ``cfg_req`` is ignored. A request sampled in the
 first ``cfg_clk`` cycle after the reset ends is served normally, and a

@@ -126,6 +126,15 @@ revision by moving a bit's connection to the other cell of its pair. Releases
 1.0 and 1.1 read 0 at address 7. The register map is given in the interface
 document, section Register port.
 
+STATUS reads BUSY in bit 0, DRAIN in bit 1 and the sticky bits KIND_ERR in
+bit 2 and START_LOST in bit 3. ``reg_port`` sets START_LOST in the ``clk``
+cycle in which it decodes a START while ``job_seq`` reports BUSY. The
+sequencer takes a START only in IDLE, and BUSY is high in every other state,
+so the bit is set exactly when a START is ignored. A write to STATUS with bit 3
+at 1 clears it, and a write with bit 3 at 0 leaves it. Like KIND_ERR, a set
+wins over a clear in the same cycle. START_LOST exists from metal revision 1
+(release 1.3, REV 32'h0000_0101). Metal revision 0 reads STATUS[3] as 0.
+
 
 Number formats and arithmetic
 =============================
@@ -771,6 +780,10 @@ cycle in which it is asserted. The tiles get the core reset as a
 registered signal from the top. Reset opens every clock gate, so a synchronous
 reset reaches registers whose functional enable is low. What each reset does at
 the ports is given in the interface document.
+
+The sticky STATUS bits KIND_ERR and START_LOST are cleared by the core reset
+with the rest of the register file. The register-port reset clears only the
+handshake and its flags, so it keeps both bits.
 
 Full scan covers both levels, with ten chains that do not mix clock domains.
 ``test_mode`` bypasses the reset synchronizers. The bypass is a kit AND cell

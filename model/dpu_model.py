@@ -367,6 +367,100 @@ def reset_reads(metal=0):
     return reads
 
 
+STATUS_BUSY = 1 << 0
+STATUS_DRAIN = 1 << 1
+STATUS_KIND_ERR = 1 << 2
+STATUS_START_LOST = 1 << 3
+
+
+class RegisterFile:
+    """Core side of the register port, one clock() call per clk cycle.
+
+    metal selects the register map: START_LOST exists from metal revision 1.
+    """
+
+    def __init__(self, metal=0):
+        self.metal = metal
+        self.core_reset()
+
+    def core_reset(self):
+        self.rows_m1 = 0
+        self.chunks_m1 = 0
+        self.passes_m1 = 0
+        self.kind_err = False
+        self.start_lost = False
+        self.jobs = 0
+        self.busy = False
+        self.draining = False
+
+    def cfg_reset(self):
+        # the handshake alone: the register file and the job carry on
+        pass
+
+    def read(self, address):
+        if address == ADDR_ROWS:
+            return self.rows_m1
+        if address == ADDR_CHUNKS:
+            return self.chunks_m1
+        if address == ADDR_PASSES:
+            return self.passes_m1
+        if address == ADDR_STATUS:
+            status = self.busy * STATUS_BUSY | (self.busy or self.draining) * STATUS_DRAIN
+            status |= self.kind_err * STATUS_KIND_ERR
+            if self.metal >= 1:
+                status |= self.start_lost * STATUS_START_LOST
+            return status
+        if address == ADDR_JOBS:
+            return self.jobs
+        return reset_reads(self.metal)[address]
+
+    def clock(self, writes=(), kind_error=False, finish=False, drained=False, job_done=False):
+        """Advance one cycle and return "started", "lost" or None for a START.
+
+        writes lists the (address, data) pairs that take effect in this cycle.
+        The port gives at most one, but the rules hold for any mix. finish
+        makes this the sequencer's last busy cycle.
+        """
+        start = any(address == ADDR_CTRL and data & 1 for address, data in writes)
+        clear = any(address == ADDR_STATUS for address, data in writes)
+        outcome = None
+
+        # fields
+        for address, data in writes:
+            if address == ADDR_ROWS:
+                self.rows_m1 = data & 0x7F
+            elif address == ADDR_CHUNKS:
+                self.chunks_m1 = data & 0xFF
+            elif address == ADDR_PASSES:
+                self.passes_m1 = data & 0xF
+
+        # sticky bits, a set wins over a clear
+        clear_kind = clear and any(address == ADDR_STATUS and data & STATUS_KIND_ERR for address, data in writes)
+        clear_lost = clear and any(address == ADDR_STATUS and data & STATUS_START_LOST for address, data in writes)
+        if kind_error:
+            self.kind_err = True
+        elif clear_kind:
+            self.kind_err = False
+        if start and self.busy:
+            self.start_lost = True
+            outcome = "lost"
+        elif clear_lost:
+            self.start_lost = False
+
+        # sequencer
+        if start and not self.busy:
+            self.busy = True
+            self.draining = True
+            outcome = "started"
+        elif finish:
+            self.busy = False
+        if drained and not self.busy:
+            self.draining = False
+        if job_done:
+            self.jobs = (self.jobs + 1) & 0xFFFF
+        return outcome
+
+
 # link formats
 
 def job_word(rows, chunks, passes):

@@ -342,10 +342,11 @@ def test_error_bound():
 
 # register port
 
-def package_revisions(path):
+def package_revisions(path, added=False):
     text = (Path(__file__).resolve().parents[2] / path).read_text()
-    found = dict(re.findall(r"localparam logic \[7:0\] (\w+) = 8'd(\d+);", text))
-    return int(found["BASE_REV"]), int(found["METAL_REV"])
+    prefix = r"^\+\s*" if added else r"^\s*"
+    found = dict(re.findall(prefix + r"localparam logic \[7:0\] (\w+) = 8'd(\d+);", text, re.M))
+    return int(found.get("BASE_REV", model.BASE_REV)), int(found["METAL_REV"])
 
 
 def test_reset_reads():
@@ -363,4 +364,95 @@ def test_rev_fields(metal, expected):
 
 def test_rev_matches_packages():
     assert package_revisions("rtl/dpu_rev_pkg.sv") == (model.BASE_REV, 0)
-    assert package_revisions("eco/rev_metal_1/dpu_rev_pkg.sv") == (model.BASE_REV, 1)
+    assert package_revisions("eco/m1/rtl.patch", added=True) == (model.BASE_REV, 1)
+
+
+# START_LOST
+
+START = (model.ADDR_CTRL, 1)
+
+
+def lost(registers):
+    return bool(registers.read(model.ADDR_STATUS) & model.STATUS_START_LOST)
+
+
+def busy_registers(metal=1):
+    registers = model.RegisterFile(metal)
+    assert registers.clock([START]) == "started"
+    return registers
+
+
+def test_start_while_busy_sets_start_lost():
+    registers = busy_registers()
+    assert not lost(registers)
+    assert registers.clock([START]) == "lost"
+    assert lost(registers)
+    assert registers.read(model.ADDR_STATUS) & model.STATUS_BUSY
+
+
+def test_start_lost_sticky_through_later_job():
+    registers = busy_registers()
+    registers.clock([START])
+    registers.clock([(model.ADDR_ROWS, 5)])
+    registers.clock(finish=True)
+    registers.clock(drained=True, job_done=True)
+    assert registers.clock([START]) == "started"
+    registers.clock(finish=True)
+    registers.clock(drained=True, job_done=True)
+    assert lost(registers)
+    assert registers.read(model.ADDR_JOBS) == 2
+
+
+def test_start_lost_write_one_clears_write_zero_keeps():
+    registers = busy_registers()
+    registers.clock([START])
+    registers.clock([(model.ADDR_STATUS, 0xFFFF_FFF7)])
+    assert lost(registers)
+    registers.clock([(model.ADDR_STATUS, model.STATUS_START_LOST)])
+    assert not lost(registers)
+    assert registers.read(model.ADDR_STATUS) & model.STATUS_BUSY
+
+
+def test_start_lost_set_wins_over_clear():
+    registers = busy_registers()
+    assert registers.clock([START, (model.ADDR_STATUS, model.STATUS_START_LOST)]) == "lost"
+    assert lost(registers)
+
+
+@pytest.mark.parametrize("offset", [-2, -1, 0, 1, 2])
+def test_start_as_busy_falls_has_one_outcome(offset):
+    # offset 0 writes the START in the last busy cycle
+    registers = busy_registers()
+    outcomes = []
+    for cycle in range(-3, 4):
+        writes = [START] if cycle == offset else []
+        outcome = registers.clock(writes, finish=cycle == 0)
+        if outcome:
+            outcomes.append(outcome)
+    assert outcomes == ["lost" if offset <= 0 else "started"]
+    assert lost(registers) == (offset <= 0)
+    assert bool(registers.read(model.ADDR_STATUS) & model.STATUS_BUSY) == (offset > 0)
+
+
+def test_core_reset_clears_start_lost():
+    registers = busy_registers()
+    registers.clock([START])
+    registers.core_reset()
+    assert registers.read(model.ADDR_STATUS) == 0
+    assert [registers.read(address) for address in range(16)] == model.reset_reads(1)
+
+
+def test_cfg_reset_keeps_start_lost():
+    registers = busy_registers()
+    registers.clock([START])
+    registers.cfg_reset()
+    assert lost(registers)
+
+
+def test_metal_zero_reads_start_lost_as_zero():
+    registers = busy_registers(metal=0)
+    assert registers.clock([START]) == "lost"
+    registers.clock([(model.ADDR_STATUS, 0)])
+    assert registers.read(model.ADDR_STATUS) == model.STATUS_BUSY | model.STATUS_DRAIN
+    assert registers.read(model.ADDR_REV) == 0x100
+    assert model.RegisterFile(1).read(model.ADDR_REV) == 0x101
