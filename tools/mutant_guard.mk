@@ -97,3 +97,77 @@ mutant-guard-103-rejects: $(GUARDS)/103/res_buf.sv $(GUARD_RTL) $(GUARD_BENCH)
 
 mutant-guards-rejects: mutant-guard-5-rejects mutant-guard-5-tile-rejects mutant-guard-25-rejects \
   mutant-guard-101-rejects mutant-guard-103-rejects
+
+# START_LOST's checks, bound into the patched reg_port, over every run of the
+# bench and the START_LOST tests alone at metal revision 1
+LOST_GUARDS := $(GUARDS)/lost
+LOST_RTL_DIR := build/eco-m1/rtl
+LOST_TESTS := $(GUARD_TESTS) start_lost busy_fall lost_core_reset lost_cfg_reset
+LOST_RTL = $(patsubst rtl/%,$(LOST_RTL_DIR)/%,$(GUARD_RTL))
+LOST_OPTIONS := +define+START_LOST +metal_rev=1
+
+.PHONY: lost-guards lost-guards-rejects lost-guard-set-rejects lost-guard-clear-rejects \
+  lost-guard-cfg-rejects lost-guard-core-rejects
+
+lost-guards: $(LOST_RTL_DIR)/patched $(GUARD_BENCH)
+	mkdir -p $(LOST_GUARDS)/rtl
+	for test in $(LOST_TESTS); do \
+	  $(call guard_sim,$(LOST_OPTIONS) $(LOST_RTL) $(GUARD_BENCH),$$test,$(LOST_GUARDS)/rtl/$$test.log) \
+	    || { tail -5 $(LOST_GUARDS)/rtl/$$test.log; exit 1; }; \
+	  grep -qx "BENCH PASS" $(LOST_GUARDS)/rtl/$$test.log || { echo "$$test: no pass line"; exit 1; }; \
+	  echo "$$test: BENCH PASS, $$(grep "^start_lost_checks:" $(LOST_GUARDS)/rtl/$$test.log)"; \
+	done
+
+# $(call lost_bites,NAME,TEST,BENCH_MESSAGE,CHECK_MESSAGE) runs TEST on the
+# copy in $(LOST_GUARDS)/NAME, once with the bench alone and once with the
+# checks, and passes only when each run fails with its own message. The bench
+# reports its errors without $$error, so its run is judged by the last line.
+define lost_bites
+	$(call guard_sim,+metal_rev=1 $(filter-out %/reg_port.sv,$(LOST_RTL)) $(LOST_GUARDS)/$(1)/reg_port.sv \
+	  $(filter-out tb/dpu_checks.sv,$(GUARD_BENCH)),$(2),$(LOST_GUARDS)/$(1)/bench.log) || true
+	test "$$(tail -1 $(LOST_GUARDS)/$(1)/bench.log)" != "BENCH PASS" \
+	  || { echo "the bench passed the broken copy in $(LOST_GUARDS)/$(1)"; exit 1; }
+	grep -m 1 "$(3)" $(LOST_GUARDS)/$(1)/bench.log
+	if $(call guard_sim,$(LOST_OPTIONS) $(filter-out %/reg_port.sv,$(LOST_RTL)) $(LOST_GUARDS)/$(1)/reg_port.sv \
+	  $(GUARD_BENCH),$(2),$(LOST_GUARDS)/$(1)/checks.log); then \
+	  echo "the checks passed the broken copy in $(LOST_GUARDS)/$(1)"; exit 1; fi
+	grep -m 1 "$(4)" $(LOST_GUARDS)/$(1)/checks.log
+endef
+
+# set by every START, taken or not
+$(LOST_GUARDS)/set/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "a START that the sequencer ignores" \
+	  --old "if (start && busy)" --new "if (start)"
+
+lost-guard-set-rejects: $(LOST_GUARDS)/set/reg_port.sv $(GUARD_BENCH)
+	$(call lost_bites,set,start_lost,START_LOST after a START while idle,both started a job and set START_LOST)
+
+# cleared by a written 0 instead of a 1
+$(LOST_GUARDS)/clear/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "a START that the sequencer ignores" \
+	  --old "wdata_held[3]" --new "!wdata_held[3]"
+
+lost-guard-clear-rejects: $(LOST_GUARDS)/clear/reg_port.sv $(GUARD_BENCH)
+	$(call lost_bites,clear,start_lost,STATUS after writing 0 to START_LOST,START_LOST changed without)
+
+# cleared by the register-port reset as well
+$(LOST_GUARDS)/cfg/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "a START that the sequencer ignores" \
+	  --old "end else if (write" --new "end else if (!cfg_rst_core_n || write"
+
+lost-guard-cfg-rejects: $(LOST_GUARDS)/cfg/reg_port.sv $(GUARD_BENCH)
+	$(call lost_bites,cfg,lost_cfg_reset,first cycle after a register-port reset,START_LOST changed without)
+
+# kept by a core reset alone; the register-port reset of power-up still clears it
+$(LOST_GUARDS)/core/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "kind_sticky <= 1'b0;" \
+	  --old "start_lost <= 1'b0;" --new "start_lost <= start_lost & cfg_rst_core_n;"
+
+lost-guard-core-rejects: $(LOST_GUARDS)/core/reg_port.sv $(GUARD_BENCH)
+	$(call lost_bites,core,lost_core_reset,first cycle after a core reset,not cleared by the core reset)
+
+lost-guards-rejects: lost-guard-set-rejects lost-guard-clear-rejects lost-guard-cfg-rejects lost-guard-core-rejects

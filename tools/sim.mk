@@ -107,7 +107,7 @@ reset-sim-rejects:
 
 # REV on the RTL, as released and with the metal revision of the ECO rehearsal
 REV_RTL := $(SIM)/rev_rtl
-REV_ECO_PKG := eco/rev_metal_1/dpu_rev_pkg.sv
+REV_ECO_PKG := build/eco-m1/rtl/dpu_rev_pkg.sv
 REV_UNSET_PKG := tests/cases/rev_unset/dpu_rev_pkg.sv
 
 # $(call rev_rtl_sim,PACKAGE,PLUSARGS,LOG) runs the bench's rev test with PACKAGE
@@ -141,5 +141,26 @@ rev-sim-rejects:
 	if $(MAKE) --no-print-directory rev-sim-top-bad > $(SIM)/rev_bad.log 2>&1; then \
 	  echo "the REV simulation passed a wrong metal revision"; exit 1; fi
 	grep -E "error: REV|REV FAIL" $(SIM)/rev_bad.log
+
+# START_LOST through the top's ports on a changed netlist, given as TOP_GATES:
+# REV, and the bit set by a START while busy, kept through later traffic and a
+# later job and by a written 0, and cleared by a written 1
+LOST_EXPECT ?= 00000101
+LOST_RELEASE_GATES ?= build/dpu_cluster/pnr/final.v
+
+.PHONY: lost-sim-top lost-sim-rejects
+
+lost-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/lost_tb.sv
+	$(call cell_models,$(SIM)/top_lost,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top_lost,lost_tb,lost_tb,$(TILE_GATES) $(TOP_GATES),,+rev=$(LOST_EXPECT))
+
+# release 1.2's routed top reads metal revision 0 and has no START_LOST, so the
+# same run has to fail on it
+lost-sim-rejects:
+	mkdir -p $(SIM)
+	if $(MAKE) --no-print-directory lost-sim-top TOP_GATES=$(LOST_RELEASE_GATES) SIM=$(SIM)/lost_release \
+	  > $(SIM)/lost_release.log 2>&1; then \
+	  echo "the START_LOST simulation passed the release netlist"; exit 1; fi
+	grep -E "error: (REV|START_LOST)|LOST FAIL" $(SIM)/lost_release.log
 
 endif
