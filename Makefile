@@ -11,6 +11,8 @@ export FLOW_GRADE := $(GRADE)
 
 TILE := build/dpu_tile$(G)
 TOP := build/dpu_cluster$(G)
+# release 1.3's top, release 1.2's routed top changed in metal (eco.mk)
+RELEASE_TOP := $(TOP)-m1
 TILE_SDC := constraints/dpu_tile$(G).func.sdc
 TOP_SDC := constraints/dpu_cluster$(G).func.sdc
 FIGURES := doc/figures/$(if $(GRADE),$(GRADE)/)
@@ -316,7 +318,8 @@ $(FIGURES)dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 
 # top back end
 
-.PHONY: top-hold top-cts top-route top-eco top-finish top-gds top-views top-clocks top-bumps signoff-top top-routed-picture
+.PHONY: top-hold top-cts top-route top-eco top-finish top-gds top-views top-clocks top-timing top-bumps signoff-top \
+  top-routed-picture release-reports
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
@@ -389,25 +392,61 @@ $(TOP_VIEWS)/dpu_cluster_ff.lib $(TOP_VIEWS)/dpu_cluster_ff.spef &: $(TOP)/pnr/7
 	mkdir -p $(@D)
 	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
 
-# each tile's clk pin and registers against the top's registers, at every
-# corner on that corner's extracted parasitics
+# Reports of a routed top, release 1.2's and release 1.3's changed one, on the
+# parasitics of sign-off's extraction, which the hand-off ships: each tile's
+# clk pin and registers against the top's registers at every corner, setup
+# and hold at every corner in the timer that sign-off runs, and the hold
+# buffers by the paths they serve with the clock arrival at the registers that
+# the ports feed, at the fast corner.
+# $(call top_reports,FOLDER)
+define top_reports
+$(1)/pnr/clocks_% $(1)/pnr/timing_% $(1)/pnr/hold_%: export FLOW_LEVEL = dpu_cluster
+$(1)/pnr/clocks_% $(1)/pnr/timing_% $(1)/pnr/hold_%: export FLOW_BUILD = $(1)/pnr
+$(1)/pnr/clocks_% $(1)/pnr/timing_% $(1)/pnr/hold_%: export FLOW_MACROS = $(1)/pnr/dpu_cluster.macros
+$(1)/pnr/clocks_% $(1)/pnr/timing_% $(1)/pnr/hold_%: export FLOW_SDC = $(TOP_SDC)
+
+$(1)/pnr/clocks_%.rpt: $(1)/pnr/7_final.odb $(1)/handoff_views/dpu_cluster.spef flow/top_clocks.tcl
+	FLOW_CORNERS=$$$$(echo $$* | tr a-z A-Z) FLOW_STAGE=7_final FLOW_SPEF=$(1)/handoff_views/dpu_cluster.spef \
+	  $$(call pnr,flow/top_clocks.tcl,$$@.log)
+	grep "^clocks" $$@.log > $$@
+	cat $$@
+
+$(1)/pnr/timing_%.rpt: $(1)/pnr/final.def $(1)/handoff_views/dpu_cluster.spef flow/timing.tcl $(TOP_SDC)
+	rm -f $$@
+	FLOW_CORNER=$$$$(echo $$* | tr a-z A-Z) FLOW_DEF=$$< FLOW_SPEF=$(1)/handoff_views/dpu_cluster.spef FLOW_TIMING=$$@.run \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.run $$@
+	grep "^timing" $$@.log
+
+$(1)/pnr/hold_ff.rpt: $(1)/pnr/7_final.odb $(1)/handoff_views/dpu_cluster.spef scripts/hold_report.tcl \
+  scripts/hold_setup.tcl
+	FLOW_CORNERS=FF FLOW_STAGE=7_final FLOW_SPEF=$(1)/handoff_views/dpu_cluster.spef \
+	  $$(call pnr,scripts/hold_report.tcl,$$@.log)
+	grep "^hold" $$@.log > $$@
+	cat $$@
+endef
+
+# a routed level's parasitics from the extraction that sign-off runs
+%/handoff_views/dpu_cluster.spef: %/pnr/final.def %/pnr/dpu_cluster.macros flow/extract.tcl
+	mkdir -p $(@D)
+	FLOW_DEF=$< FLOW_SPEF=$@ FLOW_MACROS=$*/pnr/dpu_cluster.macros \
+	  openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+
+%/handoff_views/dpu_tile.spef: %/pnr/final.def build/macros/dpu_tile.macros flow/extract.tcl
+	mkdir -p $(@D)
+	FLOW_DEF=$< FLOW_SPEF=$@ FLOW_MACROS=build/macros/dpu_tile.macros \
+	  openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+
+$(eval $(call top_reports,$(TOP)))
+$(eval $(call top_reports,$(RELEASE_TOP)))
+
 top-clocks: $(TOP)/pnr/clocks_ss.rpt $(TOP)/pnr/clocks_tt.rpt $(TOP)/pnr/clocks_ff.rpt
-
-$(TOP)/pnr/clocks_%.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_%.spef flow/top_clocks.tcl
-	FLOW_CORNERS=$$(echo $* | tr a-z A-Z) FLOW_STAGE=7_final FLOW_SPEF=$(TOP_VIEWS)/dpu_cluster_$*.spef \
-	  $(call pnr,flow/top_clocks.tcl,$@.log)
-	grep "^clocks" $@.log > $@
-	cat $@
-
-# hold buffers by the paths they serve, and the clock arrival at the registers
-# that the ports feed, at the fast corner
+top-timing: $(TOP)/pnr/timing_ss.rpt $(TOP)/pnr/timing_tt.rpt $(TOP)/pnr/timing_ff.rpt
 top-hold: $(TOP)/pnr/hold_ff.rpt
-
-$(TOP)/pnr/hold_ff.rpt: $(TOP)/pnr/7_final.odb $(TOP_VIEWS)/dpu_cluster_ff.spef scripts/hold_report.tcl scripts/hold_setup.tcl
-	FLOW_CORNERS=FF FLOW_STAGE=7_final FLOW_SPEF=$(TOP_VIEWS)/dpu_cluster_ff.spef \
-	  $(call pnr,scripts/hold_report.tcl,$@.log)
-	grep "^hold" $@.log > $@
-	cat $@
+release-reports: $(foreach corner,ss tt ff,$(RELEASE_TOP)/pnr/clocks_$(corner).rpt $(RELEASE_TOP)/pnr/timing_$(corner).rpt) \
+  $(RELEASE_TOP)/pnr/hold_ff.rpt
 
 # bump feed points for the power analysis, from the die and the M9 straps
 top-bumps: signoff/dpu_cluster.bumps.toml

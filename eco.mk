@@ -3,11 +3,12 @@
 # the nets the plan touches
 
 .PHONY: eco-plan eco-stage eco-gds check-eco-plan check-eco-rejects check-eco-compare-rejects \
-  check-eco-hold-rejects
+  check-eco-hold-rejects check-eco-slack-rejects
 
 ECO ?= eco/m1/dpu_cluster$(G).eco
 BASE ?= build/dpu_cluster$(G)
-OUT ?= build/dpu_cluster$(G)-m1
+OUT ?= $(RELEASE_TOP)
+ECO_SDC ?= $(TOP_SDC)
 ECO_MACROS := $(BASE)/pnr/dpu_cluster.macros
 ECO_LEFS = $(TILE_LEFS) $$(awk '{print $$2}' $(ECO_MACROS))
 
@@ -23,17 +24,17 @@ $(OUT)/pnr/eco.plan: $(ECO) $(BASE)/pnr/final.v scripts/eco_plan.py $(ECO_MACROS
 # is fixed special wiring, and their wiring is spliced into the edited layout.
 # A failed comparison removes the database, so that the stage runs again and
 # nothing downstream takes a layout that moved other wires.
-$(OUT)/pnr/7_final.odb $(OUT)/pnr/final.def $(OUT)/pnr/final.v &: $(OUT)/pnr/eco.plan $(BASE)/pnr/7_final.odb \
-  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/extract.tcl $(TOP_FLOW) \
-  $(TOP_SDC) scripts/hold_nets.py scripts/splice_nets.py scripts/eco_compare.py
+$(OUT)/pnr/7_final.odb $(OUT)/pnr/final.def $(OUT)/pnr/final.v $(OUT)/pnr/dpu_cluster.macros &: $(OUT)/pnr/eco.plan $(BASE)/pnr/7_final.odb \
+  $(BASE)/pnr/final.def flow/metal_eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/extract.tcl flow/timing.tcl \
+  $(TOP_FLOW) $(ECO_SDC) scripts/hold_nets.py scripts/splice_nets.py scripts/eco_compare.py
 	cp $(ECO_MACROS) $(@D)/dpu_cluster.macros
 	FLOW_LEVEL=dpu_cluster FLOW_BASE=$(BASE)/pnr FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) \
-	  FLOW_SDC=$(TOP_SDC) $(call pnr,flow/metal_eco.tcl,$(@D)/metal_eco.log)
+	  FLOW_SDC=$(ECO_SDC) $(call pnr,flow/metal_eco.tcl,$(@D)/metal_eco.log)
 	python3 scripts/hold_nets.py $(@D)/eco_edit.def --plan $< --tech-lef $(word 1,$(TILE_LEFS)) --out $(@D)/eco_held.def
 	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_MACROS=$(ECO_MACROS) FLOW_DEF=$(@D)/eco_held.def \
 	  FLOW_ROUTED=$(@D)/eco_routed.def $(call pnr,flow/eco_route.tcl,$(@D)/eco_route.log)
 	python3 scripts/splice_nets.py $(@D)/eco_edit.def $(@D)/eco_routed.def --plan $< --out $(@D)/final.def
-	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) FLOW_SDC=$(TOP_SDC) \
+	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) FLOW_SDC=$(ECO_SDC) \
 	  FLOW_CORNERS="SS FF" $(call pnr,flow/eco_check.tcl,$(@D)/eco_check.log)
 	python3 scripts/eco_compare.py $(BASE)/pnr/final.def $(@D)/final.def --plan $< \
 	  --report $(@D)/eco_compare.rpt || { rm -f $(@D)/7_final.odb; exit 1; }
@@ -134,6 +135,19 @@ $(M1_VIEWS)/dpu_cluster_ff.lib $(M1_VIEWS)/dpu_cluster_ff.spef &: $(M1_OUT)/pnr/
 	mkdir -p $(@D)
 	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
 
+# the stage refuses a result whose setup is negative in the timer that sign-off
+# runs, here release 1.3's change under a core clock 76 ps short
+ECO_SLACK_BAD := build/eco_cases/slack
+
+check-eco-slack-rejects:
+	$(if $(GRADE),$(error the case is made on release 1.2's top at 850 MHz, without GRADE))
+	rm -rf $(ECO_SLACK_BAD)
+	mkdir -p $(dir $(ECO_SLACK_BAD))
+	if $(MAKE) --no-print-directory eco-stage OUT=$(ECO_SLACK_BAD) ECO_SDC=tests/cases/eco_slack/dpu_cluster.func.sdc \
+	  > $(ECO_SLACK_BAD).log 2>&1; then echo "the ECO stage passed negative setup"; exit 1; fi
+	grep "failed: negative slack" $(ECO_SLACK_BAD)/pnr/metal_eco.rpt
+	grep "^setup -" $(ECO_SLACK_BAD)/pnr/metal_eco.rpt
+
 # the routing session's hold refuses a touched net that still has wires, and the
 # splice refuses a touched net that the router left without wires
 check-eco-hold-rejects:
@@ -152,20 +166,38 @@ check-eco-hold-rejects:
 
 # setup at SS and hold at FF on the new bit's set, clear, hold and read paths,
 # timed on sign-off's netlist and parasitics of the changed top
-M1_SIGNOFF := build/signoff_top$(G)-m1
 M1_PATH_GROUPS := set m1_set_busy,m1_set_write clear m1_clear_n held m1_start_lost read m1_status_lost
 
 .PHONY: m1-paths
 
 m1-paths: $(M1_OUT)/pnr/paths.rpt
 
-$(M1_OUT)/pnr/paths.rpt: $(M1_SIGNOFF)/report.json scripts/eco_paths.tcl
+$(M1_OUT)/pnr/paths.rpt: $(RELEASE_SIGNOFF)/report.json scripts/eco_paths.tcl
 	for corner in SS FF; do \
-	  PATHS_CORNER=$$corner PATHS_MACROS=build/macros/dpu_tile.macros PATHS_NETLIST=$(M1_SIGNOFF)/layout/final.v \
-	    PATHS_SPEF=$(M1_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=$(TOP_SDC) \
+	  PATHS_CORNER=$$corner PATHS_MACROS=build/macros/dpu_tile.macros PATHS_NETLIST=$(RELEASE_SIGNOFF)/layout/final.v \
+	    PATHS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=$(TOP_SDC) \
 	    PATHS_TILE_VIEW=$(TILE_VIEWS)/dpu_tile$$(test $$corner = SS || echo _$$corner | tr A-Z a-z).lib \
 	    PATHS_GROUPS="$(M1_PATH_GROUPS)" $(PNR) -threads $(THREADS) -exit scripts/eco_paths.tcl \
 	    > $(@D)/paths_$$corner.log 2>&1 || { grep "^paths\|Error" $(@D)/paths_$$corner.log; exit 1; }; \
 	done
 	{ echo "# make m1-paths$(if $(GRADE), GRADE=$(GRADE))"; grep -h "^paths" $(@D)/paths_SS.log $(@D)/paths_FF.log; } > $@
 	cat $@
+
+# release 1.3: the change of each grade's routed top, its views and reports,
+# and after its sign-off the new bit's paths, flat timing and the gate-level
+# runs on the changed netlist
+RELEASE_GATES := $(RELEASE_TOP)/pnr/final.v
+
+.PHONY: release-build release-paths release-flat-timing release-gate-sims
+
+release-build: m1-synth eco-stage eco-gds m1-views release-reports
+
+release-paths: m1-paths
+
+release-flat-timing:
+	$(MAKE) --no-print-directory flat-timing TOP_SIGNOFF=$(RELEASE_SIGNOFF) FLAT=build/flat_timing$(G)-m1
+
+release-gate-sims:
+	$(MAKE) --no-print-directory gate-sims TOP_GATES=$(RELEASE_GATES) SIM=build/sim$(G)-m1 REV_EXPECT=00000101
+	$(MAKE) --no-print-directory lost-sim-top lost-sim-rejects TOP_GATES=$(RELEASE_GATES) SIM=build/sim$(G)-m1 \
+	  LOST_RELEASE_GATES=$(TOP)/pnr/final.v

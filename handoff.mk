@@ -1,7 +1,11 @@
 # hand-off of both routed levels, each level in a folder of its own under
-# build/handoff with a manifest of sizes and checksums
+# build/handoff with a manifest of sizes and checksums. HANDOFF_TOP names the
+# routed top to hand off, release 1.3's changed top by default, and HANDOFF its
+# folder, so that release 1.2's top can still go out beside the same tile:
+#   make handoff HANDOFF_TOP=build/dpu_cluster HANDOFF=build/handoff-1.2
 
-HANDOFF := build/handoff$(G)
+HANDOFF ?= build/handoff$(G)
+HANDOFF_TOP ?= $(RELEASE_TOP)
 HANDOFF_CORNERS := ss tt ff
 
 .PHONY: handoff handoff-rejects
@@ -16,19 +20,43 @@ define handoff_copy
 	cp $< $@
 endef
 
-# $(call handoff_level,LEVEL,LAYOUT_MACRO_LIST,BUILD)
+# $(call handoff_level,LEVEL,HANDOFF_MACRO_LIST,BUILD,LAYOUT_MACRO_LIST)
 define handoff_level
-$(1)_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _tt.lib _ff.lib \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef))
 $(1)_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+$(1)_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+$(1)_HANDOFF_VIEWS := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $$($(1)_HANDOFF_SPEFS)
 $(1)_HANDOFF_SDC := $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc \
   $(HANDOFF)/$(1)/$(1).func.resolved.sdc
+$(1)_EXTRACTED_VIEWS := $(3)/handoff_views
 
-# routed views and netlist
-$$($(1)_HANDOFF_VIEWS): $(HANDOFF)/$(1)/%: $(3)/views/%
+# The layout's own views hold the router's extraction, and the next level's
+# synthesis and layout read them, so they stay as they are. The hand-off takes
+# its parasitics from the extraction that sign-off runs, on the final DEF (a
+# pattern rule in the Makefile), and its timing views, abstract and resolved
+# constraints from a session of each corner on those parasitics.
+$(1)_EXTRACTED_SESSION = FLOW_LEVEL=$(1) FLOW_BUILD=$(3)/pnr FLOW_VIEWS=$$($(1)_EXTRACTED_VIEWS) FLOW_MACROS=$(4) \
+  FLOW_SDC=constraints/$(1)$(G).func.sdc FLOW_SPEF=$$($(1)_EXTRACTED_VIEWS)/$(1).spef FLOW_TIMER_SETUP=tools/timer.tcl
+$(1)_EXTRACTED_INPUTS := $(3)/pnr/7_final.odb $$($(1)_EXTRACTED_VIEWS)/$(1).spef $(4) flow/handoff_views.tcl \
+  constraints/$(1)$(G).func.sdc tools/timer.tcl
+
+$$($(1)_EXTRACTED_VIEWS)/$(1)_ss.lib $$($(1)_EXTRACTED_VIEWS)/$(1).lef $$($(1)_EXTRACTED_VIEWS)/$(1).sdc &: $$($(1)_EXTRACTED_INPUTS)
+	$$($(1)_EXTRACTED_SESSION) FLOW_CORNER=SS $$(call pnr,flow/handoff_views.tcl,$$(@D)/views_ss.log)
+
+$$($(1)_EXTRACTED_VIEWS)/$(1)_tt.lib: $$($(1)_EXTRACTED_INPUTS)
+	$$($(1)_EXTRACTED_SESSION) FLOW_CORNER=TT $$(call pnr,flow/handoff_views.tcl,$$(@D)/views_tt.log)
+
+$$($(1)_EXTRACTED_VIEWS)/$(1)_ff.lib: $$($(1)_EXTRACTED_INPUTS)
+	$$($(1)_EXTRACTED_SESSION) FLOW_CORNER=FF $$(call pnr,flow/handoff_views.tcl,$$(@D)/views_ff.log)
+
+# routed layout, abstract, timing views, parasitics and netlist; one extraction
+# serves every corner, as in sign-off
+$(HANDOFF)/$(1)/$(1).gds: $(3)/views/$(1).gds
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1)_ss.lib: $(3)/views/$(1).lib
+$(HANDOFF)/$(1)/$(1).lef $$($(1)_HANDOFF_LIBS): $(HANDOFF)/$(1)/%: $$($(1)_EXTRACTED_VIEWS)/%
+	$$(handoff_copy)
+
+$$($(1)_HANDOFF_SPEFS): $$($(1)_EXTRACTED_VIEWS)/$(1).spef
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1).v: $(3)/pnr/final.v
@@ -39,7 +67,7 @@ $(HANDOFF)/$(1)/$(1).v: $(3)/pnr/final.v
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1)$(G).%.sdc
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).func.resolved.sdc: $(3)/views/$(1).sdc
+$(HANDOFF)/$(1)/$(1).func.resolved.sdc: $$($(1)_EXTRACTED_VIEWS)/$(1).sdc
 	$$(handoff_copy)
 
 # memory list, and the withdrawn-macro check on the netlist as handed off
@@ -53,11 +81,13 @@ $(HANDOFF)/$(1)/$(1).withdrawn.txt: $(HANDOFF)/$(1)/$(1).v scripts/check_withdra
 	cat $$@
 
 # spare groups of the routed level with their cells and places, and at the top
-# the places of the metal-revision tie pairs, written by the map's own check
+# the places of the metal-revision tie pairs, written by the map's own check;
+# a level changed by a metal-only ECO lists the spares in use with their nets
 $(HANDOFF)/$(1)/$(1).spares.json $(HANDOFF)/$(1)/$(1).spares.txt &: $(3)/pnr/final.def $(2) scripts/spare_map.py
 	rm -f $(HANDOFF)/$(1)/MANIFEST
 	mkdir -p $$(@D)
 	python3 scripts/spare_map.py --level $(1) --def $$< $(SPARE_LEFS) $$$$(awk '{print "--lef", $$$$2}' $(2)) \
+	  $$$$(test -f $(3)/pnr/eco.plan && echo --plan $(3)/pnr/eco.plan) \
 	  --json $(HANDOFF)/$(1)/$(1).spares.json --text $(HANDOFF)/$(1)/$(1).spares.txt
 
 # checks of the views, each log kept only when its check passes
@@ -105,13 +135,13 @@ $(HANDOFF)/$(1)/MANIFEST: $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_LIBS) $$($(1)_H
 	cat $$@
 endef
 
-$(eval $(call handoff_level,dpu_tile,$(HANDOFF)/dpu_tile/dpu_tile.macros,$(TILE)))
+$(eval $(call handoff_level,dpu_tile,$(HANDOFF)/dpu_tile/dpu_tile.macros,$(TILE),build/macros/dpu_tile.macros))
 
 # the top's layout read the memory list with the tile's abstract and slow view
 # added, and that list goes with the top
-$(eval $(call handoff_level,dpu_cluster,$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros,$(TOP)))
+$(eval $(call handoff_level,dpu_cluster,$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros,$(HANDOFF_TOP),$(HANDOFF_TOP)/pnr/dpu_cluster.macros))
 
-$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros: $(TOP)/pnr/dpu_cluster.macros
+$(HANDOFF)/dpu_cluster/dpu_cluster.layout.macros: $(HANDOFF_TOP)/pnr/dpu_cluster.macros
 	$(handoff_copy)
 
 # each check is seen to reject a small bad input of its own

@@ -1,14 +1,14 @@
 # integration notes, written from the routed layouts, views and sign-off reports
-# of both levels as they stand. Like the project checks, these targets build
-# nothing, and the clock reports come from make top-clocks, which make all and
-# make signoff do not run.
+# of the tile and the released top (release 1.3's, changed in metal) as they
+# stand. Like the project checks, these targets build nothing, and the clock
+# reports come from make release-reports.
 
 # a grade's notes lie in a folder of their own beside release 1.0's
 NOTES := doc/integration$(if $(GRADE),/$(GRADE))
 NOTES_CHECK := build/notes$(G)/check
-CLOCK_REPORTS ?= $(TOP)/pnr
+CLOCK_REPORTS ?= $(RELEASE_TOP)/pnr
 NOTES_INPUTS = --build build --tile-report $(TILE_REPORT) --top-report $(TOP_REPORT) --cells $(CELL_LIBS) \
-  $(if $(GRADE),--grade $(GRADE))
+  $(if $(GRADE),--grade $(GRADE)) --top-folder $(notdir $(RELEASE_TOP))
 
 .PHONY: integration-notes integration-notes-check integration-notes-rejects
 

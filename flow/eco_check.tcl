@@ -42,11 +42,7 @@ foreach corner [string tolower $corners] {
   read_spef -corner $corner $build/final.spef
 }
 
-# post-route checks, with the test ports free for slew and load
-set setup_corner [string tolower [lindex $corners 0]]
-set hold_corner [string tolower [lindex $corners end]]
-set setup [sta::worst_slack -max -corner $setup_corner]
-set hold [sta::worst_slack -min -corner $hold_corner]
+# slew and load with the test ports free
 set case [get_ports $case_ports]
 unset_case_analysis $case
 set slew [sta::max_slew_violation_count]
@@ -64,19 +60,45 @@ foreach line [split [read $drc_report] "\n"] {
   }
 }
 close $drc_report
+# Setup and hold are read by the timer that sign-off runs, one corner a
+# session. The router's own timer read the base top's setup 17.8 ps (850 MHz)
+# and 34.0 ps (1 GHz) below sign-off's: it times the inputs of a gate that carry
+# one signal as switching together, and an output's budget against the early
+# clock arrival at its reference register.
+set timing_script [file join [file dirname [info script]] timing.tcl]
+proc timing_session {corner} {
+  set name [string tolower $corner]
+  set ::env(FLOW_CORNER) $corner
+  set ::env(FLOW_TIMING) $::build/metal_eco_timing_$name.rpt
+  set ::env(FLOW_THROUGH) [lmap net $::touched {$net getName}]
+  exec openroad -no_splash -no_init -threads 1 -exit $::timing_script >& $::build/metal_eco_timing_$name.log
+  set stream [open $::build/metal_eco_timing_$name.log]
+  set text [read $stream]
+  close $stream
+  set found {}
+  foreach {line check through slack} [regexp -all -inline -line "^timing $corner (setup|hold)(?: through (\\S+))?: (?:worst )?(\[-+0-9.\]+|none)" $text] {
+    dict set found $check $through $slack
+  }
+  if {![dict exists $found setup ""] || ![dict exists $found hold ""]} {
+    refuse "no slack in $::build/metal_eco_timing_$name.log"
+  }
+  return $found
+}
+set setup_corner [lindex $corners 0]
+set hold_corner [lindex $corners end]
+set setup_found [timing_session $setup_corner]
+set hold_found [expr {$hold_corner eq $setup_corner ? $setup_found : [timing_session $hold_corner]}]
+set setup [dict get $setup_found setup ""]
+set hold [dict get $hold_found hold ""]
 note [format "setup %.1f ps at %s, hold %.1f ps at %s" $setup $setup_corner $hold $hold_corner]
 note "max slew violations $slew, max capacitance violations $load, antenna violations $antennas, router violations $drc"
-report_checks -path_delay max -corner $setup_corner -format full_clock_expanded -digits 1 > $build/metal_eco_timing.rpt
-report_checks -path_delay min -corner $hold_corner -format full_clock_expanded -digits 1 >> $build/metal_eco_timing.rpt
 
 # paths through the touched nets
 foreach net $touched {
   set slacks {}
-  foreach {delay corner} [list max $setup_corner min $hold_corner] {
-    set path [find_timing_paths -through [get_nets [$net getName]] -path_delay $delay -corner $corner]
-    lappend slacks [expr {[llength $path] ? [format "%.1f ps" [get_property [lindex $path 0] slack]] : "none"}]
-    report_checks -through [get_nets [$net getName]] -path_delay $delay -corner $corner -digits 1 \
-      >> $build/metal_eco_timing.rpt
+  foreach {found check} [list $setup_found setup $hold_found hold] {
+    set slack [dict get $found $check [$net getName]]
+    lappend slacks [expr {$slack eq "none" ? "none" : [format "%.1f ps" $slack]}]
   }
   note "[$net getName]: setup [lindex $slacks 0] at $setup_corner, hold [lindex $slacks 1] at $hold_corner"
 }

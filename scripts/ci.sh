@@ -64,6 +64,10 @@ step mutant_survivors make mutant-checks mutant-rejects
 # REV on the RTL at metal revision 0 and 1, and its check on two bad packages
 step rev_rtl make rev-rtl rev-rtl-rejects
 
+# START_LOST on the patched RTL with its checker, and four broken copies that
+# the bench and the checker each fail
+step start_lost make lost-guards lost-guards-rejects
+
 # the tile's gate-level scan shift and reset simulations
 step tile_scan_and_reset make scan-sim-tile reset-sim-tile scan-sim-rejects
 

@@ -5,6 +5,11 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 set started [clock seconds]
 
+# the timer's own settings, kept with the tools
+if {[info exists ::env(FLAT_TIMER_SETUP)]} {
+  source $::env(FLAT_TIMER_SETUP)
+}
+
 # cells and memories at this corner alone
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -23,7 +28,6 @@ close $macro_list
 if {$mode eq "tile"} {
   read_verilog $::env(FLAT_TILE_NETLIST)
   link_design dpu_tile
-  read_spef $::env(FLAT_TILE_SPEF)
   set sdc $::env(FLAT_TILE_SDC)
 } else {
   if {$mode eq "top"} {
@@ -33,18 +37,28 @@ if {$mode eq "tile"} {
   }
   read_verilog $::env(FLAT_TOP_NETLIST)
   link_design -hier dpu_cluster
+  set sdc $::env(FLAT_SDC)
+}
+
+proc read_parasitics {} {
+  if {$::mode eq "tile"} {
+    read_spef $::env(FLAT_TILE_SPEF)
+    return
+  }
   read_spef $::env(FLAT_TOP_SPEF)
-  if {$mode eq "flat"} {
+  if {$::mode eq "flat"} {
     dict for {tile spef} $::env(FLAT_TILE_SPEFS) {
       read_spef -path $tile $spef
     }
   }
-  set sdc $::env(FLAT_SDC)
 }
 
+# parasitics before and after the constraints, as in sign-off
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+read_parasitics
 report_parasitic_annotation
 
 # registers and boundary pins of each tile copy, and the top's registers

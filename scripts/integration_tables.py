@@ -754,6 +754,13 @@ def scan_table(top_netlist, tile_netlist, top_name, tile_name, libraries, macro_
 # a grade's builds and sign-off configurations carry its suffix (dpu_tile-1g),
 # and its substitutions its name, so that both sets of notes fit one document
 SUFFIX = ""
+# a level's build folder and configuration name where they are not the
+# level's name with the grade's suffix, such as a top changed in metal
+FOLDERS = {}
+
+
+def level_folder(level):
+    return FOLDERS.get(level, level + SUFFIX)
 
 
 def substitution(name):
@@ -761,7 +768,7 @@ def substitution(name):
 
 
 def view_paths(build, level):
-    folder = Path(build) / (level + SUFFIX) / "views"
+    folder = Path(build) / level_folder(level) / "views"
     return {"SS": folder / f"{level}.lib", "TT": folder / f"{level}_tt.lib", "FF": folder / f"{level}_ff.lib"}
 
 
@@ -769,7 +776,7 @@ def views_tables(build, levels, signoff_folder):
     corner_rows = []
     mode_rows = []
     for level in levels:
-        folder = Path(build) / (level + SUFFIX) / "views"
+        folder = Path(build) / level_folder(level) / "views"
         for corner, path in view_paths(build, level).items():
             name, volts, celsius = conditions(path)
             if not name.lower().endswith(corner.lower()):
@@ -780,11 +787,11 @@ def views_tables(build, levels, signoff_folder):
             corner_rows.append([code(level), corner, f"{fixed(volts, 2)} V, {fixed(celsius, 0)} C",
                                 code(path.relative_to(build).as_posix()), code(spef.relative_to(build).as_posix())])
 
-        configuration = tomllib.loads(read_text(Path(signoff_folder) / f"{level}{SUFFIX}.toml",
+        configuration = tomllib.loads(read_text(Path(signoff_folder) / f"{level_folder(level)}.toml",
                                                 "sign-off configuration"))
         modes = configuration.get("mode", [])
         if not modes:
-            raise NotesError(f"{signoff_folder}/{level}{SUFFIX}.toml names no mode")
+            raise NotesError(f"{signoff_folder}/{level_folder(level)}.toml names no mode")
 
         # the views were written from one mode's constraints less the driving
         # cell, so that mode is the one whose remaining lines match
@@ -886,17 +893,20 @@ def main():
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--cells", nargs="+", required=True, help="standard-cell Liberty of the slow corner")
     parser.add_argument("--grade", default="", help="a speed grade's name, such as 1g")
+    parser.add_argument("--top-folder", help="the top's build folder and configuration name, if not the level's")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     global SUFFIX
     SUFFIX = f"-{options.grade}" if options.grade else ""
+    if options.top_folder:
+        FOLDERS[options.top] = options.top_folder
     try:
         build = Path(options.build)
         if not build.is_dir():
             raise NotesError(f"no build folder at {build}")
-        top = Layout(build / (options.top + SUFFIX) / "pnr" / "final.def")
-        tile = Layout(build / (options.tile + SUFFIX) / "pnr" / "final.def")
+        top = Layout(build / level_folder(options.top) / "pnr" / "final.def")
+        tile = Layout(build / level_folder(options.tile) / "pnr" / "final.def")
         for layout, name in ((top, options.top), (tile, options.tile)):
             if layout.design != name:
                 raise NotesError(f"{layout.path} holds {layout.design}, not {name}")
@@ -909,7 +919,7 @@ def main():
         macro_lists = [build / "macros" / f"{name}.macros" for name in (options.tile, options.top)]
         lefs = sorted({line.split()[1] for path in macro_lists for line in read_text(path, "macro list").splitlines()
                        if line.strip()})
-        netlists = [build / (name + SUFFIX) / "pnr" / "final.v" for name in (options.top, options.tile)]
+        netlists = [build / level_folder(name) / "pnr" / "final.v" for name in (options.top, options.tile)]
 
         files = {
             "outline.rst": outline_tables(levels),
