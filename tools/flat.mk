@@ -1,5 +1,9 @@
 # flat timing across the hierarchy in laypnr, included at the end of the root
-# Makefile; every corner and level runs in a session of its own
+# Makefile; every corner and level runs in a session of its own. timer.tcl
+# turns off laypnr's joint switching of a gate's inputs that carry one signal,
+# which sign-off's timer does not count and which read the 850 MHz top's setup
+# 17.8 ps low. laypnr still times an output's budget against the early clock
+# arrival at its reference register, about 40 ps below sign-off's reading.
 
 FLAT := build/flat_timing$(G)
 FLAT_CORNERS ?= SS TT FF
@@ -8,12 +12,13 @@ TOP_SIGNOFF ?= build/signoff_top$(G)
 TILE_COPIES := u_tile0 u_tile1 u_tile2 u_tile3
 
 # each level's sign-off run where it wrote its layout and parasitics, else the
-# level's own routed netlist and extraction
+# level's own routed netlist and the hand-off's parasitics, which come from the
+# extraction that sign-off runs
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 FLAT_TOP_NETLIST := $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.v) $(TOP)/pnr/final.v)
 FLAT_TILE_NETLIST := $(firstword $(wildcard $(TILE_SIGNOFF)/layout/final.v) $(TILE_VIEWS)/dpu_tile.v)
-flat_top_spef = $(firstword $(wildcard $(TOP_SIGNOFF)/parasitics/$(1).spef) $(TOP_VIEWS)/dpu_cluster_$(call lower,$(1)).spef)
-flat_tile_spef = $(firstword $(wildcard $(TILE_SIGNOFF)/parasitics/$(1).spef) $(TILE_VIEWS)/dpu_tile_$(call lower,$(1)).spef)
+flat_top_spef = $(firstword $(wildcard $(TOP_SIGNOFF)/parasitics/$(1).spef) $(TOP)/handoff_views/dpu_cluster.spef)
+flat_tile_spef = $(firstword $(wildcard $(TILE_SIGNOFF)/parasitics/$(1).spef) $(TILE)/handoff_views/dpu_tile.spef)
 flat_tile_view = $(TILE_VIEWS)/dpu_tile$(if $(filter SS,$(1)),,_$(call lower,$(1))).lib
 flat_tile_spefs = $(foreach tile,$(TILE_COPIES),$(tile) $(call flat_tile_spef,$(1)))
 
@@ -23,7 +28,7 @@ define flat_session
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_MACROS=build/macros/dpu_tile.macros \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SDC=$(TOP_SDC) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) FLAT_TILE_SDC=$(TILE_SDC) \
-	FLAT_TILE_SPEFS="$(4)" FLAT_TILE_VIEW=$(call flat_tile_view,$(2)) \
+	FLAT_TILE_SPEFS="$(4)" FLAT_TILE_VIEW=$(call flat_tile_view,$(2)) FLAT_TIMER_SETUP=tools/timer.tcl \
 	FLAT_TOP_RESULT=$(TOP_SIGNOFF)/report.json FLAT_TILE_RESULT=$(TILE_SIGNOFF)/report.json \
 	$(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
 	status=$$?; grep -E "^($(1) |Error)" $(3)/$(1)_$(2).log; exit $$status
@@ -38,7 +43,7 @@ flat-timing:
 	@echo "tile: $(FLAT_TILE_NETLIST) $(call flat_tile_spef,SS)"
 	$(MAKE) --no-print-directory -k $(FLAT_SESSIONS)
 
-$(FLAT_SESSIONS): flat-%:
+$(FLAT_SESSIONS): flat-%: $(call flat_top_spef,SS) $(call flat_tile_spef,SS)
 	mkdir -p $(FLAT)
 	$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT),$(call flat_tile_spefs,$(word 2,$(subst -, ,$*))))
 
