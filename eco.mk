@@ -201,3 +201,17 @@ release-gate-sims:
 	$(MAKE) --no-print-directory gate-sims TOP_GATES=$(RELEASE_GATES) SIM=build/sim$(G)-m1 REV_EXPECT=00000101
 	$(MAKE) --no-print-directory lost-sim-top lost-sim-rejects TOP_GATES=$(RELEASE_GATES) SIM=build/sim$(G)-m1 \
 	  LOST_RELEASE_GATES=$(TOP)/pnr/final.v
+
+# the change's nets highlighted over the register port's corner of the top
+ECO_PICTURE_AREA := $(if $(GRADE),0 30 100 75,0 30 130 75)
+
+.PHONY: release-picture
+
+release-picture: $(FIGURES)dpu_cluster_m1_eco.png
+
+$(FIGURES)dpu_cluster_m1_eco.png: $(RELEASE_TOP)/pnr/final.def $(RELEASE_TOP)/pnr/eco.plan scripts/picture.tcl
+	mkdir -p $(@D)
+	FLOW_MACROS=$(RELEASE_TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=eco \
+	  FLOW_NETS="$$(sed -n 's/^touch {\(m1_[a-z0-9_]*\)}$$/\1/p' $(RELEASE_TOP)/pnr/eco.plan)" FLOW_AREA="$(ECO_PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(RELEASE_TOP)/pnr/picture.log 2>&1 \
+	  || { tail -20 $(RELEASE_TOP)/pnr/picture.log; exit 1; }

@@ -1,28 +1,28 @@
 {
   "top": "dpu_cluster",
   "files": [
-    "build/eco-m1/rtl/dpu_pkg.sv",
+    "rtl/dpu_pkg.sv",
     "build/eco-m1/rtl/dpu_rev_pkg.sv",
-    "build/eco-m1/rtl/clock_gate.sv",
-    "build/eco-m1/rtl/sync_2ff.sv",
-    "build/eco-m1/rtl/reset_sync.sv",
-    "build/eco-m1/rtl/sram_sp_256x64.sv",
-    "build/eco-m1/rtl/sram_2p_64x64.sv",
-    "build/eco-m1/rtl/wt_store.sv",
-    "build/eco-m1/rtl/mul.sv",
-    "build/eco-m1/rtl/align_csa.sv",
-    "build/eco-m1/rtl/acc_loop.sv",
-    "build/eco-m1/rtl/acc_store.sv",
-    "build/eco-m1/rtl/dpu_tile.sv",
-    "build/eco-m1/rtl/op_rx.sv",
-    "build/eco-m1/rtl/act_buf.sv",
-    "build/eco-m1/rtl/job_seq.sv",
-    "build/eco-m1/rtl/bcast.sv",
-    "build/eco-m1/rtl/drain_norm.sv",
-    "build/eco-m1/rtl/res_buf.sv",
-    "build/eco-m1/rtl/metal_rev.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_2p_64x64.sv",
+    "rtl/wt_store.sv",
+    "rtl/mul.sv",
+    "rtl/align_csa.sv",
+    "rtl/acc_loop.sv",
+    "rtl/acc_store.sv",
+    "rtl/dpu_tile.sv",
+    "rtl/op_rx.sv",
+    "rtl/act_buf.sv",
+    "rtl/job_seq.sv",
+    "rtl/bcast.sv",
+    "rtl/drain_norm.sv",
+    "rtl/res_buf.sv",
+    "rtl/metal_rev.sv",
     "build/eco-m1/rtl/reg_port.sv",
-    "build/eco-m1/rtl/dpu_cluster.sv"
+    "rtl/dpu_cluster.sv"
   ],
   "inc": [],
   "clocks": [

@@ -333,6 +333,92 @@ describe the fixed design. Bench runs are named as selected with
      - Open. Release 1.2 keeps the link budget. The stage's corrected hold
        reading removes the extra margin that added buffers at 1 GHz.
      - ``make top-hold``, runs/011
+   * - R34
+     - medium
+     - The hand-off's parasitics, the top's clock and hold reports and the
+       fallback of flat timing used the router's extraction, not the one that
+       sign-off runs.
+     - The hand-off extracts each level's final layout with the open tool and
+       rules that sign-off runs, and writes its timing views, abstract and
+       resolved constraints on that extraction. The clock, hold and timing
+       reports of release 1.2's and 1.3's top read it too. The layout's own
+       views, which the next level's synthesis and layout read, stay as they
+       were until the next base.
+     - ``make handoff``, ``make release-reports``, runs/012
+   * - R35
+     - medium
+     - The flow's top-level sessions read setup 17.8 ps (850 MHz) and 34.0 ps
+       (1 GHz) below sign-off, and the metal-only stage's slack check rested on
+       that timer.
+     - The router's timer switches a gate's inputs that carry one signal
+       together, and budgets an output port against the early clock arrival
+       at its reference register. The stage, the timing reports and the
+       hand-off read slack in the open timer that sign-off runs, which equals
+       sign-off on the 20 worst endpoints of both grades. Flat timing turns the
+       joint switching off and still reads outputs about 40 ps low. The layout
+       stages keep their timer until the next base.
+     - ``make top-timing``, ``make check-eco-slack-rejects``, runs/012
+   * - R36
+     - medium
+     - The tile carries 2,037 hold buffers at 850 MHz and 2,190 at 1 GHz,
+       about 11% of its cells, with no count by cause.
+     - Counted by the paths they serve. 1,210 and 1,018 of them sit on the
+       write data of the weight and accumulator memories, whose placeholder
+       views ask 50 ps of hold at every input. Open: the recovery is a later
+       job.
+     - ``make tile-hold``, ``make check-hold-count-rejects``
+   * - R37
+     - medium
+     - The spare plan had not been tried on a functional change. A spare
+       flip-flop has no reset and gives only QN, and the kit has no MUX2.
+     - Release 1.3's sticky bit took 14 spares: a flip-flop, four NAND2, four
+       NOR2, two AOI22, an XOR2 and two inverters, so no single group held it.
+       At 850 MHz the read multiplexer of the register port sits 90 um from
+       its read register, and the read term's new wire is 108 um long. The
+       next base should place a richer group (more NAND2, NOR2 and AOI22 or
+       AO22 cells) at the register port's read multiplexer and one at its
+       read register.
+     - ``eco/m1``, ``make m1-paths``, runs/012
+   * - R38
+     - high
+     - In a metal-only change the detailed router ripped up and rerouted
+       untouched nets beside the new connections to clear its own
+       violations, and the stage then refused the result.
+     - The touched nets are routed in a session of their own, where every
+       other net is fixed special wiring, and their wiring is spliced back.
+       Release 1.3 changed no untouched net in either grade.
+     - ``make check-eco-hold-rejects``, ``eco_compare.rpt``, sign-off
+       ``frozen`` and ``goals``
+   * - R39
+     - low
+     - Held wires carry the base's shapes but not the clock nets' non-default
+       rule, so a new wire may come closer to a clock wire than that rule
+       asks, though no closer than the technology allows.
+     - Open. Sign-off's routing check holds the technology's rules.
+     - sign-off ``routing``
+   * - R40
+     - medium
+     - A START in the cycle in which BUSY falls had a free order, and a START
+       while busy was lost without a trace.
+     - START_LOST records an ignored START. The START either starts a job or
+       sets the bit, and a checker bound into the patched ``reg_port`` asserts
+       that at every START of every run.
+     - ``make lost-guards``, ``make lost-guards-rejects``, the model tests
+   * - R41
+     - low
+     - A set and a clear of START_LOST in the same cycle cannot be driven
+       through the register port, which serves one access at a time.
+     - The checker asserts the rule in every cycle, and the model test of the
+       rule is the one seen to fail on a clear that wins. The bench cannot
+       reach the case.
+     - the model tests
+   * - R42
+     - low
+     - In the bench BUSY falls 1,034 or 1,035 ``clk`` cycles after a fixed
+       release, so a START cannot be aimed at the cycle of the fall.
+     - Open, cause not found. The sweep of the bench tolerates one cycle, and
+       the assertion at every START checks the rule.
+     - the ``busy_fall`` test
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -342,7 +428,8 @@ second pass and changed the reset synchronizer. R17 to R26 come from a review
 of the rearranged tile floorplan on a trial route, made before the build of
 both levels. R27 comes from the drop maps of release 1.0 at the 1 GHz grade's
 macro power. R28 to R33 come from a reading of release 1.1 ahead of release
-1.2.
+1.2. R34 to R37 come from a reading of release 1.2 ahead of release 1.3, and
+R38 to R42 from the work on release 1.3.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

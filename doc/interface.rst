@@ -671,7 +671,8 @@ Integration notes
 
 The chip places ``dpu_cluster`` as a hard block, 1,024 times. Every figure in
 the tables of this chapter is written from the routed layouts, views and
-sign-off reports of both levels by ``make integration-notes``, and
+sign-off reports of the tile and of release 1.3's top, release 1.2's routed top
+changed in metal, by ``make integration-notes``, and
 ``make integration-notes-check`` fails when the committed tables no longer
 match the build. Paths in the tables are relative to the build folder, and
 those of the macros to the kit.
@@ -798,7 +799,11 @@ Timing views
 ------------
 
 Each level has a Liberty view and parasitics at each corner, written from its
-routed layout with the functional mode's constraints. The scan shift mode has
+routed layout with the functional mode's constraints. The tables list the
+layout's own views, which the top's synthesis and layout read and which hold
+the router's extraction. The hand-off's parasitics, timing views, abstract and
+resolved constraints are written again from the extraction that sign-off runs,
+with that extraction's parasitics read before and after the constraints. The scan shift mode has
 no view, and is timed on the netlist with the parasitics and its own
 constraints. The constraints of both modes take the mean clock arrival from a
 helper of the sign-off command. The resolved constraints of the functional
@@ -826,7 +831,10 @@ Hand-off
 ``make handoff`` copies the routed results of each level into
 ``build/handoff/dpu_tile`` and ``build/handoff/dpu_cluster`` and writes a
 ``MANIFEST`` in each folder with the size in bytes and the SHA-256 of every
-file. It reads the layouts as a full build left them. The manifest is written
+file. It reads the layouts as a full build left them. The top is release 1.3's,
+release 1.2's routed top changed in metal (``build/dpu_cluster-m1``), and
+``make handoff HANDOFF_TOP=build/dpu_cluster HANDOFF=FOLDER`` hands off release
+1.2's top instead. The manifest is written
 only after every check below has passed, and each copy or check deletes it
 first, so a folder without one is incomplete.
 
@@ -843,9 +851,11 @@ first, so a folder without one is incomplete.
    * - ``LEVEL.v``
      - routed netlist
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing views, each corner written in a session of its own
+     - timing views, each corner written in a session of its own on the
+       parasitics of sign-off's extraction
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - parasitics, extracted with the same rules at every corner
+     - parasitics from the extraction that sign-off runs, one extraction for
+       every corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the functional and the scan shift mode
    * - ``LEVEL.func.resolved.sdc``
@@ -860,7 +870,8 @@ first, so a folder without one is incomplete.
      - result of the withdrawn-macro check on ``LEVEL.v``
    * - ``LEVEL.spares.txt``, ``LEVEL.spares.json``
      - spare map of the routed level: every group with its cells, masters and
-       places, and at the top the places of the metal revision tie pairs
+       places, at the top the places of the metal revision tie pairs, and the
+       spares that release 1.3's change uses with their nets
    * - ``notes/``
      - the integration notes of this chapter, as generated from the build
 
@@ -907,6 +918,18 @@ register port, and clocking are those given above, at a core period of
        tile
      - any warning or error while the file is read, such as an object not
        found
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top in metal and vias only, on release 1.2's base
+layers. The register map gains START_LOST at STATUS[3], and REV reads
+32'h0000_0101. The outline, pins, pin order, macros, cells, fill, grid and
+clock tree are release 1.2's, and so are the tile and its views. No net that
+the change touched (29 at 850 MHz, 30 at 1 GHz) lies on a path to or from a
+port, so the top's timing arcs are release 1.2's. The hand-off's timing views and
+parasitics of both levels now come from sign-off's extraction, so they differ
+from release 1.2's hand-off, whose views held the router's extraction.
 
 1 GHz grade
 -----------

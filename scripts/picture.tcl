@@ -13,10 +13,22 @@ read_def $::env(FLOW_DEF)
 
 # A placed picture shows the cells under the top straps, with the rails and
 # the M8 and M9 mesh hidden. A routed one shows the signal wires, with the
-# supply nets and the fill hidden.
+# supply nets and the fill hidden. An ECO picture zooms to an area and
+# highlights the nets that a metal-only change touched.
 proc draw {image view} {
   gui::fit
-  if {$view eq "placed"} {
+  if {$view eq "eco"} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    foreach net $::env(FLOW_NETS) {
+      select -type Net -name $net -highlight 0
+    }
+    save_image -area $::env(FLOW_AREA) -resolution 0.04 $image
+    return
+  } elseif {$view eq "placed"} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Layers/$::env(FLOW_STRAPS)" visible true
   } else {
