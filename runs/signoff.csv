@@ -27,20 +27,34 @@ dpu_cluster-1g,setup_slack_ns,0.065384
 dpu_cluster-1g,synth_cells,10574
 dpu_cluster-1g,timed_endpoints,18036
 dpu_cluster-1g,wire_length_um,261922
-dpu_cluster-eco,bench_pass_cycles,32813
-dpu_cluster-eco,cell_area_um2,2554.26
-dpu_cluster-eco,core_area_um2,26675.2
-dpu_cluster-eco,die_area_um2,93014.5
-dpu_cluster-eco,excepted_endpoints,686
-dpu_cluster-eco,exceptions,16
-dpu_cluster-eco,hold_slack_ns,0.009654
-dpu_cluster-eco,max_delays_ns,1.176
-dpu_cluster-eco,period_ns,1.176
-dpu_cluster-eco,power_mw,203.379
-dpu_cluster-eco,setup_slack_ns,0.053307
-dpu_cluster-eco,synth_cells,10289
-dpu_cluster-eco,timed_endpoints,18036
-dpu_cluster-eco,wire_length_um,264918
+dpu_cluster-1g-m1,bench_pass_cycles,32812
+dpu_cluster-1g-m1,cell_area_um2,2550.95
+dpu_cluster-1g-m1,core_area_um2,26675.2
+dpu_cluster-1g-m1,die_area_um2,93014.5
+dpu_cluster-1g-m1,excepted_endpoints,690
+dpu_cluster-1g-m1,exceptions,16
+dpu_cluster-1g-m1,hold_slack_ns,0.010222
+dpu_cluster-1g-m1,max_delays_ns,1
+dpu_cluster-1g-m1,period_ns,1
+dpu_cluster-1g-m1,power_mw,212.589
+dpu_cluster-1g-m1,setup_slack_ns,0.065494
+dpu_cluster-1g-m1,synth_cells,10218
+dpu_cluster-1g-m1,timed_endpoints,18038
+dpu_cluster-1g-m1,wire_length_um,262221
+dpu_cluster-m1,bench_pass_cycles,32813
+dpu_cluster-m1,cell_area_um2,2554.26
+dpu_cluster-m1,core_area_um2,26675.2
+dpu_cluster-m1,die_area_um2,93014.5
+dpu_cluster-m1,excepted_endpoints,690
+dpu_cluster-m1,exceptions,16
+dpu_cluster-m1,hold_slack_ns,0.009937
+dpu_cluster-m1,max_delays_ns,1.176
+dpu_cluster-m1,period_ns,1.176
+dpu_cluster-m1,power_mw,203.379
+dpu_cluster-m1,setup_slack_ns,0.048776
+dpu_cluster-m1,synth_cells,10518
+dpu_cluster-m1,timed_endpoints,18038
+dpu_cluster-m1,wire_length_um,265268
 dpu_tile,bench_pass_cycles,32813
 dpu_tile,cell_area_um2,2676.73
 dpu_tile,core_area_um2,13025.4
