@@ -2,6 +2,68 @@
 Release notes
 =====================
 
+Release 1.3
+===========
+
+Release 1.3 changes release 1.2's routed cluster in metal and vias only, in
+both grades. It adds the sticky status bit START_LOST and sets metal revision
+1. The tiles, the outline, the pins, the cells and the base layers are release
+1.2's. Release 1.3 is commit ``@@COMMIT@@``. Plain ``make`` still builds release
+1.2's layouts, and ``make signoff`` builds and signs off release 1.3 on top of
+them.
+
+Contents
+--------
+
+``make handoff`` and ``make handoff GRADE=1g`` hand off the tile and the changed
+top of each grade, with the files and checks of release 1.2. The changed top
+carries its GDS, netlist, parasitics, constraints, abstract and timing views.
+The parasitics of both levels now come from the extraction that sign-off runs,
+and the timing views, abstract and resolved constraints are written on them.
+The top's spare map lists the spares that the change uses, with their nets.
+
+Changes from release 1.2
+------------------------
+
+- STATUS[3] START_LOST is set in the ``clk`` cycle in which a START is written
+  while BUSY is 1, which is exactly when the START is ignored. It is sticky,
+  cleared by writing 1 to it, cleared by the core reset and kept by a
+  register-port reset alone. A set wins over a clear in the same cycle.
+- A START in the ``clk`` cycle in which BUSY falls now has exactly one outcome:
+  it starts a job or it sets START_LOST.
+- REV reads 32'h0000_0101. Metal revision 0 (release 1.2) reads STATUS[3] as
+  0, so software tells the two apart from REV.
+- The metal-only stage routes the touched nets with every other net held, and
+  reads slack in the timer that sign-off runs.
+- The top's clock, hold and timing reports and flat timing read the parasitics
+  of sign-off's extraction.
+
+What was run
+------------
+
+From a clean checkout, ``make signoff`` and ``make signoff GRADE=1g`` build
+release 1.2's levels and release 1.3's change, sign off the tile and the
+changed top with the release bars, run the project's checks on the changed
+top, write the hand-off, time the new bit's paths and the changed top flat at
+SS, TT and FF, and run the gate-level simulations of the changed netlist. The
+release run and its figures are in the run records (runs/012).
+
+What was not run
+----------------
+
+- No tile ECO was tried. The tile and its views are release 1.2's.
+- The layout stages of release 1.2 keep the router's timer and extraction.
+  Moving them to sign-off's would change the base layouts, so it waits for the
+  next base (R35 of the design review).
+- Held wires in the metal-only stage keep the base's shapes but not the clock
+  nets' non-default spacing (R39).
+- A set and a clear of START_LOST in the same cycle cannot be driven through
+  the register port. The rule is asserted every cycle and tested in the model
+  only (R41).
+- Everything listed for releases 1.2, 1.1 and 1.0 below still applies, except
+  that the hand-off's parasitics and flat timing no longer use the router's
+  extraction.
+
 Release 1.2
 ===========
 
