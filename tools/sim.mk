@@ -105,7 +105,7 @@ reset-sim-rejects:
 	  echo "the reset simulation passed a control register without reset"; exit 1; fi
 	grep -E "netlist_fault|RESET FAIL" $(SIM)/reset_bad.log
 
-# REV on the RTL, as released and with the metal revision of the ECO rehearsal
+# REV on the RTL, as released and with release 1.3's patched metal revision
 REV_RTL := $(SIM)/rev_rtl
 REV_ECO_PKG := build/eco-m1/rtl/dpu_rev_pkg.sv
 REV_UNSET_PKG := tests/cases/rev_unset/dpu_rev_pkg.sv
