@@ -75,6 +75,22 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
 011 top      metal-only     +53.3    0        +9.7     n/a       0      2,554
     (ECO)    ECO, sign-off
              PASS
+012 dpu_tile GDS, release   +46.2    0        +10.1    0         0      2,677
+    (1.3)    sign-off PASS
+012 top      metal-only     +48.8    0        +9.9     n/a       0      2,554
+    (1.3)    ECO, release
+             sign-off PASS
+012 cluster  flat timing,   +46.0    0        +10.0    n/a       n/a    n/a
+    (1.3)    PASS
+012 dpu_tile GDS, release   +37.9    0        +9.7     0         0      2,802
+    (1.3,    sign-off PASS
+    1 GHz)
+012 top      metal-only     +65.5    0        +10.2    n/a       0      2,551
+    (1.3,    ECO, release
+    1 GHz)   sign-off PASS
+012 cluster  flat timing,   +37.9    0        +10.1    n/a       n/a    n/a
+    (1.3,    PASS
+    1 GHz)
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
