@@ -49,10 +49,10 @@ The descriptions
 
 The routed netlists hold no ``start`` net: synthesis folded the START decode
 into the sequencer's IDLE decode. The descriptions therefore rebuild ``start
-&& busy`` from the address, data and state registers' nets, which were found
-by simulating every net of the routed netlist over random register values and
-matching the bit patterns of the wanted functions, and which sign-off's
-``equiv`` then proved. The next state is ``!core_reset && (set || (bit &&
+&& busy`` from the address, data and state registers' nets. Those nets were
+found by a scratch script, not kept in the project, that simulated every net
+of the routed netlist over 8,192 random register values and matched the bit
+patterns of the wanted functions. Sign-off's ``equiv`` then proved the result. The next state is ``!core_reset && (set || (bit &&
 !clear))``. The spare flip-flop gives only QN, so it holds the next state and
 an inverter gives the bit. The read value of bit 3 is 0 at STATUS in release
 1.2, so the new term joins it through an XOR ahead of ``read_hold[3]``'s enable
@@ -83,8 +83,8 @@ Spare                   Net driven       Role
 At 1 GHz the same functions take groups 14 (70.9, 48.1 um) and 7 (72.6,
 67.2 um), beside that grade's read multiplexer, and the read term takes
 ``spare_g17_nor2_0``: the output of ``spare_g07_nor2_1`` had no access point
-among the held wires, and a NAND2 and inverter of group 7 in its place left
-spacing faults among the new wires. The flip-flop is ``spare_g14_dff_0`` on
+among the held wires, and a NAND2 of group 7 with an inverter, tried in its
+place, left spacing faults among the new wires at that NAND2. The flip-flop is ``spare_g14_dff_0`` on
 ``clk`` leaf 52. The net names of each role are those above with the prefix
 ``m1_``.
 
@@ -293,6 +293,15 @@ held and cleared, and ``lost-sim-rejects`` saw the same run fail on release
 refuse the change under a core clock 76 ps short (``setup -27.2 ps at SS``),
 and ``make mutant-checks mutant-rejects lost-guards lost-guards-rejects``
 passed.
+
+CI (``.ci/run`` with an empty ``HOME``) passed 23 of 23 steps in a fresh clone
+of ``b3ea02b``, in 1,206 s from start to end including the package
+installation, on the machine with nothing else running. That is 154 s more
+than release 1.2's 1,052 s. The new ``start_lost`` step took 22 s, the ECO
+rejects with the held routing's 3 s, and the project checks' rejects with the
+hold count's 42 s. The bench's new tests lengthen every run of the bench, so
+the top's function checks took 316 s (270 s in release 1.2) and the tile's
+167 s (111 s).
 
 Not run
 -------
