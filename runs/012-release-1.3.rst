@@ -82,11 +82,31 @@ Spare                   Net driven       Role
 
 At 1 GHz the same functions take groups 14 (70.9, 48.1 um) and 7 (72.6,
 67.2 um), beside that grade's read multiplexer, and the read term takes
-``spare_g17_nor2_0``: the output of ``spare_g07_nor2_1`` had no access point
-among the held wires, and a NAND2 of group 7 with an inverter, tried in its
-place, left spacing faults among the new wires at that NAND2. The flip-flop is ``spare_g14_dff_0`` on
-``clk`` leaf 52. The net names of each role are those above with the prefix
-``m1_``.
+``spare_g17_nor2_0`` of group 17 (45.7, 52.5 um): the output of
+``spare_g07_nor2_1`` had no access point among the held wires, and a NAND2 of
+group 7 with an inverter, tried in its place, left spacing faults among the new
+wires at that NAND2. The flip-flop is ``spare_g14_dff_0`` on ``clk`` leaf 52.
+The nets carry the prefix ``m1_`` in both grades, and the roles are those of
+the table above:
+
+======================= ================
+Spare                   Net driven
+======================= ================
+``spare_g14_nand2_0``   addr01_any
+``spare_g14_aoi22_0``   set_busy
+``spare_g14_nand2_1``   write_data0_n
+``spare_g14_inv_0``     addr23_any
+``spare_g14_nor2_0``    set_write
+``spare_g07_inv_1``     data3_n
+``spare_g14_nor2_1``    status_data3
+``spare_g07_nand2_0``   clear_n
+``spare_g07_aoi22_0``   next_n
+``spare_g07_nor2_0``    start_lost_next
+``spare_g14_dff_0``     start_lost_n
+``spare_g07_inv_0``     start_lost
+``spare_g17_nor2_0``    status_lost
+``spare_g14_xor2_0``    read_data3
+======================= ================
 
 Held routing
 ------------
