@@ -351,19 +351,32 @@ ADDR_ID = 6
 ADDR_REV = 7
 
 ID_VALUE = 0x50445055
-BASE_REV = 1
+BASE_REV = 2
+
+# REV of each release: base revision in bits 15:8, metal revision in bits 7:0
+REVISIONS = {
+    0x0100: "release 1.2",
+    0x0101: "release 1.3",
+    0x0200: "base revision 2 at metal revision 0",
+}
 
 
-def rev_value(metal=0):
-    assert 0 <= metal <= 0xFF
-    return (BASE_REV << 8) | metal
+def rev_value(metal=0, base=BASE_REV):
+    assert 0 <= metal <= 0xFF and 1 <= base <= 0xFF
+    return (base << 8) | metal
+
+
+def has_start_lost(metal=0, base=BASE_REV):
+    """START_LOST came with metal revision 1 of base revision 1 and is part of
+    every metal revision of base revision 2."""
+    return base >= 2 or metal >= 1
 
 
 # every address as read after reset; ROWS, CHUNKS and PASSES hold their counts less one
-def reset_reads(metal=0):
+def reset_reads(metal=0, base=BASE_REV):
     reads = [0] * 16
     reads[ADDR_ID] = ID_VALUE
-    reads[ADDR_REV] = rev_value(metal)
+    reads[ADDR_REV] = rev_value(metal, base)
     return reads
 
 
@@ -376,11 +389,13 @@ STATUS_START_LOST = 1 << 3
 class RegisterFile:
     """Core side of the register port, one clock() call per clk cycle.
 
-    metal selects the register map: START_LOST exists from metal revision 1.
+    base and metal select the register map: START_LOST exists in base
+    revision 2 and, in base revision 1, from metal revision 1.
     """
 
-    def __init__(self, metal=0):
+    def __init__(self, metal=0, base=BASE_REV):
         self.metal = metal
+        self.base = base
         self.core_reset()
 
     def core_reset(self):
@@ -407,12 +422,12 @@ class RegisterFile:
         if address == ADDR_STATUS:
             status = self.busy * STATUS_BUSY | (self.busy or self.draining) * STATUS_DRAIN
             status |= self.kind_err * STATUS_KIND_ERR
-            if self.metal >= 1:
+            if has_start_lost(self.metal, self.base):
                 status |= self.start_lost * STATUS_START_LOST
             return status
         if address == ADDR_JOBS:
             return self.jobs
-        return reset_reads(self.metal)[address]
+        return reset_reads(self.metal, self.base)[address]
 
     def clock(self, writes=(), kind_error=False, finish=False, drained=False, job_done=False):
         """Advance one cycle and return "started", "lost" or None for a START.

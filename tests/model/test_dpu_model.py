@@ -352,19 +352,25 @@ def package_revisions(path, added=False):
 def test_reset_reads():
     reads = model.reset_reads()
     assert reads[model.ADDR_ID] == 0x50445055
-    assert reads[model.ADDR_REV] == 0x00000100
+    assert reads[model.ADDR_REV] == 0x00000200
     assert [address for address, value in enumerate(reads) if value] == [model.ADDR_ID, model.ADDR_REV]
 
 
-@pytest.mark.parametrize("metal, expected", [(0, 0x100), (1, 0x101), (0xFF, 0x1FF)])
+@pytest.mark.parametrize("metal, expected", [(0, 0x200), (1, 0x201), (0xFF, 0x2FF)])
 def test_rev_fields(metal, expected):
     assert model.rev_value(metal) == expected
     assert model.rev_value(metal) >> 16 == 0
 
 
+@pytest.mark.parametrize("base, metal, expected", [(1, 0, 0x100), (1, 1, 0x101), (2, 0, 0x200)])
+def test_rev_table(base, metal, expected):
+    assert model.rev_value(metal, base) == expected
+    assert expected in model.REVISIONS
+
+
 def test_rev_matches_packages():
+    assert model.BASE_REV == 2
     assert package_revisions("rtl/dpu_rev_pkg.sv") == (model.BASE_REV, 0)
-    assert package_revisions("eco/m1/rtl.patch", added=True) == (model.BASE_REV, 1)
 
 
 # START_LOST
@@ -376,8 +382,8 @@ def lost(registers):
     return bool(registers.read(model.ADDR_STATUS) & model.STATUS_START_LOST)
 
 
-def busy_registers(metal=1):
-    registers = model.RegisterFile(metal)
+def busy_registers(metal=0, base=model.BASE_REV):
+    registers = model.RegisterFile(metal, base)
     assert registers.clock([START]) == "started"
     return registers
 
@@ -439,7 +445,7 @@ def test_core_reset_clears_start_lost():
     registers.clock([START])
     registers.core_reset()
     assert registers.read(model.ADDR_STATUS) == 0
-    assert [registers.read(address) for address in range(16)] == model.reset_reads(1)
+    assert [registers.read(address) for address in range(16)] == model.reset_reads()
 
 
 def test_cfg_reset_keeps_start_lost():
@@ -449,10 +455,18 @@ def test_cfg_reset_keeps_start_lost():
     assert lost(registers)
 
 
-def test_metal_zero_reads_start_lost_as_zero():
-    registers = busy_registers(metal=0)
+def test_release_1_2_reads_start_lost_as_zero():
+    registers = busy_registers(metal=0, base=1)
     assert registers.clock([START]) == "lost"
     registers.clock([(model.ADDR_STATUS, 0)])
     assert registers.read(model.ADDR_STATUS) == model.STATUS_BUSY | model.STATUS_DRAIN
     assert registers.read(model.ADDR_REV) == 0x100
-    assert model.RegisterFile(1).read(model.ADDR_REV) == 0x101
+    assert model.RegisterFile(1, base=1).read(model.ADDR_REV) == 0x101
+
+
+@pytest.mark.parametrize("metal", [0, 1, 0xFF])
+def test_base_2_has_start_lost_at_every_metal_revision(metal):
+    registers = busy_registers(metal=metal)
+    assert registers.clock([START]) == "lost"
+    assert lost(registers)
+    assert registers.read(model.ADDR_REV) == 0x200 | metal
