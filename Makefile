@@ -11,8 +11,6 @@ export FLOW_GRADE := $(GRADE)
 
 TILE := build/dpu_tile$(G)
 TOP := build/dpu_cluster$(G)
-# release 1.3's top, release 1.2's routed top changed in metal (eco.mk)
-RELEASE_TOP := $(TOP)-m1
 TILE_SDC := constraints/dpu_tile$(G).func.sdc
 TOP_SDC := constraints/dpu_cluster$(G).func.sdc
 FIGURES := doc/figures/$(if $(GRADE),$(GRADE)/)
@@ -319,7 +317,7 @@ $(FIGURES)dpu_tile_routed.png: $(TILE)/pnr/final.def scripts/picture.tcl
 # top back end
 
 .PHONY: top-hold top-cts top-route top-eco top-finish top-gds top-views top-clocks top-timing top-bumps signoff-top \
-  top-routed-picture release-reports
+  top-routed-picture top-reports
 
 # the tile's view at each corner joins the top at that corner, beside its slow one
 TILE_CORNER_VIEWS := $(TILE_VIEWS)/dpu_tile_tt.lib $(TILE_VIEWS)/dpu_tile_ff.lib
@@ -392,12 +390,11 @@ $(TOP_VIEWS)/dpu_cluster_ff.lib $(TOP_VIEWS)/dpu_cluster_ff.spef &: $(TOP)/pnr/7
 	mkdir -p $(@D)
 	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
 
-# Reports of a routed top, release 1.2's and release 1.3's changed one, on the
-# parasitics of sign-off's extraction, which the hand-off ships: each tile's
-# clk pin and registers against the top's registers at every corner, setup
-# and hold at every corner in the timer that sign-off runs, and the hold
-# buffers by the paths they serve with the clock arrival at the registers that
-# the ports feed, at the fast corner.
+# Reports of a routed top on the parasitics of sign-off's extraction, which
+# the hand-off ships: each tile's clk pin and registers against the top's
+# registers at every corner, setup and hold at every corner in the timer that
+# sign-off runs, and the hold buffers by the paths they serve with the clock
+# arrival at the registers that the ports feed, at the fast corner.
 # $(call top_reports,FOLDER)
 define top_reports
 $(1)/pnr/clocks_% $(1)/pnr/timing_% $(1)/pnr/hold_%: export FLOW_LEVEL = dpu_cluster
@@ -440,13 +437,11 @@ endef
 	  || { tail -20 $(@D)/extract.log; exit 1; }
 
 $(eval $(call top_reports,$(TOP)))
-$(eval $(call top_reports,$(RELEASE_TOP)))
 
 top-clocks: $(TOP)/pnr/clocks_ss.rpt $(TOP)/pnr/clocks_tt.rpt $(TOP)/pnr/clocks_ff.rpt
 top-timing: $(TOP)/pnr/timing_ss.rpt $(TOP)/pnr/timing_tt.rpt $(TOP)/pnr/timing_ff.rpt
 top-hold: $(TOP)/pnr/hold_ff.rpt
-release-reports: $(foreach corner,ss tt ff,$(RELEASE_TOP)/pnr/clocks_$(corner).rpt $(RELEASE_TOP)/pnr/timing_$(corner).rpt) \
-  $(RELEASE_TOP)/pnr/hold_ff.rpt
+top-reports: top-clocks top-timing top-hold
 
 # bump feed points for the power analysis, from the die and the M9 straps
 top-bumps: signoff/dpu_cluster.bumps.toml

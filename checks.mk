@@ -7,18 +7,17 @@ SIGNOFF_OUT := build/signoff
 # nothing is pending, so every whole run applies the release bars
 SIGNOFF_FLAGS ?= --release
 TILE_REPORT ?= $(SIGNOFF_OUT)/dpu_tile$(G)/report.json
-# the released top is release 1.3's, release 1.2's routed top changed in metal
-RELEASE_SIGNOFF := build/signoff_top$(G)-m1
-TOP_REPORT ?= $(RELEASE_SIGNOFF)/report.json
+TOP_SIGNOFF ?= build/signoff_top$(G)
+TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
 
 PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum check-latency check-reset-paths \
   check-spares check-release-abstract $(if $(GRADE),check-ir-scaled)
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
   check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects check-extraction-rejects \
-  check-hold-count-rejects
+  check-hold-count-rejects reg-map-rejects
 
-.PHONY: signoff signoff-steps signoff-tile-run signoff-release-run project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
+.PHONY: signoff signoff-steps signoff-tile-run signoff-top-run signoff-flat-timing project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
   $(CHECK_REJECTS)
 
 # the checks read the layouts and reports as they stand, and build nothing, so
@@ -29,14 +28,14 @@ check-routed-targets:
 
 check-slvt:
 	python3 scripts/check_slvt.py --level dpu_tile $(TILE)/pnr/final.def \
-	  $(if $(wildcard $(RELEASE_TOP)/pnr/final.def),--level dpu_cluster $(RELEASE_TOP)/pnr/final.def)
+	  $(if $(wildcard $(TOP)/pnr/final.def),--level dpu_cluster $(TOP)/pnr/final.def)
 
 check-channels:
 	python3 scripts/check_channels.py --lef $(TILE_VIEWS)/dpu_tile.lef \
-	  $(firstword $(wildcard $(RELEASE_TOP)/pnr/final.def) $(TOP)/pnr/placed.def)
+	  $(firstword $(wildcard $(TOP)/pnr/final.def) $(TOP)/pnr/placed.def)
 
 check-ir-sum:
-	python3 scripts/check_ir_sum.py --netlist $(RELEASE_TOP)/synth/dpu_cluster.v $(TILE_REPORT) $(TOP_REPORT)
+	python3 scripts/check_ir_sum.py --netlist $(TOP)/synth/dpu_cluster.v $(TILE_REPORT) $(TOP_REPORT)
 
 check-latency: $(TILE_UNIT)/sim.log
 	python3 scripts/check_latency.py $<
@@ -59,8 +58,8 @@ check-release-abstract:
 	  --release-def $(REFERENCE)/dpu_tile.def --build-def $(TILE)/pnr/final.def \
 	  --masters fakeram_256x64 fakeregfile_64x64
 	python3 scripts/check_release_abstract.py --macro dpu_cluster \
-	  --release-lef $(REFERENCE)/dpu_cluster.lef --build-lef $(RELEASE_TOP)/views/dpu_cluster.lef \
-	  --release-def $(REFERENCE)/dpu_cluster.def --build-def $(RELEASE_TOP)/pnr/final.def \
+	  --release-lef $(REFERENCE)/dpu_cluster.lef --build-lef $(TOP_VIEWS)/dpu_cluster.lef \
+	  --release-def $(REFERENCE)/dpu_cluster.def --build-def $(TOP)/pnr/final.def \
 	  --masters fakeram_256x64 dpu_tile
 
 # spare groups and metal-revision tie pairs of each level; the tile's on its
@@ -79,9 +78,6 @@ check-spares: check-spares-tile
 	python3 scripts/spare_map.py --level dpu_cluster --def $(TOP)/pnr/final.def $(SPARE_LEFS) \
 	  $$(awk '{print "--lef", $$2}' $(TOP)/pnr/dpu_cluster.macros) \
 	  --json build/spares$(G)/dpu_cluster.json --text build/spares$(G)/dpu_cluster.txt
-	python3 scripts/spare_map.py --level dpu_cluster --def $(RELEASE_TOP)/pnr/final.def $(SPARE_LEFS) \
-	  $$(awk '{print "--lef", $$2}' $(RELEASE_TOP)/pnr/dpu_cluster.macros) --plan $(RELEASE_TOP)/pnr/eco.plan \
-	  --json build/spares$(G)/dpu_cluster-m1.json --text build/spares$(G)/dpu_cluster-m1.txt
 
 project-checks: $(PROJECT_CHECKS)
 
@@ -198,24 +194,27 @@ check-hold-count-rejects:
 
 checks-rejects: $(CHECK_REJECTS)
 
-# Both levels of release 1.2 are built to GDS and views first, then release
-# 1.3's change of the top in metal, and a failed build ends the run. The steps
-# after it run one at a time and all of them run, so the target fails after the
-# last one if any failed. The tile's run goes to build/signoff/dpu_tile because
-# the top's levels check looks for it there. Release 1.2's top is not signed off
-# again: its layout is the base of the change, and the change's own sign-off
-# freezes it.
+# Both levels are built to GDS and views, and the top's reports are written on
+# the parasitics of sign-off's extraction, and a failed build ends the run. The
+# steps after it run one at a time and all of them run, so the target fails
+# after the last one if any failed. The tile's run goes to build/signoff/dpu_tile
+# because the top's levels check looks for it there.
 signoff:
 	$(MAKE) all top-gds top-views
-	$(MAKE) release-build
+	$(MAKE) top-reports tile-hold
 	$(MAKE) -k signoff-steps
 
 .NOTPARALLEL: signoff-steps
-signoff-steps: signoff-tile-run signoff-release-run $(PROJECT_CHECKS) handoff integration-notes-check \
-  release-paths release-flat-timing release-gate-sims
+signoff-steps: signoff-tile-run signoff-top-run $(PROJECT_CHECKS) handoff integration-notes-check \
+  signoff-flat-timing gate-sims
 
-signoff-release-run:
-	signoff run signoff/dpu_cluster$(G)-m1.toml $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF)
+# flat timing reads the sign-off runs' netlists and parasitics, which exist
+# only once the runs above are done
+signoff-flat-timing:
+	$(MAKE) --no-print-directory flat-timing
+
+signoff-top-run:
+	signoff run signoff/dpu_cluster$(G).toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 
 signoff-tile-run:
 	signoff run signoff/dpu_tile$(G).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpu_tile$(G)

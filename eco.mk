@@ -1,13 +1,13 @@
 # metal-only ECO of a routed top: a reviewed description, its plan against the
 # base netlist, and a layout that differs from the base only in the wires of
-# the nets the plan touches
+# the nets the plan touches. ECO names the description, and OUT the changed
+# top's folder.
 
 .PHONY: eco-plan eco-stage eco-gds check-eco-plan check-eco-rejects check-eco-compare-rejects \
   check-eco-hold-rejects check-eco-slack-rejects
 
-ECO ?= eco/m1/dpu_cluster$(G).eco
 BASE ?= build/dpu_cluster$(G)
-OUT ?= $(RELEASE_TOP)
+OUT ?= $(BASE)-eco
 ECO_SDC ?= $(TOP_SDC)
 ECO_MACROS := $(BASE)/pnr/dpu_cluster.macros
 ECO_LEFS = $(TILE_LEFS) $$(awk '{print $$2}' $(ECO_MACROS))
@@ -17,6 +17,7 @@ eco-stage: $(OUT)/pnr/7_final.odb
 eco-gds: $(OUT)/views/dpu_cluster.gds
 
 $(OUT)/pnr/eco.plan: $(ECO) $(BASE)/pnr/final.v scripts/eco_plan.py $(ECO_MACROS)
+	$(if $(ECO),,$(error give the ECO description as ECO=file))
 	mkdir -p $(@D)
 	python3 scripts/eco_plan.py $(ECO) --netlist $(BASE)/pnr/final.v --lef $(ECO_LEFS) --out $@
 
@@ -81,70 +82,17 @@ check-eco-compare-rejects:
 	grep "^moved _12_" build/eco_cases/eco_moved.rpt
 	grep "^rewired n2" build/eco_cases/eco_moved.rpt
 
-# Release 1.3's change is a patch against release 1.2's RTL, which stays as
-# released so that the base layouts rebuild unchanged. The patched copy is what
-# synthesis, the bench at metal revision 1 and sign-off's equiv read.
-M1_PATCH := eco/m1/rtl.patch
-M1_RTL_DIR := build/eco-m1/rtl
-M1_RTL := $(patsubst rtl/%,$(M1_RTL_DIR)/%,$(TOP_RTL))
-M1_OUT := build/dpu_cluster$(G)-m1
-
-.PHONY: m1-rtl m1-synth
-
-m1-rtl: $(M1_RTL_DIR)/patched
-
-$(M1_RTL_DIR)/patched: $(M1_PATCH) $(wildcard rtl/*.sv rtl/models/*)
-	rm -rf $(@D)
-	mkdir -p $(dir $(@D))
-	cp -r rtl $(@D)
-	patch -d $(dir $(@D)) -p1 --no-backup-if-mismatch --quiet < $(M1_PATCH)
-	touch $@
-
-$(M1_RTL): $(M1_RTL_DIR)/patched
-
-m1-synth: $(M1_OUT)/synth/dpu_cluster.v
-
-$(M1_OUT)/synth/dpu_cluster.v: $(M1_RTL_DIR)/patched $(TOP_SDC) tools/synth.tcl build/macros/dpu_cluster.macros $(TILE_VIEW)
-	$(call synthesize,dpu_cluster,$(@D),$(M1_RTL),$(TOP_SDC),build/macros/dpu_cluster.macros,dpu_tile,$(TILE_VIEW),rst_n cfg_rst_n)
-
-# views of the changed top, each corner in a session of its own, as the base's
-M1_VIEWS := $(M1_OUT)/views
-
-.PHONY: m1-views
-
-m1-views: $(M1_VIEWS)/dpu_cluster.lef $(M1_VIEWS)/dpu_cluster.lib $(M1_VIEWS)/dpu_cluster_tt.lib \
-  $(M1_VIEWS)/dpu_cluster_ff.lib $(M1_VIEWS)/dpu_cluster.v $(M1_VIEWS)/dpu_cluster.sdc \
-  $(M1_VIEWS)/dpu_cluster_ss.spef $(M1_VIEWS)/dpu_cluster_tt.spef $(M1_VIEWS)/dpu_cluster_ff.spef
-
-$(M1_VIEWS)/%: export FLOW_LEVEL = dpu_cluster
-$(M1_VIEWS)/%: export FLOW_BUILD = $(M1_OUT)/pnr
-$(M1_VIEWS)/%: export FLOW_VIEWS = $(M1_VIEWS)
-$(M1_VIEWS)/%: export FLOW_MACROS = $(M1_OUT)/pnr/dpu_cluster.macros
-$(M1_VIEWS)/%: export FLOW_SDC = $(TOP_SDC)
-
-$(M1_VIEWS)/dpu_cluster.lef $(M1_VIEWS)/dpu_cluster.lib $(M1_VIEWS)/dpu_cluster.v $(M1_VIEWS)/dpu_cluster.sdc \
-  $(M1_VIEWS)/dpu_cluster_ss.spef &: $(M1_OUT)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
-	mkdir -p $(@D)
-	FLOW_CORNER=SS $(call pnr,flow/views.tcl,$(@D)/views_ss.log)
-
-$(M1_VIEWS)/dpu_cluster_tt.lib $(M1_VIEWS)/dpu_cluster_tt.spef &: $(M1_OUT)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
-	mkdir -p $(@D)
-	FLOW_CORNER=TT $(call pnr,flow/views.tcl,$(@D)/views_tt.log)
-
-$(M1_VIEWS)/dpu_cluster_ff.lib $(M1_VIEWS)/dpu_cluster_ff.spef &: $(M1_OUT)/pnr/7_final.odb flow/views.tcl $(TOP_SDC)
-	mkdir -p $(@D)
-	FLOW_CORNER=FF $(call pnr,flow/views.tcl,$(@D)/views_ff.log)
-
 # the stage refuses a result whose setup is negative in the timer that sign-off
-# runs, here release 1.3's change under a core clock 76 ps short
+# runs, here metal revision 1 of the top under a core clock 76 ps short
 ECO_SLACK_BAD := build/eco_cases/slack
 
 check-eco-slack-rejects:
-	$(if $(GRADE),$(error the case is made on release 1.2's top at 850 MHz, without GRADE))
+	$(if $(GRADE),$(error the case is made on the 850 MHz top, without GRADE))
 	rm -rf $(ECO_SLACK_BAD)
 	mkdir -p $(dir $(ECO_SLACK_BAD))
-	if $(MAKE) --no-print-directory eco-stage OUT=$(ECO_SLACK_BAD) ECO_SDC=tests/cases/eco_slack/dpu_cluster.func.sdc \
-	  > $(ECO_SLACK_BAD).log 2>&1; then echo "the ECO stage passed negative setup"; exit 1; fi
+	if $(MAKE) --no-print-directory eco-stage OUT=$(ECO_SLACK_BAD) ECO=tests/cases/eco_plan/rev_metal_1.eco \
+	  ECO_SDC=tests/cases/eco_slack/dpu_cluster.func.sdc > $(ECO_SLACK_BAD).log 2>&1; then \
+	  echo "the ECO stage passed negative setup"; exit 1; fi
 	grep "failed: negative slack" $(ECO_SLACK_BAD)/pnr/metal_eco.rpt
 	grep "^setup -" $(ECO_SLACK_BAD)/pnr/metal_eco.rpt
 
@@ -163,55 +111,3 @@ check-eco-hold-rejects:
 	python3 scripts/hold_nets.py tests/cases/eco_hold/edited.def --plan tests/cases/eco_hold/eco.plan \
 	  --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/held.def
 	grep -q "+ RECT M3 ( 3291 1291 ) ( 3309 1809 )" build/eco_cases/held.def
-
-# setup at SS and hold at FF on the new bit's set, clear, hold and read paths,
-# timed on sign-off's netlist and parasitics of the changed top
-M1_PATH_GROUPS := set m1_set_busy,m1_set_write clear m1_clear_n held m1_start_lost read m1_status_lost
-
-.PHONY: m1-paths
-
-m1-paths: $(M1_OUT)/pnr/paths.rpt
-
-$(M1_OUT)/pnr/paths.rpt: $(RELEASE_SIGNOFF)/report.json scripts/eco_paths.tcl
-	for corner in SS FF; do \
-	  PATHS_CORNER=$$corner PATHS_MACROS=build/macros/dpu_tile.macros PATHS_NETLIST=$(RELEASE_SIGNOFF)/layout/final.v \
-	    PATHS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=$(TOP_SDC) \
-	    PATHS_TILE_VIEW=$(TILE_VIEWS)/dpu_tile$$(test $$corner = SS || echo _$$corner | tr A-Z a-z).lib \
-	    PATHS_GROUPS="$(M1_PATH_GROUPS)" $(PNR) -threads $(THREADS) -exit scripts/eco_paths.tcl \
-	    > $(@D)/paths_$$corner.log 2>&1 || { grep "^paths\|Error" $(@D)/paths_$$corner.log; exit 1; }; \
-	done
-	{ echo "# make m1-paths$(if $(GRADE), GRADE=$(GRADE))"; grep -h "^paths" $(@D)/paths_SS.log $(@D)/paths_FF.log; } > $@
-	cat $@
-
-# release 1.3: the change of each grade's routed top, its views and reports,
-# and after its sign-off the new bit's paths, flat timing and the gate-level
-# runs on the changed netlist
-RELEASE_GATES := $(RELEASE_TOP)/pnr/final.v
-
-.PHONY: release-build release-paths release-flat-timing release-gate-sims
-
-release-build: m1-synth eco-stage eco-gds m1-views release-reports
-
-release-paths: m1-paths
-
-release-flat-timing:
-	$(MAKE) --no-print-directory flat-timing TOP_SIGNOFF=$(RELEASE_SIGNOFF) FLAT=build/flat_timing$(G)-m1
-
-release-gate-sims:
-	$(MAKE) --no-print-directory gate-sims TOP_GATES=$(RELEASE_GATES) SIM=build/sim$(G)-m1 REV_EXPECT=00000101
-	$(MAKE) --no-print-directory lost-sim-top lost-sim-rejects TOP_GATES=$(RELEASE_GATES) SIM=build/sim$(G)-m1 \
-	  LOST_RELEASE_GATES=$(TOP)/pnr/final.v
-
-# the change's nets highlighted over the register port's corner of the top
-ECO_PICTURE_AREA := $(if $(GRADE),0 30 100 75,0 30 130 75)
-
-.PHONY: release-picture
-
-release-picture: $(FIGURES)dpu_cluster_m1_eco.png
-
-$(FIGURES)dpu_cluster_m1_eco.png: $(RELEASE_TOP)/pnr/final.def $(RELEASE_TOP)/pnr/eco.plan scripts/picture.tcl
-	mkdir -p $(@D)
-	FLOW_MACROS=$(RELEASE_TOP)/pnr/dpu_cluster.macros FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VIEW=eco \
-	  FLOW_NETS="$$(sed -n 's/^touch {\(m1_[a-z0-9_]*\)}$$/\1/p' $(RELEASE_TOP)/pnr/eco.plan)" FLOW_AREA="$(ECO_PICTURE_AREA)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(RELEASE_TOP)/pnr/picture.log 2>&1 \
-	  || { tail -20 $(RELEASE_TOP)/pnr/picture.log; exit 1; }

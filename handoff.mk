@@ -1,11 +1,10 @@
 # hand-off of both routed levels, each level in a folder of its own under
 # build/handoff with a manifest of sizes and checksums. HANDOFF_TOP names the
-# routed top to hand off, release 1.3's changed top by default, and HANDOFF its
-# folder, so that release 1.2's top can still go out beside the same tile:
-#   make handoff HANDOFF_TOP=build/dpu_cluster HANDOFF=build/handoff-1.2
+# routed top to hand off and HANDOFF its folder, so that a top changed in metal
+# can go out beside the same tile.
 
 HANDOFF ?= build/handoff$(G)
-HANDOFF_TOP ?= $(RELEASE_TOP)
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_CORNERS := ss tt ff
 
 .PHONY: handoff handoff-rejects

@@ -2,7 +2,7 @@
 # does not charge because its power analysis reads the locked 850 MHz figures
 
 IR_SCALED_TILE ?= build/signoff/dpu_tile-1g
-IR_SCALED_TOP ?= build/signoff_top-1g-m1
+IR_SCALED_TOP ?= build/signoff_top-1g
 IR_SCALED_MACRO_MW := fakeram_256x64=4.71 fakeregfile_64x64=3.53
 
 .PHONY: check-ir-scaled check-ir-scaled-rejects

@@ -1,16 +1,20 @@
 # integration notes, written from the routed layouts, views and sign-off reports
-# of the tile and the released top (release 1.3's, changed in metal) as they
-# stand. Like the project checks, these targets build nothing, and the clock
-# reports come from make release-reports.
+# of both levels as they stand. Like the project checks, these targets build
+# nothing, and the clock reports come from make top-reports.
 
 # a grade's notes lie in a folder of their own beside release 1.0's
 NOTES := doc/integration$(if $(GRADE),/$(GRADE))
 NOTES_CHECK := build/notes$(G)/check
-CLOCK_REPORTS ?= $(RELEASE_TOP)/pnr
+CLOCK_REPORTS ?= $(TOP)/pnr
 NOTES_INPUTS = --build build --tile-report $(TILE_REPORT) --top-report $(TOP_REPORT) --cells $(CELL_LIBS) \
-  $(if $(GRADE),--grade $(GRADE)) --top-folder $(notdir $(RELEASE_TOP))
+  $(if $(GRADE),--grade $(GRADE)) --top-folder $(notdir $(TOP))
 
-.PHONY: integration-notes integration-notes-check integration-notes-rejects
+.PHONY: integration-notes integration-notes-check integration-notes-rejects release-registers reg-map-rejects
+
+# the register map and its change against release 1.3's, whose map is kept in
+# the reference folder
+REGISTERS_REFERENCE := reference/release-1.3/registers.txt
+registers_page = python3 scripts/reg_map.py --rtl rtl --reference $(REGISTERS_REFERENCE) --rst $(1)/registers.rst
 
 # the hand-off carries the committed notes of its grade, which
 # integration-notes-check holds to the build
@@ -28,12 +32,14 @@ $(HANDOFF)/notes/MANIFEST: $(HANDOFF_NOTES) scripts/handoff_manifest.py
 
 integration-notes:
 	python3 scripts/integration_tables.py $(NOTES_INPUTS) --clock-reports $(CLOCK_REPORTS) --out $(NOTES)
+	$(call registers_page,$(NOTES))
 
 # the committed notes must be what the build gives now; a grade's notes in a
 # folder of their own are checked by that grade's run
 integration-notes-check:
 	rm -rf $(NOTES_CHECK)
 	python3 scripts/integration_tables.py $(NOTES_INPUTS) --clock-reports $(CLOCK_REPORTS) --out $(NOTES_CHECK)
+	$(call registers_page,$(NOTES_CHECK))
 	diff -ru $(addprefix -x ,$(notdir $(patsubst %/,%,$(wildcard $(NOTES)/*/)))) $(NOTES) $(NOTES_CHECK) > $(NOTES_CHECK).diff || \
 	  { cat $(NOTES_CHECK).diff; echo "stale integration notes in $(NOTES), rerun make integration-notes"; exit 1; }
 	echo "integration notes in $(NOTES) match the build"
@@ -57,3 +63,18 @@ integration-notes-rejects:
 	  NOTES_CHECK=$(NOTES_BAD)/report > $(NOTES_BAD)/report.log 2>&1
 	grep "sign-off report is missing: $(NOTES_BAD)/report.json" $(NOTES_BAD)/report.log
 	test ! -e $(NOTES_BAD)/clocks -a ! -e $(NOTES_BAD)/report
+
+# release 1.3's map from its RTL, which is release 1.2's with the change's patch
+release-registers:
+	rm -rf build/release-1.3
+	mkdir -p build/release-1.3
+	git archive f775a6e rtl eco/m1/rtl.patch | tar -x -C build/release-1.3
+	patch -d build/release-1.3 -p1 --quiet < build/release-1.3/eco/m1/rtl.patch
+	python3 scripts/reg_map.py --rtl build/release-1.3/rtl --text $(REGISTERS_REFERENCE) \
+	  --source "release 1.3's rtl/ (f775a6e) with its eco/m1/rtl.patch applied"
+
+# a register port whose REV address is never read
+reg-map-rejects:
+	mkdir -p build/rejects
+	! python3 scripts/reg_map.py --rtl tests/cases/reg_map --text build/rejects/registers.txt > build/rejects/reg_map.log 2>&1
+	grep "ADDR_REV is neither read nor written" build/rejects/reg_map.log

@@ -37,4 +37,4 @@ gds = "build/dpu_tile/views/dpu_tile.gds"
 [frozen]
 start = "reference/release-1.0/dpu_cluster.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"
+reason = "base revision 2 keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"

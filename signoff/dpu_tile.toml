@@ -28,4 +28,4 @@ load_ff = 10.0
 [frozen]
 start = "reference/release-1.0/dpu_tile.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"
+reason = "base revision 2 keeps release 1.0's ports, pin shapes and order, die and core, as the committed reference of release 1.0 gives them"
