@@ -467,3 +467,4 @@ include handoff.mk
 include notes.mk
 include ir.mk
 include eco.mk
+include baseline.mk

@@ -1,0 +1,47 @@
+# these targets build nothing, so make tile-hold and top-hold run first
+
+BASELINE ?= doc/baseline$(if $(GRADE),/$(GRADE))
+BASELINE_TILE ?= $(TILE)
+BASELINE_TOP ?= $(TOP)
+BASELINE_TILE_RUN ?= $(SIGNOFF_OUT)/dpu_tile$(G)
+BASELINE_TOP_RUN ?= build/signoff_top$(G)
+BASELINE_TILE_HOLD ?= $(BASELINE_TILE)/pnr/hold_count.rpt
+BASELINE_TOP_HOLD ?= $(BASELINE_TOP)/pnr/hold_ff.rpt
+BASELINE_MADE_BY := make baseline-figures$(if $(GRADE), GRADE=$(GRADE))
+
+.PHONY: baseline-figures baseline-figures-rejects
+
+baseline-figures:
+	python3 scripts/baseline_figures.py --level dpu_tile --run $(BASELINE_TILE_RUN) \
+	  --def $(BASELINE_TILE)/pnr/final.def --netlist $(BASELINE_TILE)/synth/dpu_tile.v \
+	  --lef $(TILE_LEFS) $$(awk '{print $$2}' build/macros/dpu_tile.macros) \
+	  --hold $(BASELINE_TILE_HOLD) --config signoff/dpu_tile$(G).toml \
+	  --made-by "$(BASELINE_MADE_BY)" --out $(BASELINE)
+	python3 scripts/baseline_figures.py --level dpu_cluster --run $(BASELINE_TOP_RUN) \
+	  --def $(BASELINE_TOP)/pnr/final.def --netlist $(BASELINE_TOP)/synth/dpu_cluster.v \
+	  --lef $(TILE_LEFS) $$(awk '{print $$2}' build/macros/dpu_cluster.macros) $(BASELINE_TILE)/views/dpu_tile.lef \
+	  --hold $(BASELINE_TOP_HOLD) --config signoff/dpu_cluster$(G).toml \
+	  --block-report dpu_tile=$(BASELINE_TILE_RUN)/report.json \
+	  --made-by "$(BASELINE_MADE_BY)" --out $(BASELINE)
+
+# a small level that passes, then the same level with a hold report line that
+# does not parse, an instance that no class takes and a run without its VSS drop
+BASELINE_CASE := tests/cases/baseline_figures
+BASELINE_BAD := build/rejects/baseline_figures
+baseline_case = python3 scripts/baseline_figures.py --level tiny --run $(BASELINE_CASE)/run --def $(BASELINE_CASE)/tiny.def \
+  --netlist $(BASELINE_CASE)/tiny.v --lef $(BASELINE_CASE)/tiny.lef --hold $(BASELINE_CASE)/hold_count.rpt \
+  --config $(BASELINE_CASE)/tiny.toml --made-by "make baseline-figures-rejects"
+
+baseline-figures-rejects:
+	rm -rf $(BASELINE_BAD)
+	mkdir -p $(BASELINE_BAD)
+	$(baseline_case) --out $(BASELINE_BAD)/good
+	! $(baseline_case) --hold $(BASELINE_CASE)/hold_unread.rpt --out $(BASELINE_BAD)/hold > $(BASELINE_BAD)/hold.log 2>&1
+	grep "hold_unread.rpt:4: cannot read 'hold ff: input ports: in_a 1 hold buffers" $(BASELINE_BAD)/hold.log
+	! $(baseline_case) --def $(BASELINE_CASE)/unclassified.def --out $(BASELINE_BAD)/def > $(BASELINE_BAD)/def.log 2>&1
+	grep -A1 "1 instances of .*unclassified.def fall in no class" $(BASELINE_BAD)/def.log | grep "^  mystery7 (BUFx2_ASAP7_75t_R)$$"
+	cp -r $(BASELINE_CASE)/run $(BASELINE_BAD)/run
+	rm $(BASELINE_BAD)/run/ir/VSS.log
+	! $(baseline_case) --run $(BASELINE_BAD)/run --out $(BASELINE_BAD)/ir > $(BASELINE_BAD)/ir.log 2>&1
+	grep "IR log of VSS is missing: $(BASELINE_BAD)/run/ir/VSS.log" $(BASELINE_BAD)/ir.log
+	test ! -e $(BASELINE_BAD)/hold -a ! -e $(BASELINE_BAD)/def -a ! -e $(BASELINE_BAD)/ir
