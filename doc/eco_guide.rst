@@ -114,17 +114,18 @@ net with two drivers or none, leaves a released input open, or asks to add,
 move, resize or remove a cell. ``make check-eco-rejects`` shows each refusal
 on a small netlist.
 
-Every ECO also changes the RTL. The change is committed as a patch against
-the base release's RTL (``eco/m1/rtl.patch`` for release 1.3), so that
-``rtl/`` stays as released and plain ``make`` rebuilds the base layouts
-unchanged. ``make m1-rtl`` applies the patch to a copy under
-``build/eco-m1/rtl``, and ``make m1-synth`` synthesizes the copy with the
-grade's constraints. That synthesis is the netlist that sign-off proves the
-changed layout against, and the copy is the RTL that the bench runs at the new
-metal revision.
+Every ECO also changes the RTL. The change is committed on the release's own
+branch as a patch against the base's RTL, so that ``rtl/`` stays as the base
+was built and plain ``make`` rebuilds the base layouts unchanged. The patched
+copy is synthesized with the grade's constraints, and that synthesis is the
+netlist that sign-off proves the changed layout against. The copy is also the
+RTL that the bench runs at the new metal revision. Release 1.3 is built this
+way from its commit ``f775a6e`` (``eco/m1/rtl.patch``, ``make m1-rtl
+m1-synth``). Base revision 2 takes release 1.3's change into ``rtl/``, so main
+carries no patch and no description of a change.
 
 The two grades' spares stand in different places, so each grade has a
-description of its own (``eco/m1/dpu_cluster.eco`` and
+description of its own (release 1.3's ``eco/m1/dpu_cluster.eco`` and
 ``eco/m1/dpu_cluster-1g.eco``). A description names the base nets that it
 reads by their names in the routed netlist, which differ between grades, and
 lists each one's function at the head of the file. Those functions are
@@ -135,10 +136,10 @@ Running the stage
 
 ::
 
-  make eco-stage eco-gds [GRADE=1g] [ECO=eco/NAME.eco BASE=build/dpu_cluster OUT=build/dpu_cluster-NAME]
+  make eco-stage eco-gds [GRADE=1g] ECO=eco/NAME.eco [BASE=build/dpu_cluster OUT=build/dpu_cluster-NAME]
 
-The defaults are release 1.3's description and folders of the grade. The
-stage runs in three sessions:
+``ECO`` must be given. The base and the result default to the grade's routed
+top and a folder beside it. The stage runs in three sessions:
 
 #. The edit session reads the base's routed database, applies the
    description, removes the wires of the nets that it touched, and writes the
@@ -179,11 +180,12 @@ Signing off
 -----------
 
 Each ECO gets a sign-off configuration of its own for each grade, like
-``signoff/dpu_cluster-m1.toml`` and ``signoff/dpu_cluster-1g-m1.toml``:
+release 1.3's ``signoff/dpu_cluster-m1.toml`` and
+``signoff/dpu_cluster-1g-m1.toml``:
 
 - ``design`` names a design file whose file list holds the patched RTL, and
   whose bench runs expect the new metal revision (``+metal_rev=N``);
-- ``files.synth`` is the synthesis of the patched RTL (``make m1-synth``);
+- ``files.synth`` is the synthesis of the patched RTL;
 - ``[frozen]`` starts from the base's ``final.def`` as ``make`` rebuilds it,
   and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
   ``outline``;
@@ -191,15 +193,16 @@ Each ECO gets a sign-off configuration of its own for each grade, like
   ``cells_resized`` and ``cells_moved`` to 0, and ``nets_rerouted`` to the
   number of nets that the description touches.
 
-Sign-off must give SIGNOFF PASS with the release bars. ``make m1-paths`` then
-times the new bit's set, clear, hold and read paths on sign-off's netlist and
-parasitics, and the gate-level runs read REV and the new bit from the changed
-netlist.
+Sign-off must give SIGNOFF PASS with the release bars. Release 1.3 then
+timed the new bit's set, clear, hold and read paths on sign-off's netlist and
+parasitics (``make m1-paths`` in its commit), and the gate-level runs read REV
+and the new bit from the changed netlist.
 
 Release 1.2's rehearsal, which set metal revision 1 on the routed cluster at
 850 MHz with bit 0's pair alone, is retired. Its description remains a test
-case of the description check, and its figures remain in the release 1.2 run
-record.
+case of the description check and of the stage's slack refusal (``make
+check-eco-slack-rejects``, on the grade's routed top under a core clock 76 ps
+short), and its figures remain in the release 1.2 run record.
 
 Limits
 ------

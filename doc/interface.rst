@@ -490,7 +490,8 @@ reset changes.
      -
      - [3] START_LOST
      - A START was written while BUSY was 1 and ignored. Sticky, cleared by
-       writing 1, reset value 0. Present from metal revision 1 (release 1.3).
+       writing 1, reset value 0. Present in base revision 2 at every metal
+       revision, and in release 1.3.
    * - 5
      - JOBS
      - R
@@ -506,13 +507,14 @@ reset changes.
      - REV
      - R
      - [15:8] BASE
-     - Base revision, set in the RTL. 8'd1 in releases 1.2 and 1.3.
+     - Base revision, set in the RTL. 8'd2, and 8'd1 in releases 1.2 and
+       1.3.
    * -
      -
      -
      - [7:0] METAL
-     - Metal revision, read from tie cells. 8'd0 in release 1.2 and 8'd1 in
-       release 1.3.
+     - Metal revision, read from tie cells. 8'd0 in base revision 2, 8'd0
+       in release 1.2 and 8'd1 in release 1.3.
    * - 8 to 15
      -
      -
@@ -521,9 +523,10 @@ reset changes.
 
 Writes to read-only registers and bits are ignored.
 
-REV reads 32'h0000_0100 in release 1.2 and 32'h0000_0101 in release 1.3.
-Releases 1.0 and 1.1 have no REV and read 0 at address 7. Each bit of METAL is driven by one of a pair of tie cells,
-one tied high and one tied low, and both cells of every pair are placed. A
+REV reads 32'h0000_0200 in base revision 2 at metal revision 0,
+32'h0000_0100 in release 1.2 and 32'h0000_0101 in release 1.3. Releases 1.0
+and 1.1 have no REV and read 0 at address 7. Each bit of METAL is driven by
+one of a pair of tie cells, one tied high and one tied low, and both cells of every pair are placed. A
 metal-only change can then set a new metal revision by moving a bit's
 connection to the other cell of its pair.
 
@@ -531,8 +534,9 @@ START_LOST is set in the ``clk`` cycle in which a START is written while BUSY
 is 1, which is exactly when the START is ignored. It stays set through later
 accesses and later jobs until the host writes 1 to STATUS[3]. Writing 0 to the
 bit leaves it as it is. The core reset clears it, and a register-port reset
-alone keeps it. Metal revision 0 (release 1.2 and earlier) has no START_LOST
-and reads STATUS[3] as 0, so software checks REV before it relies on the bit.
+alone keeps it. START_LOST is part of base revision 2 at every metal
+revision. Release 1.2 and earlier have no START_LOST and read STATUS[3] as 0,
+so software checks REV before it relies on the bit.
 
 Metal revision 1 was first set by a rehearsal of the metal-only flow on release
 1.2. That rehearsal is a record of the flow and was never released. Release
@@ -671,8 +675,7 @@ Integration notes
 
 The chip places ``dpu_cluster`` as a hard block, 1,024 times. Every figure in
 the tables of this chapter is written from the routed layouts, views and
-sign-off reports of the tile and of release 1.3's top, release 1.2's routed top
-changed in metal, by ``make integration-notes``, and
+sign-off reports of the tile and the top by ``make integration-notes``, and
 ``make integration-notes-check`` fails when the committed tables no longer
 match the build. Paths in the tables are relative to the build folder, and
 those of the macros to the kit.
@@ -831,11 +834,10 @@ Hand-off
 ``make handoff`` copies the routed results of each level into
 ``build/handoff/dpu_tile`` and ``build/handoff/dpu_cluster`` and writes a
 ``MANIFEST`` in each folder with the size in bytes and the SHA-256 of every
-file. It reads the layouts as a full build left them. The top is release 1.3's,
-release 1.2's routed top changed in metal (``build/dpu_cluster-m1``), and
-``make handoff HANDOFF_TOP=build/dpu_cluster HANDOFF=FOLDER`` hands off release
-1.2's top instead. The manifest is written
-only after every check below has passed, and each copy or check deletes it
+file. It reads the layouts as a full build left them. ``make handoff
+HANDOFF_TOP=FOLDER HANDOFF=FOLDER`` hands off another routed top, such as one
+changed in metal, beside the same tile. The manifest is written only after
+every check below has passed, and each copy or check deletes it
 first, so a folder without one is incomplete.
 
 .. list-table::
@@ -870,8 +872,9 @@ first, so a folder without one is incomplete.
      - result of the withdrawn-macro check on ``LEVEL.v``
    * - ``LEVEL.spares.txt``, ``LEVEL.spares.json``
      - spare map of the routed level: every group with its cells, masters and
-       places, at the top the places of the metal revision tie pairs, and the
-       spares that release 1.3's change uses with their nets
+       places, at the top the places of the metal revision tie pairs, and for
+       a top changed in metal the spares that the change uses with their
+       nets
    * - ``notes/``
      - the integration notes of this chapter, as generated from the build
 
@@ -918,6 +921,17 @@ register port, and clocking are those given above, at a core period of
        tile
      - any warning or error while the file is read, such as an object not
        found
+
+Base revision 2
+---------------
+
+Base revision 2 is a full-layer implementation of release 1.3's function. Its
+register map differs from release 1.3's in REV alone, which reads
+32'h0000_0200. The generated page below gives the map from the RTL and its
+change against release 1.3. The outline, pins and pin order are release
+1.0's, as in every release.
+
+.. include:: integration/registers.rst
 
 Release 1.3
 -----------

@@ -115,16 +115,29 @@ withdrawn from the memory release. The build removes it from the macro list,
 and a check fails if any netlist of either level names it.
 
 The revision register REV at address 7 reads the base revision in bits [15:8]
-and the metal revision in bits [7:0], and 32'h0000_0100 in release 1.2. The
-base revision is the constant ``dpu_rev_pkg::BASE_REV``. Each metal revision
+and the metal revision in bits [7:0]. The base revision is the constant
+``dpu_rev_pkg::BASE_REV``. Each metal revision
 bit has a ``TIEHIx1`` and a ``TIELOx1`` cell of its own in ``metal_rev``, and
 ``dpu_rev_pkg::METAL_REV`` selects which of the two drives the bit. Synthesis
 keeps both cells of every pair, the unused one too, and does not fold their
 constants into the read multiplexer, so each bit reaches the read-data holding
 register from a tie cell's output. A metal-only change can then set a new metal
-revision by moving a bit's connection to the other cell of its pair. Releases
-1.0 and 1.1 read 0 at address 7. The register map is given in the interface
-document, section Register port.
+revision by moving a bit's connection to the other cell of its pair. The
+register map is given in the interface document, section Register port.
+
+.. list-table:: REV values
+   :header-rows: 1
+
+   * - REV
+     - Meaning
+   * - 32'h0000_0000
+     - Releases 1.0 and 1.1, which have no REV register.
+   * - 32'h0000_0100
+     - Release 1.2, base revision 1 at metal revision 0.
+   * - 32'h0000_0101
+     - Release 1.3, base revision 1 at metal revision 1, which added START_LOST.
+   * - 32'h0000_0200
+     - Base revision 2 at metal revision 0.
 
 STATUS reads BUSY in bit 0, DRAIN in bit 1 and the sticky bits KIND_ERR in
 bit 2 and START_LOST in bit 3. ``reg_port`` sets START_LOST in the ``clk``
@@ -132,8 +145,9 @@ cycle in which it decodes a START while ``job_seq`` reports BUSY. The
 sequencer takes a START only in IDLE, and BUSY is high in every other state,
 so the bit is set exactly when a START is ignored. A write to STATUS with bit 3
 at 1 clears it, and a write with bit 3 at 0 leaves it. Like KIND_ERR, a set
-wins over a clear in the same cycle. START_LOST exists from metal revision 1
-(release 1.3, REV 32'h0000_0101). Metal revision 0 reads STATUS[3] as 0.
+wins over a clear in the same cycle. START_LOST is part of base revision 2
+at every metal revision. In base revision 1 it came with metal revision 1
+(release 1.3), and release 1.2 reads STATUS[3] as 0.
 
 
 Number formats and arithmetic
