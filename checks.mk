@@ -206,7 +206,7 @@ signoff:
 
 .NOTPARALLEL: signoff-steps
 signoff-steps: signoff-tile-run signoff-top-run $(PROJECT_CHECKS) handoff integration-notes-check \
-  signoff-flat-timing gate-sims
+  signoff-flat-timing gate-sims shift-paths $(if $(GRADE),,shift-paths-rejects)
 
 # flat timing reads the sign-off runs' netlists and parasitics, which exist
 # only once the runs above are done
@@ -218,3 +218,40 @@ signoff-top-run:
 
 signoff-tile-run:
 	signoff run signoff/dpu_tile$(G).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpu_tile$(G)
+
+# worst setup path of the scan shift mode at the top, with its exception, and
+# worst path of the shift itself, on a sign-off run's layout and parasitics.
+# SHIFT_SIGNOFF and SHIFT_TILE_VIEW may name another run and its tile's view,
+# with SHIFT_OUT apart.
+SHIFT_SIGNOFF ?= build/signoff_top$(G)
+SHIFT_TILE_VIEW ?= $(TILE_VIEW)
+SHIFT_SDC ?= constraints/dpu_cluster$(G).shift.sdc
+SHIFT_OUT ?= build/shift_paths$(G)
+SHIFT_RUN = SHIFT_SIGNOFF=$(SHIFT_SIGNOFF) SHIFT_TILE_VIEW=$(SHIFT_TILE_VIEW) \
+  SHIFT_MACRO_LIBS=$(MACRO_POWER)/fakeram_256x64.lib openroad -no_splash -no_init -threads $(THREADS) \
+  -exit scripts/shift_paths.tcl
+
+.PHONY: shift-paths shift-paths-rejects
+
+shift-paths: build/macros/power/fakeram_256x64.lib
+	mkdir -p $(SHIFT_OUT)
+	SHIFT_SDC=$(SHIFT_SDC) SHIFT_WORK=$(SHIFT_OUT)/liberty $(SHIFT_RUN) > $(SHIFT_OUT)/paths.log 2>&1 \
+	  || { grep "^shift\|Error" $(SHIFT_OUT)/paths.log; exit 1; }
+	{ echo "# make shift-paths$(if $(GRADE), GRADE=$(GRADE)) SHIFT_SIGNOFF=$(SHIFT_SIGNOFF)"; \
+	  grep "^shift" $(SHIFT_OUT)/paths.log; echo; sed -n '/^Startpoint/,$$p' $(SHIFT_OUT)/paths.log; } > $(SHIFT_OUT)/paths.rpt
+	grep "^shift" $(SHIFT_OUT)/paths.rpt
+
+# scan_en at its capture value, no clock, and every chain end false
+shift-paths-rejects: build/macros/power/fakeram_256x64.lib
+	$(if $(GRADE),$(error the cases are written for the 850 MHz top, without GRADE))
+	mkdir -p $(SHIFT_OUT)/rejects
+	! SHIFT_SDC=tests/cases/shift_paths/capture.sdc SHIFT_WORK=$(SHIFT_OUT)/rejects/liberty $(SHIFT_RUN) \
+	  > $(SHIFT_OUT)/rejects/capture.log 2>&1
+	grep "shift: scan_en is not held at 1 in tests/cases/shift_paths/capture.sdc" $(SHIFT_OUT)/rejects/capture.log
+	! SHIFT_SDC=tests/cases/shift_paths/no_clocks.sdc SHIFT_WORK=$(SHIFT_OUT)/rejects/liberty $(SHIFT_RUN) \
+	  > $(SHIFT_OUT)/rejects/no_clocks.log 2>&1
+	grep "shift: no timed setup path in shift mode" $(SHIFT_OUT)/rejects/no_clocks.log
+	! SHIFT_SDC=tests/cases/shift_paths/no_chain.sdc SHIFT_WORK=$(SHIFT_OUT)/rejects/liberty $(SHIFT_RUN) \
+	  > $(SHIFT_OUT)/rejects/no_chain.log 2>&1
+	grep "shift: worst shift-mode path: exception: set_max_delay 1176 " $(SHIFT_OUT)/rejects/no_chain.log
+	grep "shift: no path along a scan chain" $(SHIFT_OUT)/rejects/no_chain.log
