@@ -224,6 +224,7 @@ def main():
         else:
             others.append(name)
     with open(options.out, "w") as handle:
+        handle.write(f"// python3 scripts/liberty_cells.py {' '.join(sys.argv[1:])}\n\n")
         handle.write("\n\n".join(models) + "\n")
     print(f"liberty_cells: {len(models)} cells written to {options.out}")
     if others:

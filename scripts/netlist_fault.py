@@ -4,6 +4,10 @@
 cut-scan leaves the scan input of the register halfway along a chain open.
 drop-reset ties the reset input nearest to the register behind a control
 output, or to a register named by a pattern, to its level out of reset.
+stuck-register ties the data input of a register named by a pattern to a
+constant, so that it never leaves its level after reset.
+swap-ties exchanges the outputs of the high and low tie cells of one REV bit,
+as a metal change of that bit would.
 """
 
 import argparse
@@ -24,7 +28,7 @@ def rewire(text, instance, pin, value):
     start = re.search(header(instance), text).start()
     end = text.index(";", start)
     block = text[start:end]
-    changed, count = re.subn(rf"\.{pin}\([^)]*\)", f".{pin}({value})", block)
+    changed, count = re.subn(rf"\.{pin}\([^)]*\)", lambda _match: f".{pin}({value})", block)
     if count != 1:
         sys.exit(f"netlist_fault: no pin {pin} on {instance.name}")
     return text[:start] + changed + text[end:]
@@ -183,6 +187,36 @@ def drop_reset(level, text, output, reset, pattern=None):
     sys.exit(f"netlist_fault: no reset input found before {register.name}")
 
 
+def stuck_register(level, text, pattern, value):
+    found = [instance for instance in level.module.instances
+             if re.fullmatch(pattern, instance.name) and SCAN_REGISTER.match(instance.master)]
+    if len(found) != 1:
+        sys.exit(f"netlist_fault: {len(found)} registers match {pattern}, not one")
+    register = found[0]
+    print(f"netlist_fault: data input of {register.master} {register.name} tied to {value}")
+    return rewire(text, register, "D", f"1'b{value}")
+
+
+def swap_ties(level, text, bit):
+    pair = {}
+    for instance in level.module.instances:
+        match = re.fullmatch(rf".*u_metal_rev\.g_bit\[{bit}\]\.u_tie_(hi|lo)", instance.name)
+        if match:
+            pair[match.group(1)] = instance
+    if set(pair) != {"hi", "lo"}:
+        sys.exit(f"netlist_fault: no tie pair of REV bit {bit}, found {sorted(pair)}")
+    high = (pair["hi"].pins.get("H") or [""])[0]
+    low = (pair["lo"].pins.get("L") or [""])[0]
+    print(f"netlist_fault: tie cells of REV bit {bit} swapped, {pair['hi'].name} drives {low or 'nothing'}"
+          f" and {pair['lo'].name} drives {high or 'nothing'}")
+    text = rewire(text, pair["hi"], "H", escape(low))
+    return rewire(text, pair["lo"], "L", escape(high))
+
+
+def escape(net):
+    return f"\\{net} " if re.search(r"[^\w\[\]]", net) else net
+
+
 def source(level, net):
     """The cell that a net comes from through repeaters, and the inversions on the way."""
     inversions = 0
@@ -203,13 +237,15 @@ def source(level, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["cut-scan", "drop-reset"])
+    parser.add_argument("fault", choices=["cut-scan", "drop-reset", "stuck-register", "swap-ties"])
     parser.add_argument("--cells", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--output", default="wb_done")
-    parser.add_argument("--register", help="pattern of the register to fault, where the output passes logic")
+    parser.add_argument("--register", help="pattern of the register to fault")
+    parser.add_argument("--value", type=int, choices=[0, 1], default=0)
+    parser.add_argument("--bit", type=int, help="REV bit whose tie cells are swapped")
     parser.add_argument("--reset-register", nargs="+", default=[r"rst_n_q\$_DFF_P_"],
                         help="patterns of the registers that hold the released resets")
     parser.add_argument("--out", required=True)
@@ -224,11 +260,20 @@ def main():
 
     if options.fault == "cut-scan":
         text = cut_scan(level, text, options.chain)
+    elif options.fault == "stuck-register":
+        if not options.register:
+            sys.exit("netlist_fault: stuck-register needs --register")
+        text = stuck_register(level, text, options.register, options.value)
+    elif options.fault == "swap-ties":
+        if options.bit is None:
+            sys.exit("netlist_fault: swap-ties needs --bit")
+        text = swap_ties(level, text, options.bit)
     else:
         ports = {"rst_n": (0, 1), "cfg_rst_n": (0, 1), "test_mode": (0, 0), "scan_en": (0, 0)}
         reset = Reset(level, options.cells, options.reset_register, ports)
         text = drop_reset(level, text, options.output, reset, options.register)
     with open(options.out, "w") as handle:
+        handle.write(f"// python3 scripts/netlist_fault.py {' '.join(sys.argv[1:])}\n")
         handle.write(text)
 
 

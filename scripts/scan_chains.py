@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
-"""Expected scan chain lengths and polarities of a netlist, as plusargs for the scan testbench."""
+"""Scan chains of a routed netlist as the stitching recorded them, as options for the scan testbench."""
 
 import argparse
-import math
 import re
+import sys
 
 import gate_netlist
 
 SCAN_REGISTER = re.compile(r"^SDF[HL]x\d+_")
 REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_")
 CLOCK_GATE = re.compile(r"^ICGx")
+RECORD = re.compile(r"^scan: chain (\d+) on (\S+), (\d+) registers$")
 
-# traced chains of the tile netlist, by chain, for the top's pass-through chains
+# block masters whose scan pins a chain passes through
 tiles = {}
 
 
@@ -86,34 +87,44 @@ class Level:
         return found
 
 
+class Chain:
+    def __init__(self):
+        self.registers = 0
+        self.inversions = 0
+        self.crossings = []
+        self.problem = None
+
+
 def trace(level, chain):
-    """Length and inversions of one chain from its scan_in to its scan_out port."""
+    """Registers, inversions and block crossings of one chain from scan_in to scan_out."""
+    result = Chain()
     net = f"scan_in[{chain}]"
-    length = 0
-    inversions = 0
     while True:
         found = level.next_element(net)
         if len(found) != 1:
             where = ", ".join(describe(item) for item in found) or "nothing"
-            return length, inversions, f"after {length} registers the link from {net} reaches {where}"
+            result.problem = f"after {result.registers} registers the link from {net} reaches {where}"
+            return result
         kind, item, inverted = found[0]
-        inversions += inverted
+        result.inversions += inverted
         if kind == "port":
             if item != f"scan_out[{chain}]":
-                return length, inversions, f"the chain ends at {item}"
-            return length, inversions, None
+                result.problem = f"the chain ends at {item}"
+            return result
         if kind == "register":
-            length += 1
-            inversions += 1
+            result.registers += 1
+            result.inversions += 1
             net = item.pins["QN"][0]
-        else:
-            instance, index = item
-            tile_length, tile_inversions, problem = tiles[instance.master][index]
-            if problem:
-                return length, inversions, f"inside {instance.name}: {problem}"
-            length += tile_length
-            inversions += tile_inversions
-            net = gate_netlist.pin_bits(instance, "scan_out", 2)[index]
+            continue
+        instance, index = item
+        block = tiles[instance.master]
+        inner = block["chains"][index]
+        if inner.problem:
+            result.problem = f"inside {instance.name}: {inner.problem}"
+            return result
+        result.inversions += inner.inversions
+        result.crossings.append((instance, index))
+        net = gate_netlist.pin_bits(instance, "scan_out", block["width"])[index]
 
 
 def describe(item):
@@ -125,10 +136,37 @@ def describe(item):
     return value
 
 
-def split(count, chains):
-    # as the stitching does: even shares, the earlier chains taking the odd registers
-    length = math.ceil(count / len(chains))
-    return {chain: min(length, count - position * length) for position, chain in enumerate(chains)}
+def width(module, port):
+    bounds = module.widths.get(port)
+    if bounds is None:
+        sys.exit(f"scan_chains: {module.name} has no {port} bus")
+    return abs(bounds[0] - bounds[1]) + 1
+
+
+def read_record(path, level_name):
+    """Chains of one level as its stitching reported them: chain -> (clock, registers)."""
+    chains = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = RECORD.match(line.strip())
+                if match:
+                    chains[int(match.group(1))] = (match.group(2), int(match.group(3)))
+    except OSError as error:
+        sys.exit(f"scan_chains: no stitching record of {level_name}: {error}")
+    if not chains:
+        sys.exit(f"scan_chains: {path} records no scan chain of {level_name}")
+    return chains
+
+
+def read_level(path, name):
+    try:
+        modules = gate_netlist.read(path)
+    except OSError as error:
+        sys.exit(f"scan_chains: {error}")
+    if name not in modules:
+        sys.exit(f"scan_chains: no module {name} in {path}")
+    return modules[name]
 
 
 def main():
@@ -136,61 +174,79 @@ def main():
     parser.add_argument("--cells", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--domain", action="append", required=True, help="CLOCK=CHAIN,CHAIN")
-    parser.add_argument("--tile", help="netlist of the tile block")
-    parser.add_argument("--tile-domain", action="append", default=[])
-    parser.add_argument("--tile-chains", type=int, default=0, help="first top chain that passes through tiles")
+    parser.add_argument("--record", required=True, help="log of the stage that stitched the chains")
+    parser.add_argument("--tile", help="netlist of the block placed in the level")
+    parser.add_argument("--tile-top", default="dpu_tile")
+    parser.add_argument("--tile-record", help="log of the stage that stitched the block's chains")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    if bool(options.tile) != bool(options.tile_record):
+        sys.exit("scan_chains: --tile and --tile-record go together")
 
     directions = gate_netlist.port_directions(options.cells)
     directions["fakeram_256x64"] = {"rd_out": "output"}
     directions["fakeregfile_64x64"] = {"rdata_out": "output"}
-
-    expected = {}
-    polarity = {}
     report = []
 
-    tile_expected = {}
+    # the block's own chains, traced once for every instance
     if options.tile:
-        tile_module = gate_netlist.read(options.tile)["dpu_tile"]
-        directions["dpu_tile"] = tile_module.ports
+        tile_module = read_level(options.tile, options.tile_top)
+        directions[options.tile_top] = tile_module.ports
         tile_level = Level(tile_module, directions)
-        tile_domains = tile_level.registers_by_domain()
-        for entry in options.tile_domain:
-            clock, chains = entry.split("=")
-            tile_expected.update(split(tile_domains.get(clock, 0), [int(c) for c in chains.split(",")]))
-        tiles["dpu_tile"] = {chain: trace(tile_level, chain) for chain in tile_expected}
-        report.append(f"tile registers by clock: {tile_domains}")
+        tile_record = read_record(options.tile_record, options.tile_top)
+        tile_width = width(tile_module, "scan_in")
+        tiles[options.tile_top] = {
+            "width": tile_width,
+            "record": tile_record,
+            "chains": {chain: trace(tile_level, chain) for chain in range(tile_width)},
+        }
+        report.append(f"{options.tile_top} registers by clock: {tile_level.registers_by_domain()},"
+                      f" recorded chains: {tile_record}")
 
-    # a chain's length comes from the registers of its clock domain, and its
-    # polarity from the inversions along it, each register's QN among them
+    module = read_level(options.netlist, options.top)
+    level = Level(module, directions)
+    record = read_record(options.record, options.top)
+    chains = width(module, "scan_in")
+    report.append(f"{options.top} registers by clock: {level.registers_by_domain()}, recorded chains: {record}")
+    stray = sorted(chain for chain in record if chain >= chains)
+    if stray:
+        sys.exit(f"scan_chains: chains {stray} are recorded, but {options.top} has {chains} scan inputs")
 
-    level = Level(gate_netlist.read(options.netlist)[options.top], directions)
-    domains = level.registers_by_domain()
-    report.append(f"{options.top} registers by clock: {domains}")
-    for entry in options.domain:
-        clock, chains = entry.split("=")
-        expected.update(split(domains.get(clock, 0), [int(c) for c in chains.split(",")]))
-    if options.tile:
-        names = sorted(i.name for i in level.module.instances if i.master == "dpu_tile")
-        for position, name in enumerate(names):
-            for chain, length in tile_expected.items():
-                expected[options.tile_chains + len(tile_expected) * position + chain] = length
-
-    plusargs = []
-    for chain in sorted(expected):
-        length, inversions, problem = trace(level, chain)
-        polarity[chain] = inversions % 2
-        line = (f"chain {chain}: {expected[chain]} registers expected, traced {length},"
-                f" {inversions} inversions")
-        if problem:
-            line += f", trace stopped: {problem}"
+    # a chain's length is the sum of what each stitching recorded along it,
+    # its clock the port that drives those registers, and its polarity the
+    # inversions traced in the netlist, each register's QN among them
+    options_out = [f"+define+SCAN_CHAINS={chains}"]
+    for chain in range(chains):
+        traced = trace(level, chain)
+        length = 0
+        clocks = set()
+        if chain in record:
+            clock, registers = record[chain]
+            length += registers
+            clocks.add(clock)
+        for instance, index in traced.crossings:
+            block = tiles[instance.master]
+            if index not in block["record"]:
+                sys.exit(f"scan_chains: chain {chain} passes {instance.name} chain {index},"
+                         f" which its stitching does not record")
+            clock, registers = block["record"][index]
+            length += registers
+            clocks.add(level.clock_port(gate_netlist.pin_bits(instance, clock, 1)[0]))
+        if len(clocks) != 1 or None in clocks:
+            sys.exit(f"scan_chains: chain {chain} of {options.top} is on clocks {sorted(map(str, clocks))},"
+                     f" not on one clock port ({traced.problem or 'traced to its end'})")
+        clock = clocks.pop()
+        line = (f"chain {chain} on {clock}: {length} registers recorded, {traced.registers} at this level"
+                f" and {len(traced.crossings)} block chains traced, {traced.inversions} inversions")
+        if traced.problem:
+            line += f", trace stopped: {traced.problem}"
         report.append(line)
-        plusargs += [f"+length{chain}={expected[chain]}", f"+polarity{chain}={polarity[chain]}"]
+        options_out += [f"+length{chain}={length}", f"+polarity{chain}={traced.inversions % 2}",
+                        f"+clock{chain}={clock}"]
 
     with open(options.out, "w") as handle:
-        handle.write("\n".join(plusargs) + "\n")
+        handle.write(f"// python3 scripts/scan_chains.py {' '.join(sys.argv[1:])}\n")
+        handle.write("\n".join(options_out) + "\n")
     print("\n".join(report))
 
 

@@ -10,19 +10,41 @@ SIM := build/sim$(G)
 SIM_OPTIONS := --timescale 1ns/1ps --threads $(THREADS) --seed $(SIM_SEED)
 MACRO_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv
 
-# the routed top once it exists, else the placed one
+# the routed top once it exists, else the placed one, and the logs of the
+# stages that stitched their scan chains
 TILE_GATES := $(TILE)/views/dpu_tile.v
 TOP_GATES := $(if $(wildcard $(TOP)/pnr/final.v),$(TOP)/pnr/final.v,$(TOP)/pnr/4_place.v)
+TILE_SCAN_RECORD := $(TILE)/pnr/place.log
+TOP_SCAN_RECORD := $(TOP)/pnr/place.log
 
 $(TOP)/pnr/4_place.v: $(TOP)/pnr/4_place.odb flow/netlist.tcl
-	FLOW_BUILD=$(TOP)/pnr FLOW_STAGE=4_place $(call pnr,flow/netlist.tcl,$(TOP)/pnr/netlist.log)
+	FLOW_BUILD=$(TOP)/pnr FLOW_STAGE=4_place $(call pnr,flow/netlist.tcl,$(@D)/netlist.log)
 
-.PHONY: gate-sims scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top \
-  scan-sim-tile-bad scan-sim-rejects reset-sim-top-bad reset-sim-rejects rev-sim-top rev-sim-top-bad \
-  rev-sim-rejects rev-rtl rev-rtl-rejects
+# $(call clock_period,SDC,CLOCK) is +CLOCK_period_ns=N from the clock's
+# create_clock in SDC, whose times are in ps; a clock it does not find leaves
+# the plusarg without a value, which the benches refuse
+clock_period = +$(2)_period_ns=$(shell awk '$$1 == "create_clock" { name = ""; \
+  for (i = 2; i < NF; i++) { if ($$i == "-name") name = $$(i + 1); if ($$i == "-period") period = $$(i + 1) } \
+  if (name == "$(2)") print period / 1000 }' $(1))
 
-gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top scan-sim-rejects reset-sim-rejects \
-  rev-sim-rejects
+TILE_CLOCKS := $(call clock_period,$(TILE_SDC),clk)
+TOP_CLOCKS := $(call clock_period,$(TOP_SDC),clk) $(call clock_period,$(TOP_SDC),cfg_clk)
+TILE_SHIFT_CLOCKS := $(call clock_period,constraints/dpu_tile$(G).shift.sdc,clk)
+TOP_SHIFT_CLOCKS := $(call clock_period,constraints/dpu_cluster$(G).shift.sdc,clk) \
+  $(call clock_period,constraints/dpu_cluster$(G).shift.sdc,cfg_clk)
+
+# REV is the base revision of rtl/dpu_rev_pkg.sv and the metal revision of the
+# netlist under test, by default the package's own
+REV_PKG := rtl/dpu_rev_pkg.sv
+METAL_REV ?= $(shell sed -n "s/.*METAL_REV = 8'd\([0-9][0-9]*\);.*/\1/p" $(REV_PKG))
+REV_ARGS = $(if $(METAL_REV),+metal_rev=$(METAL_REV))
+
+.PHONY: gate-sims scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top lost-sim-top \
+  scan-sim-tile-bad reset-sim-top-bad rev-sim-top-bad rev-sim-top-ties lost-sim-top-bad \
+  scan-sim-rejects reset-sim-rejects rev-sim-rejects lost-sim-rejects rev-rtl rev-rtl-rejects
+
+gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top lost-sim-top \
+  scan-sim-rejects reset-sim-rejects rev-sim-rejects lost-sim-rejects
 
 # $(call cell_models,FOLDER,NETLISTS) writes the models of the cells that the
 # netlists use into FOLDER/cells.v
@@ -31,7 +53,7 @@ define cell_models
 	python3 scripts/liberty_cells.py --lib $(CELL_LIBS) --netlist $(2) --out $(1)/cells.v
 endef
 
-# $(call simulate,FOLDER,TESTBENCH,TOP,FILES,DEFINES,PLUSARGS) runs one bench
+# $(call simulate,FOLDER,TESTBENCH,TOP,FILES,DEFINES,OPTIONS) runs one bench
 # and passes on exit 0 with its pass line
 define simulate
 	printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(4) $(5) tb/$(2).sv > $(1)/$(2).f
@@ -40,70 +62,127 @@ define simulate
 	cat $(1)/$(2).log
 endef
 
+# $(call tile_chains,FOLDER,NETLIST) and $(call top_chains,FOLDER,TILE,TOP)
+# write the chain count, lengths, polarities and clocks into FOLDER/chains.f
+define tile_chains
+	python3 scripts/scan_chains.py --cells $(1)/cells.v --netlist $(2) --top dpu_tile \
+	  --record $(TILE_SCAN_RECORD) --out $(1)/chains.f
+endef
+
+define top_chains
+	python3 scripts/scan_chains.py --cells $(1)/cells.v --netlist $(3) --top dpu_cluster \
+	  --record $(TOP_SCAN_RECORD) --tile $(2) --tile-record $(TILE_SCAN_RECORD) --out $(1)/chains.f
+endef
+
 scan-sim-tile: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py tb/scan_tb.sv
 	$(call cell_models,$(SIM)/tile,$(TILE_GATES))
-	python3 scripts/scan_chains.py --cells $(SIM)/tile/cells.v --netlist $(TILE_GATES) --top dpu_tile \
-	  --domain clk=0,1 --out $(SIM)/tile/chains.args
-	$(call simulate,$(SIM)/tile,scan_tb,scan_tb,$(TILE_GATES),,$$(cat $(SIM)/tile/chains.args))
+	$(call tile_chains,$(SIM)/tile,$(TILE_GATES))
+	$(call simulate,$(SIM)/tile,scan_tb,scan_tb,$(TILE_GATES),,-f $(SIM)/tile/chains.f $(TILE_SHIFT_CLOCKS))
 
 scan-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py scripts/scan_chains.py tb/scan_tb.sv
 	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
-	python3 scripts/scan_chains.py --cells $(SIM)/top/cells.v --netlist $(TOP_GATES) --top dpu_cluster \
-	  --domain cfg_clk=0 --domain clk=1 --tile $(TILE_GATES) --tile-domain clk=0,1 --tile-chains 2 \
-	  --out $(SIM)/top/chains.args
-	$(call simulate,$(SIM)/top,scan_tb,scan_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,$$(cat $(SIM)/top/chains.args))
+	$(call top_chains,$(SIM)/top,$(TILE_GATES),$(TOP_GATES))
+	$(call simulate,$(SIM)/top,scan_tb,scan_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,-f $(SIM)/top/chains.f $(TOP_SHIFT_CLOCKS))
 
 reset-sim-tile: $(TILE_GATES) scripts/liberty_cells.py tb/reset_tb.sv
 	$(call cell_models,$(SIM)/tile,$(TILE_GATES))
-	$(call simulate,$(SIM)/tile,reset_tb,reset_tb,$(TILE_GATES))
+	$(call simulate,$(SIM)/tile,reset_tb,reset_tb,$(TILE_GATES),,$(TILE_CLOCKS))
 
 reset-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/reset_tb.sv
 	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
-	$(call simulate,$(SIM)/top,reset_tb,reset_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER)
+	$(call simulate,$(SIM)/top,reset_tb,reset_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,$(TOP_CLOCKS))
 
-# REV as the routed top reads it: base revision 1, metal revision 0 for
-# release 1.2
-REV_EXPECT ?= 00000100
+rev-sim-top: $(TILE_GATES) $(TOP_GATES) $(REV_PKG) scripts/liberty_cells.py tb/rev_tb.sv
+	$(call cell_models,$(SIM)/top_rev,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top_rev,rev_tb,rev_tb,$(TILE_GATES) $(TOP_GATES) $(REV_PKG),,$(TOP_CLOCKS) $(REV_ARGS))
 
-rev-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/rev_tb.sv
-	$(call cell_models,$(SIM)/top,$(TILE_GATES) $(TOP_GATES))
-	$(call simulate,$(SIM)/top,rev_tb,rev_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,+rev=$(REV_EXPECT))
+# START_LOST through the top's ports: REV, and the bit set by a START while
+# busy, kept through later traffic and a later job and by a written 0, and
+# cleared by a written 1
+lost-sim-top: $(TILE_GATES) $(TOP_GATES) $(REV_PKG) scripts/liberty_cells.py tb/lost_tb.sv
+	$(call cell_models,$(SIM)/top_lost,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top_lost,lost_tb,lost_tb,$(TILE_GATES) $(TOP_GATES) $(REV_PKG),,$(TOP_CLOCKS) $(REV_ARGS))
 
-# the same netlist against a metal revision with its lowest bit flipped
-rev-sim-top-bad: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/rev_tb.sv
-	$(call cell_models,$(SIM)/top_rev_bad,$(TILE_GATES) $(TOP_GATES))
-	$(call simulate,$(SIM)/top_rev_bad,rev_tb,rev_tb,$(TILE_GATES) $(TOP_GATES),+define+CLUSTER,+rev=$$(printf '%08x' $$((0x$(REV_EXPECT) ^ 1))))
+# bad cases, each made from the netlists under test
 
 # a tile copy with the scan input of the register halfway along chain 0 left
-# open; its scan simulation has to fail
-scan-sim-tile-bad: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py scripts/netlist_fault.py tb/scan_tb.sv
+# open
+scan-sim-tile-bad: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py \
+  scripts/netlist_fault.py tb/scan_tb.sv
 	$(call cell_models,$(SIM)/tile_bad,$(TILE_GATES))
 	python3 scripts/netlist_fault.py cut-scan --chain 0 --cells $(SIM)/tile_bad/cells.v --netlist $(TILE_GATES) \
 	  --top dpu_tile --out $(SIM)/tile_bad/dpu_tile.v
-	python3 scripts/scan_chains.py --cells $(SIM)/tile_bad/cells.v --netlist $(SIM)/tile_bad/dpu_tile.v --top dpu_tile \
-	  --domain clk=0,1 --out $(SIM)/tile_bad/chains.args
-	$(call simulate,$(SIM)/tile_bad,scan_tb,scan_tb,$(SIM)/tile_bad/dpu_tile.v,,$$(cat $(SIM)/tile_bad/chains.args))
+	$(call tile_chains,$(SIM)/tile_bad,$(SIM)/tile_bad/dpu_tile.v)
+	$(call simulate,$(SIM)/tile_bad,scan_tb,scan_tb,$(SIM)/tile_bad/dpu_tile.v,,-f $(SIM)/tile_bad/chains.f $(TILE_SHIFT_CLOCKS))
 
-# a top copy in which the register behind op_ready loses its reset; its reset
-# simulation has to fail. The tile's control outputs are register pipelines of
-# its own idle inputs and settle without a reset, so the case is at the top.
+# a top copy in which the register behind op_ready loses its reset. The tile's
+# control outputs are register pipelines of its own idle inputs and settle
+# without a reset, so the case is at the top.
 reset-sim-top-bad: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py scripts/netlist_fault.py tb/reset_tb.sv
 	$(call cell_models,$(SIM)/top_bad,$(TILE_GATES) $(TOP_GATES))
 	python3 scripts/netlist_fault.py drop-reset --output op_ready --register 'u_job_seq\.state\[0\]\$$.*' \
 	  --reset-register 'u_rst_.*stage2.*' \
 	  --cells $(SIM)/top_bad/cells.v --netlist $(TOP_GATES) --top dpu_cluster --out $(SIM)/top_bad/dpu_cluster.v
-	$(call simulate,$(SIM)/top_bad,reset_tb,reset_tb,$(TILE_GATES) $(SIM)/top_bad/dpu_cluster.v,+define+CLUSTER)
+	$(call simulate,$(SIM)/top_bad,reset_tb,reset_tb,$(TILE_GATES) $(SIM)/top_bad/dpu_cluster.v,+define+CLUSTER,$(TOP_CLOCKS))
 
-# each passes only when its bad case ends in exit 1 with the bench's failure
+# the top against a metal revision with its lowest bit flipped
+rev-sim-top-bad: $(TILE_GATES) $(TOP_GATES) $(REV_PKG) scripts/liberty_cells.py tb/rev_tb.sv
+	$(call cell_models,$(SIM)/top_rev_bad,$(TILE_GATES) $(TOP_GATES))
+	$(call simulate,$(SIM)/top_rev_bad,rev_tb,rev_tb,$(TILE_GATES) $(TOP_GATES) $(REV_PKG),,$(TOP_CLOCKS) \
+	  $(if $(METAL_REV),+metal_rev=$$(($(METAL_REV) ^ 1))))
+
+# a top copy with the tie cells of metal revision bit 0 swapped
+rev-sim-top-ties: $(TILE_GATES) $(TOP_GATES) $(REV_PKG) scripts/liberty_cells.py scripts/netlist_fault.py tb/rev_tb.sv
+	$(call cell_models,$(SIM)/top_rev_ties,$(TILE_GATES) $(TOP_GATES))
+	python3 scripts/netlist_fault.py swap-ties --bit 0 --cells $(SIM)/top_rev_ties/cells.v --netlist $(TOP_GATES) \
+	  --top dpu_cluster --out $(SIM)/top_rev_ties/dpu_cluster.v
+	$(call simulate,$(SIM)/top_rev_ties,rev_tb,rev_tb,$(TILE_GATES) $(SIM)/top_rev_ties/dpu_cluster.v $(REV_PKG),,\
+	  $(TOP_CLOCKS) $(REV_ARGS))
+
+# a top copy whose START_LOST register never sets
+lost-sim-top-bad: $(TILE_GATES) $(TOP_GATES) $(REV_PKG) scripts/liberty_cells.py scripts/netlist_fault.py tb/lost_tb.sv
+	$(call cell_models,$(SIM)/top_lost_bad,$(TILE_GATES) $(TOP_GATES))
+	python3 scripts/netlist_fault.py stuck-register --register 'u_reg_port\.start_lost\$$.*' --value 0 \
+	  --cells $(SIM)/top_lost_bad/cells.v --netlist $(TOP_GATES) --top dpu_cluster --out $(SIM)/top_lost_bad/dpu_cluster.v
+	$(call simulate,$(SIM)/top_lost_bad,lost_tb,lost_tb,$(TILE_GATES) $(SIM)/top_lost_bad/dpu_cluster.v $(REV_PKG),,\
+	  $(TOP_CLOCKS) $(REV_ARGS))
+
+# each passes only when its bad cases end in exit 1 with the bench's own
+# failure
 scan-sim-rejects:
+	mkdir -p $(SIM)
 	if $(MAKE) --no-print-directory scan-sim-tile-bad > $(SIM)/scan_bad.log 2>&1; then \
 	  echo "the scan simulation passed a chain with an open link"; exit 1; fi
-	grep -E "netlist_fault|SCAN FAIL|walking one" $(SIM)/scan_bad.log
+	grep "^netlist_fault" $(SIM)/scan_bad.log
+	grep -E "^error: chain 0 does not pass a single one" $(SIM)/scan_bad.log
+	grep "SCAN FAIL" $(SIM)/scan_bad.log
 
 reset-sim-rejects:
+	mkdir -p $(SIM)
 	if $(MAKE) --no-print-directory reset-sim-top-bad > $(SIM)/reset_bad.log 2>&1; then \
 	  echo "the reset simulation passed a control register without reset"; exit 1; fi
-	grep -E "netlist_fault|RESET FAIL" $(SIM)/reset_bad.log
+	grep "^netlist_fault" $(SIM)/reset_bad.log
+	grep "RESET FAIL" $(SIM)/reset_bad.log
+
+rev-sim-rejects:
+	mkdir -p $(SIM)
+	if $(MAKE) --no-print-directory rev-sim-top-bad > $(SIM)/rev_bad.log 2>&1; then \
+	  echo "the REV simulation passed a wrong metal revision"; exit 1; fi
+	grep -E "^error: REV after reset" $(SIM)/rev_bad.log
+	if $(MAKE) --no-print-directory rev-sim-top-ties > $(SIM)/rev_ties.log 2>&1; then \
+	  echo "the REV simulation passed a netlist with a swapped tie pair"; exit 1; fi
+	grep "^netlist_fault" $(SIM)/rev_ties.log
+	grep -E "^error: REV after reset" $(SIM)/rev_ties.log
+	if $(MAKE) --no-print-directory rev-sim-top METAL_REV= SIM=$(SIM)/rev_unset > $(SIM)/rev_unset.log 2>&1; then \
+	  echo "the REV simulation passed without a metal revision"; exit 1; fi
+	grep -E "REV FAIL: no \+metal_rev" $(SIM)/rev_unset.log
+
+lost-sim-rejects:
+	mkdir -p $(SIM)
+	if $(MAKE) --no-print-directory lost-sim-top-bad > $(SIM)/lost_bad.log 2>&1; then \
+	  echo "the START_LOST simulation passed a register that never sets"; exit 1; fi
+	grep "^netlist_fault" $(SIM)/lost_bad.log
+	grep -E "^error: START_LOST after a START while busy" $(SIM)/lost_bad.log
 
 # REV on the RTL, as released and with release 1.3's patched metal revision
 REV_RTL := $(SIM)/rev_rtl
@@ -135,32 +214,5 @@ rev-rtl-rejects: $(GUARD_RTL) $(GUARD_BENCH) $(REV_ECO_PKG) $(REV_UNSET_PKG)
 	$(call rev_rtl_sim,$(REV_ECO_PKG),,$(REV_RTL)/metal_1_bad.log) || true
 	test "$$(tail -1 $(REV_RTL)/metal_1_bad.log)" != "BENCH PASS" || { echo "the bench passed metal revision 1 as 0"; exit 1; }
 	grep -m 1 "REV after reset" $(REV_RTL)/metal_1_bad.log
-
-rev-sim-rejects:
-	mkdir -p $(SIM)
-	if $(MAKE) --no-print-directory rev-sim-top-bad > $(SIM)/rev_bad.log 2>&1; then \
-	  echo "the REV simulation passed a wrong metal revision"; exit 1; fi
-	grep -E "error: REV|REV FAIL" $(SIM)/rev_bad.log
-
-# START_LOST through the top's ports on a changed netlist, given as TOP_GATES:
-# REV, and the bit set by a START while busy, kept through later traffic and a
-# later job and by a written 0, and cleared by a written 1
-LOST_EXPECT ?= 00000101
-LOST_RELEASE_GATES ?= build/dpu_cluster/pnr/final.v
-
-.PHONY: lost-sim-top lost-sim-rejects
-
-lost-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tb/lost_tb.sv
-	$(call cell_models,$(SIM)/top_lost,$(TILE_GATES) $(TOP_GATES))
-	$(call simulate,$(SIM)/top_lost,lost_tb,lost_tb,$(TILE_GATES) $(TOP_GATES),,+rev=$(LOST_EXPECT))
-
-# release 1.2's routed top reads metal revision 0 and has no START_LOST, so the
-# same run has to fail on it
-lost-sim-rejects:
-	mkdir -p $(SIM)
-	if $(MAKE) --no-print-directory lost-sim-top TOP_GATES=$(LOST_RELEASE_GATES) SIM=$(SIM)/lost_release \
-	  > $(SIM)/lost_release.log 2>&1; then \
-	  echo "the START_LOST simulation passed the release netlist"; exit 1; fi
-	grep -E "error: (REV|START_LOST)|LOST FAIL" $(SIM)/lost_release.log
 
 endif
