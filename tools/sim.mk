@@ -184,10 +184,16 @@ lost-sim-rejects:
 	grep "^netlist_fault" $(SIM)/lost_bad.log
 	grep -E "^error: START_LOST after a START while busy" $(SIM)/lost_bad.log
 
-# REV on the RTL, as released and with release 1.3's patched metal revision
+# REV on the RTL at the package's metal revision and at metal revision 1 of
+# the same base, from a copy of the package with METAL_REV set to 1
 REV_RTL := $(SIM)/rev_rtl
-REV_ECO_PKG := build/eco-m1/rtl/dpu_rev_pkg.sv
+REV_METAL_1_PKG := $(REV_RTL)/metal_1/dpu_rev_pkg.sv
 REV_UNSET_PKG := tests/cases/rev_unset/dpu_rev_pkg.sv
+
+$(REV_METAL_1_PKG): $(REV_PKG)
+	mkdir -p $(@D)
+	sed "s/METAL_REV = 8'd[0-9]*;/METAL_REV = 8'd1;/" $< > $@
+	grep -q "METAL_REV = 8'd1;" $@
 
 # $(call rev_rtl_sim,PACKAGE,PLUSARGS,LOG) runs the bench's rev test with PACKAGE
 # in place of rtl/dpu_rev_pkg.sv
@@ -196,23 +202,24 @@ $(POPPY) sim --top dpu_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 -I r
   $(patsubst rtl/dpu_rev_pkg.sv,$(1),$(GUARD_RTL)) $(GUARD_BENCH) +test=rev $(2) +period_ns=$(GUARD_PERIOD) > $(3) 2>&1
 endef
 
-rev-rtl: $(GUARD_RTL) $(GUARD_BENCH) $(REV_ECO_PKG)
+rev-rtl: $(GUARD_RTL) $(GUARD_BENCH) $(REV_METAL_1_PKG)
 	mkdir -p $(REV_RTL)
-	$(call rev_rtl_sim,rtl/dpu_rev_pkg.sv,,$(REV_RTL)/release.log) || { tail -5 $(REV_RTL)/release.log; exit 1; }
+	$(call rev_rtl_sim,rtl/dpu_rev_pkg.sv,+metal_rev=$(METAL_REV),$(REV_RTL)/release.log) || { tail -5 $(REV_RTL)/release.log; exit 1; }
 	test "$$(tail -1 $(REV_RTL)/release.log)" = "BENCH PASS"
-	$(call rev_rtl_sim,$(REV_ECO_PKG),+metal_rev=1,$(REV_RTL)/metal_1.log) || { tail -5 $(REV_RTL)/metal_1.log; exit 1; }
+	$(call rev_rtl_sim,$(REV_METAL_1_PKG),+metal_rev=1,$(REV_RTL)/metal_1.log) || { tail -5 $(REV_RTL)/metal_1.log; exit 1; }
 	test "$$(tail -1 $(REV_RTL)/metal_1.log)" = "BENCH PASS"
-	echo "rev on the RTL: BENCH PASS for metal revision 0 and 1"
+	echo "rev on the RTL: BENCH PASS for metal revision $(METAL_REV) and 1"
 
-# a package that leaves REV at 0, as releases 1.0 and 1.1 read it, and the ECO
-# package against the released value; both runs have to fail on REV
-rev-rtl-rejects: $(GUARD_RTL) $(GUARD_BENCH) $(REV_ECO_PKG) $(REV_UNSET_PKG)
+# a package that leaves REV at 0, as releases 1.0 and 1.1 read it, and the
+# metal revision 1 package against the package's own value; both runs have to
+# fail on REV
+rev-rtl-rejects: $(GUARD_RTL) $(GUARD_BENCH) $(REV_METAL_1_PKG) $(REV_UNSET_PKG)
 	mkdir -p $(REV_RTL)
-	$(call rev_rtl_sim,$(REV_UNSET_PKG),,$(REV_RTL)/unset.log) || true
+	$(call rev_rtl_sim,$(REV_UNSET_PKG),+metal_rev=$(METAL_REV),$(REV_RTL)/unset.log) || true
 	test "$$(tail -1 $(REV_RTL)/unset.log)" != "BENCH PASS" || { echo "the bench passed a REV of 0"; exit 1; }
 	grep -m 1 "REV after reset" $(REV_RTL)/unset.log
-	$(call rev_rtl_sim,$(REV_ECO_PKG),,$(REV_RTL)/metal_1_bad.log) || true
-	test "$$(tail -1 $(REV_RTL)/metal_1_bad.log)" != "BENCH PASS" || { echo "the bench passed metal revision 1 as 0"; exit 1; }
+	$(call rev_rtl_sim,$(REV_METAL_1_PKG),+metal_rev=$(METAL_REV),$(REV_RTL)/metal_1_bad.log) || true
+	test "$$(tail -1 $(REV_RTL)/metal_1_bad.log)" != "BENCH PASS" || { echo "the bench passed metal revision 1 as $(METAL_REV)"; exit 1; }
 	grep -m 1 "REV after reset" $(REV_RTL)/metal_1_bad.log
 
 endif
