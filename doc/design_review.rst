@@ -408,17 +408,53 @@ describe the fixed design. Bench runs are named as selected with
      - low
      - A set and a clear of START_LOST in the same cycle cannot be driven
        through the register port, which serves one access at a time.
-     - The checker asserts the rule in every cycle, and the model test of the
-       rule is the one seen to fail on a clear that wins. The bench cannot
-       reach the case.
-     - the model tests
+     - Not reachable at unit level either: the set needs ``start``, decoded
+       from the held address at CTRL, and the clear a write decoded from the
+       same held address at STATUS, so no value of ``reg_port``'s inputs or
+       registers gives both in one cycle. The rule stays asserted in
+       ``reg_port`` and is tested in the model, whose test of it fails on a
+       clear that wins.
+     - the model tests, the assertions in ``reg_port``
    * - R42
      - low
-     - In the bench BUSY falls 1,034 or 1,035 ``clk`` cycles after a fixed
-       release, so a START cannot be aimed at the cycle of the fall.
-     - Open, cause not found. The sweep of the bench tolerates one cycle, and
-       the assertion at every START checks the rule.
-     - the ``busy_fall`` test
+     - In the bench BUSY fell 1,034 or 1,035 ``clk`` cycles after a fixed
+       release, so a START could not be aimed at the cycle of the fall.
+     - Closed. The request's crossing was ruled out. ``job_seq.phase``
+       toggles in every cycle from the end of the core reset and a vector is
+       broadcast only in its phase, so BUSY falls in cycles of one parity. The
+       specification gives the range and its reason. The sweep now sets the
+       release's phase and checks each START at the exact edge, with no
+       tolerance.
+     - the ``busy_fall`` test, ``make lost-guard-edge-rejects``
+   * - R43
+     - medium
+     - Sign-off's design check refuses a bench that binds a checker inside the
+       design, so START_LOST's bound checker could not run in sign-off's bench.
+     - The checker is a set of assertions in ``rtl/reg_port.sv``, in the way
+       of ``job_seq`` and ``act_buf``, and runs in every simulation of the
+       RTL, sign-off's bench and coverage at both levels included. Synthesis
+       drops its flags, and both grades' netlists are unchanged.
+     - sign-off bench, ``make lost-guards-rejects``, runs/013
+   * - R44
+     - low
+     - The README's scan shift figure at the top was the register port's
+       ``cfg_clk`` to ``clk`` bound in the shift mode, not a path of the scan
+       shift. Release 1.3's change took 24.7 ps of it at 850 MHz by loading
+       the buffered ``addr_held[0]`` net with a spare's input and a longer
+       wire.
+     - The tables give the bound and the worst path along the chains apart,
+       from ``make shift-paths``.
+     - ``make shift-paths``, runs/013
+   * - R45
+     - low
+     - With the kit's Liberty as installed, the open timer passes no clock
+       through a clock gate whose enable and test enable are held constant,
+       because the gate's CLK to GCLK arc carries a ``when`` condition. In the
+       shift mode 1,856 of the top's 3,639 chain ends were unclocked.
+     - ``make shift-paths`` reads a copy of the sequential Liberty without the
+       condition. The project's other timing scripts run in the functional
+       mode, where the enable toggles.
+     - ``make shift-paths-rejects``, runs/013
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -428,8 +464,9 @@ second pass and changed the reset synchronizer. R17 to R26 come from a review
 of the rearranged tile floorplan on a trial route, made before the build of
 both levels. R27 comes from the drop maps of release 1.0 at the 1 GHz grade's
 macro power. R28 to R33 come from a reading of release 1.1 ahead of release
-1.2. R34 to R37 come from a reading of release 1.2 ahead of release 1.3, and
-R38 to R42 from the work on release 1.3.
+1.2. R34 to R37 come from a reading of release 1.2 ahead of release 1.3,
+R38 to R42 from the work on release 1.3, and R43 to R45 from the work on base
+revision 2.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

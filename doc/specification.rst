@@ -780,6 +780,23 @@ The only clock-domain crossings are in ``reg_port``. The request and the
 acknowledge cross through ``sync_2ff``, and the address, write data and read
 data are held stable while the flag that qualifies them is high.
 
+A START reaches ``job_seq`` at the third ``clk`` edge after the ``cfg_clk``
+edge that registers the request, two edges through the request synchronizer and
+one for the decode. Where the request changes inside the setup window of the
+synchronizer's first register, it can be taken one edge later, so in silicon a
+START acts at the third or the fourth edge. BUSY falls only in cycles of one
+parity, counted from the end of the core reset. The sequencer's bank phase
+toggles in every ``clk`` cycle from that end, and a vector is broadcast only in
+a cycle whose phase matches its bank, so the last vector of a job leaves in a
+cycle of fixed parity. Counted from an event that keeps no such parity, such as
+the release of a held operand stream, the fall of BUSY therefore takes one of
+two neighbouring values (finding R42 of the design review). In the bench's
+BUSY sweep the first START to be taken reaches the sequencer 1,034 ``clk``
+edges after the release when the phase is 1 in the cycle of the release, and
+1,035 edges after it when the phase is 0. The phase is 0 in the first cycle
+after the core reset. A START in the cycle in which BUSY falls is ignored and
+sets START_LOST, and one in the next cycle starts a job.
+
 Each reset enters each domain that uses it through a ``reset_sync``, two
 registers without an asynchronous clear, for its assertion as well as its
 release. ``rst_n`` is synchronized in ``clk``, ``cfg_rst_n`` in ``cfg_clk`` and

@@ -158,6 +158,48 @@ module reg_port
 
   assign start = write & (addr_held == ADDR_CTRL) & wdata_held[0];
 
+  // START_LOST against its rule, in every cycle once the core reset has been
+  // held for four cycles, as in job_seq. A START taken by the sequencer raises
+  // BUSY in the next cycle. The flags have no other load, so synthesis drops
+  // them.
+  logic [1:0] reset_cycles = '0;
+  logic checked = 1'b0;
+  logic reset_before;
+  logic start_before;
+  logic busy_before;
+  logic clear_before;
+  logic lost_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+      checked <= checked | (reset_cycles == 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    reset_before <= !rst_n;
+    start_before <= start;
+    busy_before <= busy;
+    clear_before <= write && addr_held == ADDR_STATUS && wdata_held[3];
+    lost_before <= start_lost;
+  end
+
+  always @(posedge clk) begin
+    if (checked && reset_before) begin
+      assert (!start_lost) else $error("reg_port: START_LOST not cleared by the core reset");
+    end else if (checked && start_before && busy_before) begin
+      assert (start_lost) else $error("reg_port: START while BUSY did not set START_LOST");
+    end else if (checked && clear_before) begin
+      assert (!start_lost) else $error("reg_port: writing 1 to STATUS[3] did not clear START_LOST");
+    end else if (checked) begin
+      assert (start_lost == lost_before) else $error("reg_port: START_LOST changed without a START while BUSY or a clear");
+    end
+    if (checked && !reset_before && start_before && !lost_before) begin
+      assert ((busy && !busy_before) != start_lost)
+        else $error("reg_port: a START both started a job and set START_LOST, or neither");
+    end
+  end
+
   // register port side
   sync_2ff u_sync_ack (
     .clk   (cfg_clk),

@@ -30,7 +30,7 @@ mutant-guards: $(GUARD_RTL) $(GUARD_BENCH)
 	for test in $(GUARD_TESTS); do \
 	  $(call guard_sim,$(GUARD_RTL) $(GUARD_BENCH),$$test,$(GUARDS)/rtl/$$test.log) \
 	    || { tail -5 $(GUARDS)/rtl/$$test.log; exit 1; }; \
-	  test "$$(tail -1 $(GUARDS)/rtl/$$test.log)" = "BENCH PASS" || { echo "$$test: no pass line"; exit 1; }; \
+	  grep -qx "BENCH PASS" $(GUARDS)/rtl/$$test.log || { echo "$$test: no pass line"; exit 1; }; \
 	  echo "$$test: BENCH PASS"; \
 	done
 
@@ -98,24 +98,39 @@ mutant-guard-103-rejects: $(GUARDS)/103/res_buf.sv $(GUARD_RTL) $(GUARD_BENCH)
 mutant-guards-rejects: mutant-guard-5-rejects mutant-guard-5-tile-rejects mutant-guard-25-rejects \
   mutant-guard-101-rejects mutant-guard-103-rejects
 
-# START_LOST's checks, bound into the patched reg_port, over every run of the
-# bench and the START_LOST tests alone at metal revision 1
+# START_LOST's checks over every run of the bench and the START_LOST tests
+# alone, on the RTL at its own metal revision and on a copy of the package at
+# a later one
 LOST_GUARDS := $(GUARDS)/lost
-LOST_RTL_DIR := build/eco-m1/rtl
 LOST_TESTS := $(GUARD_TESTS) start_lost busy_fall lost_core_reset lost_cfg_reset
-LOST_RTL = $(patsubst rtl/%,$(LOST_RTL_DIR)/%,$(GUARD_RTL))
-LOST_OPTIONS := +define+START_LOST +metal_rev=1
+LOST_METAL := 3
+LOST_METAL_TESTS := regs rev start_lost busy_fall
+LOST_METAL_PKG := $(LOST_GUARDS)/metal$(LOST_METAL)/dpu_rev_pkg.sv
+LOST_BENCH := $(filter-out tb/dpu_checks.sv,$(GUARD_BENCH))
 
 .PHONY: lost-guards lost-guards-rejects lost-guard-set-rejects lost-guard-clear-rejects \
-  lost-guard-cfg-rejects lost-guard-core-rejects
+  lost-guard-cfg-rejects lost-guard-core-rejects lost-guard-never-rejects lost-guard-drain-rejects \
+  lost-guard-edge-rejects lost-guard-metal-rejects
 
-lost-guards: $(LOST_RTL_DIR)/patched $(GUARD_BENCH)
-	mkdir -p $(LOST_GUARDS)/rtl
+$(LOST_METAL_PKG): rtl/dpu_rev_pkg.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "METAL_REV" --old "8'd0" --new "8'd$(LOST_METAL)"
+
+lost-guards: $(GUARD_RTL) $(GUARD_BENCH) $(LOST_METAL_PKG)
+	mkdir -p $(LOST_GUARDS)/rtl $(LOST_GUARDS)/metal$(LOST_METAL)
 	for test in $(LOST_TESTS); do \
-	  $(call guard_sim,$(LOST_OPTIONS) $(LOST_RTL) $(GUARD_BENCH),$$test,$(LOST_GUARDS)/rtl/$$test.log) \
+	  $(call guard_sim,$(GUARD_RTL) $(GUARD_BENCH),$$test,$(LOST_GUARDS)/rtl/$$test.log) \
 	    || { tail -5 $(LOST_GUARDS)/rtl/$$test.log; exit 1; }; \
 	  grep -qx "BENCH PASS" $(LOST_GUARDS)/rtl/$$test.log || { echo "$$test: no pass line"; exit 1; }; \
 	  echo "$$test: BENCH PASS, $$(grep "^start_lost_checks:" $(LOST_GUARDS)/rtl/$$test.log)"; \
+	done
+	for test in $(LOST_METAL_TESTS); do \
+	  $(call guard_sim,+metal_rev=$(LOST_METAL) $(filter-out rtl/dpu_rev_pkg.sv,$(GUARD_RTL)) $(LOST_METAL_PKG) \
+	    $(GUARD_BENCH),$$test,$(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log) \
+	    || { tail -5 $(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log; exit 1; }; \
+	  grep -qx "BENCH PASS" $(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log || { echo "$$test: no pass line"; exit 1; }; \
+	  echo "$$test at metal revision $(LOST_METAL): BENCH PASS, $$(grep "^start_lost_checks:" \
+	    $(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log)"; \
 	done
 
 # $(call lost_bites,NAME,TEST,BENCH_MESSAGE,CHECK_MESSAGE) runs TEST on the
@@ -123,51 +138,89 @@ lost-guards: $(LOST_RTL_DIR)/patched $(GUARD_BENCH)
 # checks, and passes only when each run fails with its own message. The bench
 # reports its errors without $$error, so its run is judged by the last line.
 define lost_bites
-	$(call guard_sim,+metal_rev=1 $(filter-out %/reg_port.sv,$(LOST_RTL)) $(LOST_GUARDS)/$(1)/reg_port.sv \
-	  $(filter-out tb/dpu_checks.sv,$(GUARD_BENCH)),$(2),$(LOST_GUARDS)/$(1)/bench.log) || true
+	$(call guard_sim,$(filter-out rtl/reg_port.sv,$(GUARD_RTL)) $(LOST_GUARDS)/$(1)/reg_port.sv \
+	  $(LOST_BENCH),$(2),$(LOST_GUARDS)/$(1)/bench.log) || true
 	test "$$(tail -1 $(LOST_GUARDS)/$(1)/bench.log)" != "BENCH PASS" \
 	  || { echo "the bench passed the broken copy in $(LOST_GUARDS)/$(1)"; exit 1; }
 	grep -m 1 "$(3)" $(LOST_GUARDS)/$(1)/bench.log
-	if $(call guard_sim,$(LOST_OPTIONS) $(filter-out %/reg_port.sv,$(LOST_RTL)) $(LOST_GUARDS)/$(1)/reg_port.sv \
+	if $(call guard_sim,$(filter-out rtl/reg_port.sv,$(GUARD_RTL)) $(LOST_GUARDS)/$(1)/reg_port.sv \
 	  $(GUARD_BENCH),$(2),$(LOST_GUARDS)/$(1)/checks.log); then \
 	  echo "the checks passed the broken copy in $(LOST_GUARDS)/$(1)"; exit 1; fi
 	grep -m 1 "$(4)" $(LOST_GUARDS)/$(1)/checks.log
 endef
 
+# $(call lost_expect,NAME,FILES,TEST,OPTIONS,MESSAGE) passes only when the bench
+# alone fails TEST on FILES with MESSAGE
+define lost_expect
+	mkdir -p $(LOST_GUARDS)/$(1)
+	$(call guard_sim,$(4) $(2) $(LOST_BENCH),$(3),$(LOST_GUARDS)/$(1)/bench.log) || true
+	test "$$(tail -1 $(LOST_GUARDS)/$(1)/bench.log)" != "BENCH PASS" \
+	  || { echo "the bench passed in $(LOST_GUARDS)/$(1)"; exit 1; }
+	grep -m 1 "$(5)" $(LOST_GUARDS)/$(1)/bench.log
+endef
+
 # set by every START, taken or not
-$(LOST_GUARDS)/set/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+$(LOST_GUARDS)/set/reg_port.sv: rtl/reg_port.sv scripts/mutant_copy.py
 	mkdir -p $(@D)
-	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "a START that the sequencer ignores" \
+	python3 scripts/mutant_copy.py $< $@ --after "a START that the sequencer ignores" \
 	  --old "if (start && busy)" --new "if (start)"
 
-lost-guard-set-rejects: $(LOST_GUARDS)/set/reg_port.sv $(GUARD_BENCH)
+lost-guard-set-rejects: $(LOST_GUARDS)/set/reg_port.sv $(GUARD_RTL) $(GUARD_BENCH)
 	$(call lost_bites,set,start_lost,START_LOST after a START while idle,both started a job and set START_LOST)
 
 # cleared by a written 0 instead of a 1
-$(LOST_GUARDS)/clear/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+$(LOST_GUARDS)/clear/reg_port.sv: rtl/reg_port.sv scripts/mutant_copy.py
 	mkdir -p $(@D)
-	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "a START that the sequencer ignores" \
+	python3 scripts/mutant_copy.py $< $@ --after "a START that the sequencer ignores" \
 	  --old "wdata_held[3]" --new "!wdata_held[3]"
 
-lost-guard-clear-rejects: $(LOST_GUARDS)/clear/reg_port.sv $(GUARD_BENCH)
+lost-guard-clear-rejects: $(LOST_GUARDS)/clear/reg_port.sv $(GUARD_RTL) $(GUARD_BENCH)
 	$(call lost_bites,clear,start_lost,STATUS after writing 0 to START_LOST,START_LOST changed without)
 
 # cleared by the register-port reset as well
-$(LOST_GUARDS)/cfg/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+$(LOST_GUARDS)/cfg/reg_port.sv: rtl/reg_port.sv scripts/mutant_copy.py
 	mkdir -p $(@D)
-	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "a START that the sequencer ignores" \
+	python3 scripts/mutant_copy.py $< $@ --after "a START that the sequencer ignores" \
 	  --old "end else if (write" --new "end else if (!cfg_rst_core_n || write"
 
-lost-guard-cfg-rejects: $(LOST_GUARDS)/cfg/reg_port.sv $(GUARD_BENCH)
+lost-guard-cfg-rejects: $(LOST_GUARDS)/cfg/reg_port.sv $(GUARD_RTL) $(GUARD_BENCH)
 	$(call lost_bites,cfg,lost_cfg_reset,first cycle after a register-port reset,START_LOST changed without)
 
 # kept by a core reset alone; the register-port reset of power-up still clears it
-$(LOST_GUARDS)/core/reg_port.sv: $(LOST_RTL_DIR)/patched scripts/mutant_copy.py
+$(LOST_GUARDS)/core/reg_port.sv: rtl/reg_port.sv scripts/mutant_copy.py
 	mkdir -p $(@D)
-	python3 scripts/mutant_copy.py $(LOST_RTL_DIR)/reg_port.sv $@ --after "kind_sticky <= 1'b0;" \
+	python3 scripts/mutant_copy.py $< $@ --after "kind_sticky <= 1'b0;" \
 	  --old "start_lost <= 1'b0;" --new "start_lost <= start_lost & cfg_rst_core_n;"
 
-lost-guard-core-rejects: $(LOST_GUARDS)/core/reg_port.sv $(GUARD_BENCH)
+lost-guard-core-rejects: $(LOST_GUARDS)/core/reg_port.sv $(GUARD_RTL) $(GUARD_BENCH)
 	$(call lost_bites,core,lost_core_reset,first cycle after a core reset,not cleared by the core reset)
 
-lost-guards-rejects: lost-guard-set-rejects lost-guard-clear-rejects lost-guard-cfg-rejects lost-guard-core-rejects
+# never set, as in a port without the bit
+$(LOST_GUARDS)/never/reg_port.sv: rtl/reg_port.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "if (start && busy)" \
+	  --old "start_lost <= 1'b1;" --new "start_lost <= 1'b0;"
+
+lost-guard-never-rejects: $(LOST_GUARDS)/never/reg_port.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call lost_bites,never,start_lost,START_LOST after a START while busy,START while BUSY did not set START_LOST)
+
+# set by a START while DRAIN, which outlasts BUSY, so the first START taken
+# after BUSY falls also sets the bit
+$(LOST_GUARDS)/drain/reg_port.sv: rtl/reg_port.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "a START that the sequencer ignores" \
+	  --old "if (start && busy)" --new "if (start && draining)"
+
+lost-guard-drain-rejects: $(LOST_GUARDS)/drain/reg_port.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call lost_bites,drain,busy_fall,expected BUSY or START_LOST alone,both started a job and set START_LOST)
+
+# the BUSY sweep expecting the same edge at both parities of the release
+lost-guard-edge-rejects: $(GUARD_RTL) $(GUARD_BENCH)
+	$(call lost_expect,edge,$(GUARD_RTL),busy_fall,+fall_odd_delay=0,against the edge at)
+
+# REV read at metal revision 0 on a package at a later one
+lost-guard-metal-rejects: $(LOST_METAL_PKG) $(GUARD_RTL) $(GUARD_BENCH)
+	$(call lost_expect,metal,$(filter-out rtl/dpu_rev_pkg.sv,$(GUARD_RTL)) $(LOST_METAL_PKG),rev,,REV after reset)
+
+lost-guards-rejects: lost-guard-set-rejects lost-guard-clear-rejects lost-guard-cfg-rejects lost-guard-core-rejects \
+  lost-guard-never-rejects lost-guard-drain-rejects lost-guard-edge-rejects lost-guard-metal-rejects
