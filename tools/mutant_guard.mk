@@ -122,15 +122,14 @@ lost-guards: $(GUARD_RTL) $(GUARD_BENCH) $(LOST_METAL_PKG)
 	  $(call guard_sim,$(GUARD_RTL) $(GUARD_BENCH),$$test,$(LOST_GUARDS)/rtl/$$test.log) \
 	    || { tail -5 $(LOST_GUARDS)/rtl/$$test.log; exit 1; }; \
 	  grep -qx "BENCH PASS" $(LOST_GUARDS)/rtl/$$test.log || { echo "$$test: no pass line"; exit 1; }; \
-	  echo "$$test: BENCH PASS, $$(grep "^start_lost_checks:" $(LOST_GUARDS)/rtl/$$test.log)"; \
+	  echo "$$test: BENCH PASS"; \
 	done
 	for test in $(LOST_METAL_TESTS); do \
 	  $(call guard_sim,+metal_rev=$(LOST_METAL) $(filter-out rtl/dpu_rev_pkg.sv,$(GUARD_RTL)) $(LOST_METAL_PKG) \
 	    $(GUARD_BENCH),$$test,$(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log) \
 	    || { tail -5 $(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log; exit 1; }; \
 	  grep -qx "BENCH PASS" $(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log || { echo "$$test: no pass line"; exit 1; }; \
-	  echo "$$test at metal revision $(LOST_METAL): BENCH PASS, $$(grep "^start_lost_checks:" \
-	    $(LOST_GUARDS)/metal$(LOST_METAL)/$$test.log)"; \
+	  echo "$$test at metal revision $(LOST_METAL): BENCH PASS"; \
 	done
 
 # $(call lost_bites,NAME,TEST,BENCH_MESSAGE,CHECK_MESSAGE) runs TEST on the
