@@ -1,32 +1,32 @@
 name,figure,value
 dpu_cluster,bench_pass_cycles,32813
-dpu_cluster,cell_area_um2,2554.26
+dpu_cluster,cell_area_um2,2565.18
 dpu_cluster,core_area_um2,26675.2
 dpu_cluster,die_area_um2,93014.5
-dpu_cluster,excepted_endpoints,686
+dpu_cluster,excepted_endpoints,690
 dpu_cluster,exceptions,16
-dpu_cluster,hold_slack_ns,0.009654
+dpu_cluster,hold_slack_ns,0.009992
 dpu_cluster,max_delays_ns,1.176
 dpu_cluster,period_ns,1.176
-dpu_cluster,power_mw,203.379
-dpu_cluster,setup_slack_ns,0.053307
-dpu_cluster,synth_cells,10281
-dpu_cluster,timed_endpoints,18036
-dpu_cluster,wire_length_um,264918
+dpu_cluster,power_mw,203.554
+dpu_cluster,setup_slack_ns,0.096349
+dpu_cluster,synth_cells,10514
+dpu_cluster,timed_endpoints,18040
+dpu_cluster,wire_length_um,264679
 dpu_cluster-1g,bench_pass_cycles,32812
-dpu_cluster-1g,cell_area_um2,2550.95
+dpu_cluster-1g,cell_area_um2,2507.1
 dpu_cluster-1g,core_area_um2,26675.2
 dpu_cluster-1g,die_area_um2,93014.5
-dpu_cluster-1g,excepted_endpoints,686
+dpu_cluster-1g,excepted_endpoints,690
 dpu_cluster-1g,exceptions,16
-dpu_cluster-1g,hold_slack_ns,0.010222
+dpu_cluster-1g,hold_slack_ns,0.01002
 dpu_cluster-1g,max_delays_ns,1
 dpu_cluster-1g,period_ns,1
-dpu_cluster-1g,power_mw,212.588
-dpu_cluster-1g,setup_slack_ns,0.065384
-dpu_cluster-1g,synth_cells,10574
-dpu_cluster-1g,timed_endpoints,18036
-dpu_cluster-1g,wire_length_um,261922
+dpu_cluster-1g,power_mw,212.417
+dpu_cluster-1g,setup_slack_ns,0.069003
+dpu_cluster-1g,synth_cells,10191
+dpu_cluster-1g,timed_endpoints,18040
+dpu_cluster-1g,wire_length_um,262485
 dpu_cluster-1g-m1,bench_pass_cycles,32812
 dpu_cluster-1g-m1,cell_area_um2,2550.95
 dpu_cluster-1g-m1,core_area_um2,26675.2
