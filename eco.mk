@@ -83,7 +83,7 @@ check-eco-compare-rejects:
 	grep "^rewired n2" build/eco_cases/eco_moved.rpt
 
 # the stage refuses a result whose setup is negative in the timer that sign-off
-# runs, here metal revision 1 of the top under a core clock 76 ps short
+# runs, here metal revision 1 of the top under a core clock 126 ps short
 ECO_SLACK_BAD := build/eco_cases/slack
 
 check-eco-slack-rejects:

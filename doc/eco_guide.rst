@@ -201,7 +201,7 @@ and the new bit from the changed netlist.
 Release 1.2's rehearsal, which set metal revision 1 on the routed cluster at
 850 MHz with bit 0's pair alone, is retired. Its description remains a test
 case of the description check and of the stage's slack refusal (``make
-check-eco-slack-rejects``, on the grade's routed top under a core clock 76 ps
+check-eco-slack-rejects``, on the grade's routed top under a core clock 126 ps
 short), and its figures remain in the release 1.2 run record.
 
 Limits
