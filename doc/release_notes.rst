@@ -8,9 +8,10 @@ Release 1.3
 Release 1.3 changes release 1.2's routed cluster in metal and vias only, in
 both grades. It adds the sticky status bit START_LOST and sets metal revision
 1. The tiles, the outline, the pins, the cells and the base layers are release
-1.2's. Release 1.3 is commit ``f775a6e``. Plain ``make`` still builds release
-1.2's layouts, and ``make signoff`` builds and signs off release 1.3 on top of
-them.
+1.2's. Release 1.3 is commit ``f775a6e``. In that commit plain ``make`` builds
+release 1.2's layouts, and ``make signoff`` builds and signs off release 1.3 on
+top of them. Base revision 2, on main and not released, takes the change into
+the RTL, and every release builds from its own commit.
 
 Contents
 --------
