@@ -91,6 +91,21 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
 012 cluster  flat timing,   +37.9    0        +10.1    n/a       n/a    n/a
     (1.3,    PASS
     1 GHz)
+013 dpu_tile GDS, release   +46.2    0        +10.1    0         0      2,677
+    (base 2) sign-off PASS
+013 top      GDS, release   +96.3    0        +10.0    0         0      2,565
+    (base 2) sign-off PASS
+013 cluster  flat timing,   +46.0    0        +8.6     n/a       n/a    n/a
+    (base 2) PASS
+013 dpu_tile GDS, release   +37.9    0        +9.7     0         0      2,802
+    (base 2, sign-off PASS
+    1 GHz)
+013 top      GDS, release   +69.0    0        +10.0    0         0      2,507
+    (base 2, sign-off PASS
+    1 GHz)
+013 cluster  flat timing,   +37.9    0        +10.0    n/a       n/a    n/a
+    (base 2, PASS
+    1 GHz)
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
