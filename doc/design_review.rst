@@ -344,7 +344,7 @@ describe the fixed design. Bench runs are named as selected with
        reports of release 1.2's and 1.3's top read it too. The layout's own
        views, which the next level's synthesis and layout read, stay as they
        were until the next base.
-     - ``make handoff``, ``make release-reports``, runs/012
+     - ``make handoff``, ``make top-reports``, runs/012
    * - R35
      - medium
      - The flow's top-level sessions read setup 17.8 ps (850 MHz) and 34.0 ps
@@ -378,7 +378,7 @@ describe the fixed design. Bench runs are named as selected with
        next base should place a richer group (more NAND2, NOR2 and AOI22 or
        AO22 cells) at the register port's read multiplexer and one at its
        read register.
-     - ``eco/m1``, ``make m1-paths``, runs/012
+     - release 1.3's ``eco/m1`` and ``make m1-paths`` (``f775a6e``), runs/012
    * - R38
      - high
      - In a metal-only change the detailed router ripped up and rerouted

@@ -41,20 +41,6 @@ dpu_cluster-1g-m1,setup_slack_ns,0.065494
 dpu_cluster-1g-m1,synth_cells,10218
 dpu_cluster-1g-m1,timed_endpoints,18038
 dpu_cluster-1g-m1,wire_length_um,262221
-dpu_cluster-m1,bench_pass_cycles,32813
-dpu_cluster-m1,cell_area_um2,2554.26
-dpu_cluster-m1,core_area_um2,26675.2
-dpu_cluster-m1,die_area_um2,93014.5
-dpu_cluster-m1,excepted_endpoints,690
-dpu_cluster-m1,exceptions,16
-dpu_cluster-m1,hold_slack_ns,0.009937
-dpu_cluster-m1,max_delays_ns,1.176
-dpu_cluster-m1,period_ns,1.176
-dpu_cluster-m1,power_mw,203.379
-dpu_cluster-m1,setup_slack_ns,0.048776
-dpu_cluster-m1,synth_cells,10518
-dpu_cluster-m1,timed_endpoints,18038
-dpu_cluster-m1,wire_length_um,265268
 dpu_tile,bench_pass_cycles,32813
 dpu_tile,cell_area_um2,2676.73
 dpu_tile,core_area_um2,13025.4
