@@ -375,9 +375,9 @@ Not run or open
   its case's core clock of 1,100 ps, 76 ps short, base revision 2's top still
   met setup by 20.3 ps, since it meets 1,176 ps by 96.3 ps where release 1.2's
   top met it by 53.3 ps. The case now takes 1,050 ps, and ``make
-  check-eco-slack-rejects`` passed in the working build of ``2ae3280``, whose
-  layouts equal the release run's, with the stage refusing ``setup -29.7 ps at
-  SS``. It was not run again in the release run's clone.
+  check-eco-slack-rejects`` passed in the working build of ``2ae3280`` and
+  then in the 850 MHz release clone updated to ``cb2a8df``, without a rebuild,
+  with the stage refusing ``setup -29.7 ps at SS``.
 - Earlier open points stand: ties of half a unit at the accumulator's
   alignment, mutant survivors settled by checks, placeholder macro views and
   one RC deck, the 1 GHz drop bounded rather than solved, and the link and
