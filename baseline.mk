@@ -45,3 +45,38 @@ baseline-figures-rejects:
 	! $(baseline_case) --run $(BASELINE_BAD)/run --out $(BASELINE_BAD)/ir > $(BASELINE_BAD)/ir.log 2>&1
 	grep "IR log of VSS is missing: $(BASELINE_BAD)/run/ir/VSS.log" $(BASELINE_BAD)/ir.log
 	test ! -e $(BASELINE_BAD)/hold -a ! -e $(BASELINE_BAD)/def -a ! -e $(BASELINE_BAD)/ir
+
+# release figures against base revision 2's, whose baseline stands in reference/
+RECOVERY_BASE ?= reference/base-2/baseline$(if $(GRADE),/$(GRADE))
+recovery_figures = python3 scripts/recovery_figures.py \
+  --base-tile $(RECOVERY_BASE)/dpu_tile.json --base-top $(RECOVERY_BASE)/dpu_cluster.json \
+  --tile $(BASELINE)/dpu_tile.json --top $(BASELINE)/dpu_cluster.json \
+  --made-by "make recovery-figures$(if $(GRADE), GRADE=$(GRADE))" --out $(BASELINE)/recovery.rst
+
+.PHONY: recovery-figures recovery-check recovery-figures-rejects
+
+recovery-figures:
+	$(recovery_figures)
+
+recovery-check:
+	$(recovery_figures) --check
+
+# base revision 2 against itself misses the cuts, the generated cases meet
+# them, and a case without its power section cannot be read
+RECOVERY_CASE := tests/cases/recovery_figures
+RECOVERY_BAD := build/rejects/recovery_figures
+recovery_case = python3 scripts/recovery_figures.py --base-tile reference/base-2/baseline/dpu_tile.json \
+  --base-top reference/base-2/baseline/dpu_cluster.json --check
+
+recovery-figures-rejects:
+	rm -rf $(RECOVERY_BAD)
+	mkdir -p $(RECOVERY_BAD)
+	$(recovery_case) --tile $(RECOVERY_CASE)/dpu_tile_met.json --top $(RECOVERY_CASE)/dpu_cluster_met.json --out $(RECOVERY_BAD)/met.rst
+	! $(recovery_case) --tile reference/base-2/baseline/dpu_tile.json --top reference/base-2/baseline/dpu_cluster.json \
+	  --out $(RECOVERY_BAD)/same.rst > $(RECOVERY_BAD)/same.log 2>&1
+	grep -x "recovery_figures: target missed: cluster standard-cell power (mW)" $(RECOVERY_BAD)/same.log
+	grep -x "recovery_figures: target missed: hold buffers, top" $(RECOVERY_BAD)/same.log
+	! $(recovery_case) --tile $(RECOVERY_CASE)/dpu_tile_met.json --top $(RECOVERY_CASE)/dpu_cluster_unpowered.json \
+	  --out $(RECOVERY_BAD)/unpowered.rst > $(RECOVERY_BAD)/unpowered.log 2>&1
+	grep "dpu_cluster_unpowered.json has no 'power'" $(RECOVERY_BAD)/unpowered.log
+	test ! -e $(RECOVERY_BAD)/unpowered.rst

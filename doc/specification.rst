@@ -901,6 +901,199 @@ already. The added straps stop at the core's edge, so the top's abstract keeps
 release 1.0's supply pins at the die's edges. Release 1.0 keeps its grid.
 
 
+Power and area recovery
+=======================
+
+Base revision 2 meets timing in both grades, but much of its standard-cell
+area and power serves margins that the layout added and not the function.
+Release 1.4 removes that share at its causes, with the RTL's function, the
+bench, the floorplan and every locked limit unchanged. The figures below are
+those of base revision 2 (run record 013) at 850 MHz and 1 GHz, from the sign-off
+power run on the ``workload`` test at TT and from ``make baseline-figures``.
+
+=========================================== ================= =================
+Figure                                      Base revision 2   Release 1.4 target
+=========================================== ================= =================
+cluster standard-cell power (four tiles     42.58 / 51.19 mW  38.3 / 46.1 mW
+and the top, less the macros)
+cluster standard-cell area (no taps, decaps 13,272 / 13,715   12,608 / 13,029
+or fill)                                    um2               um2
+hold buffers, tile                          2,037 / 2,190     1,000
+hold buffers, top                           1,592 / 1,352     800
+setup at SS, tile, top and flat             +37.9 ps or more  +25 ps each
+hold at FF, tile, top and flat              +8.6 ps or more   met
+=========================================== ================= =================
+
+The setup floor of 25 ps is kept for later metal-only changes, since one
+spare's wire took 24.7 ps of a bound at base revision 2 (R44).
+
+Causes and levers
+-----------------
+
+Each row gives the class's cells or power at 850 MHz and 1 GHz, its cause as
+the reports show it, the lever, the gain expected per level, and the risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 22 12 14
+
+   * - class
+     - base 2
+     - cause
+     - lever
+     - expected gain
+     - risk
+   * - tile hold buffers at the memories' inputs
+     - 1,210 / 1,018
+     - The placeholder views ask 50 ps of hold at every macro input at every
+       corner, and the macros' clock pins are balanced with the registers
+       that launch into them. 1,152 buffers (850 MHz) sit on the write data
+       from ``data1`` and from ``acc_store``.
+     - Clock the macros early. After the tree is built, each macro's clock
+       gate is taken off its leaf net onto a net nearer the root, so that the
+       macro's clock arrives ahead of the launching registers by about the
+       hold that the view asks.
+     - 900 buffers and 75 um2 a tile, 0.25 mW
+     - Setup of address, enable and write data into the macros loses the
+       skew. Read data leaves the macro earlier, which adds the skew to the
+       read paths' setup and takes it from their hold.
+   * - tile hold buffers at the input ports
+     - 504 / 787
+     - The minimum input delay is 0 at the tile's mean clock arrival, while
+       every input is launched by a top register whose clock arrives within
+       the 30 ps skew budget of the tile's (Top-to-tile hold) and then passes
+       its clock-to-output and the channel wire.
+     - A minimum input delay derived from the top's launching registers and
+       wires at FF, with a margin, in both grades' tile constraints.
+     - 450 / 700 buffers a tile
+     - Hold across the hierarchy. Flat hold at FF in both grades proves the
+       value, and the top's tree keeps the tile's clock pin early as before.
+   * - tile hold buffers on scan shift and others
+     - 323 / 385
+     - Shift paths run Q to scan input between neighbours of a chain, so
+       their hold is set by clock skew alone.
+     - None beyond the repair margin below.
+     - small
+     - none
+   * - repair margin for hold
+     - 10 ps
+     - The flow repairs hold to 10 ps above the constraints, whose hold
+       uncertainty is already 8 ps, and every repaired path then ends near
+       +10 ps at sign-off.
+     - Repair to the difference between a level's own hold reading and flat
+       timing's, which was 1.5 ps at base revision 2, with a few ps of
+       allowance: 5 ps.
+     - about a tenth of the remaining hold buffers
+     - Hold at the fast corner is checked flat at both grades.
+   * - top hold buffers at the link inputs
+     - 821 / 698 (R33)
+     - The links' minimum input delay of 0 is locked at the mean clock
+       arrival, so every link bit needs its full hold in front of the port
+       registers in ``op_rx``.
+     - An early clock branch for the port registers, within sign-off's
+       skew check of registers on port paths.
+     - 500 buffers
+     - Setup of the port registers' own outputs loses the skew. The skew
+       check binds the branch.
+   * - top hold buffers into ``act_buf`` and ``res_buf``
+     - 592 / 550
+     - The same 50 ps macro hold on the buffers' write data.
+     - Early macro clocks, as in the tile.
+     - 400 buffers
+     - as in the tile
+   * - top setup repair and slew and load repair
+     - 1,785 and 2,667 / 1,781 and 2,403
+     - To be counted by net class: the broadcast to four tiles, the tiles'
+       result paths and the rest. The layout timer reads setup 17.8 ps and
+       34.0 ps below sign-off (R35), so the stages over-repair.
+     - Long top-to-tile nets on the upper layers with wire estimates to
+       match, and layout stages that time as sign-off does.
+     - half of them, 0.9 mW
+     - Setup and slew at sign-off; the top keeps more than 25 ps.
+   * - top registers clocked while idle
+     - about 1,800 registers, 1.8 mW
+     - On ``workload`` the normalizer (1,069 registers), the result buffer
+       (340), the sequencer's counters (185), the broadcast's row registers
+       (92) and the register port (72) are clocked in every cycle while their
+       data changes in few of them.
+     - Clock gating in the RTL through the ``clock_gate`` wrapper with its
+       test enable, one gate per register group, with each enable from the
+       unit's own valid or load term.
+     - 1.3 mW and more on the tree
+     - Function is held by the locked bench, mutants, coverage and
+       equivalence. Scan shift passes the new gates with ``scan_en``, and the
+       enables' setup into the gates is timed at SS.
+   * - tile registers
+     - 3.52 / 4.21 mW
+     - The datapath is busy in about 95% of the ``workload`` cycles, and its
+       registers are already gated by unit and stage.
+     - None beyond the tile's idle groups that the duty table shows.
+     - small
+     - none
+   * - logic resized and setup repair
+     - tile 1,195 + 917 / 7,142 + 1,102, top 867 + 1,785 / 1,987 + 1,781
+     - Upsizing for setup by a pessimistic timer, and sizes that later
+       repairs no longer need.
+     - A downsizing pass on cells off the critical paths after the tree and
+       its repair, with setup kept above the floor.
+     - a few percent of logic area and power
+     - Setup at sign-off.
+   * - tile tie cells
+     - 492
+     - To be traced by load.
+     - Fewer ties where one drives several loads within the limits.
+     - up to 20 um2 a tile
+     - none
+   * - clock network
+     - tile 1.34 / 1.53 mW, top 1.82 / 1.90 mW
+     - Mostly the tree's wires at 850 MHz.
+     - Gating at the top removes the switching below each new gate.
+     - part of the top's row above
+     - Skew and slew at the gated branches.
+
+Together the levers are expected to remove about 4.5 mW and 800 um2 from the
+cluster at 850 MHz, against the 4.3 mW and 664 um2 that the targets ask.
+
+Layout timing
+-------------
+
+The layout stages repair against the open timer inside the router, which
+switches the inputs of a gate that carry one signal together and budgets an
+output port against the early clock arrival at its reference register (R35).
+Sign-off's timer does neither, so the stages read setup lower than sign-off
+and repair paths that already meet it. The stages are to time as sign-off
+does, or the difference is shown and kept as a margin.
+
+Hold is repaired at every stage to a margin above the constraints, whose hold
+uncertainty of 8 ps stands for the clock's jitter and skew that the layout does
+not model. The margin covers only the difference between a level's own
+reading and flat timing across the hierarchy.
+
+Spare cells
+-----------
+
+Release 1.4 keeps at least release 1.2's spare cells and groups at both levels.
+The top adds richer groups, with more NAND2, NOR2 and AOI22 cells, at the
+register port's read multiplexer and at its read register (R37). The spare
+registers of the tile take clock pins on the tree, so their places and the
+tree's shape are read for the setup they cost. Held wires in a metal-only
+change keep the technology's rules but not the clock nets' non-default rule
+(R39).
+
+Proofs
+------
+
+* Function: the locked bench at both levels and grades, mutants and coverage at
+  their bars, and equivalence of each netlist with the RTL in sign-off.
+* Early macro clocks and port-register branches: sign-off's setup, hold and
+  clock checks at both grades, the skew check at port registers included.
+* Tile input delays: flat hold at FF across the hierarchy in both grades.
+* Clock gates: sign-off's gating checks and the shift mode's timing, with scan
+  shift through every new gate.
+* Each lever is judged after the tree and its repair or at global route, and
+  each run that decided one is recorded with its figures.
+
+
 Size and COLUMNS
 ================
 
