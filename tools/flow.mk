@@ -34,7 +34,11 @@ define synthesize
 	grep -A3 -i "^cells\|registers" $(2)/synth.log | head -20 || true
 endef
 
+# the layout timer's settings, which every stage that repairs reads after the
+# constraints
+LAYOUT_TIMER := tools/layout_timer.tcl
+
 # $(call pnr,SCRIPT,LOG) with the stage's variables in the environment
 define pnr
-	$(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	FLOW_LAYOUT_TIMER=$(LAYOUT_TIMER) $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
