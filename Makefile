@@ -56,7 +56,7 @@ $(TILE)/pnr/%: export FLOW_MACROS = build/macros/dpu_tile.macros
 $(TILE)/pnr/%: export FLOW_NETLIST = $(TILE)/synth/dpu_tile.v
 $(TILE)/pnr/%: export FLOW_SDC = $(TILE_SDC)
 $(TILE)/pnr/%: export FLOW_DONT_USE = $(LAYOUT_DONT_USE)
-TILE_FLOW := flow/setup.tcl flow/dpu_tile.tcl $(if $(GRADE),flow/dpu_tile-$(GRADE).tcl)
+TILE_FLOW := flow/setup.tcl flow/dpu_tile.tcl $(if $(GRADE),flow/dpu_tile-$(GRADE).tcl) $(LAYOUT_TIMER)
 
 floorplan: $(TILE)/pnr/1_floorplan.odb
 scan: $(TILE)/pnr/2_scan.odb
@@ -124,7 +124,7 @@ clean:
 # top level
 
 TILE_VIEWS := $(TILE)/views
-TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(if $(GRADE),flow/dpu_cluster-$(GRADE).tcl) $(TOP)/pnr/dpu_cluster.macros
+TOP_FLOW := flow/setup.tcl flow/dpu_cluster.tcl $(if $(GRADE),flow/dpu_cluster-$(GRADE).tcl) $(TOP)/pnr/dpu_cluster.macros $(LAYOUT_TIMER)
 
 .PHONY: views top-floorplan top-scan top-grid top-place top-check top-early top-picture
 

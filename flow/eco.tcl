@@ -100,6 +100,7 @@ proc hold_delays {} {
 extract_layout before
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+layout_timer
 read_parasitics before
 lassign [extracted_slack before] setup hold
 set original [placement]

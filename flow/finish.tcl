@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+layout_timer
 
 global_connect
 check_placement -verbose

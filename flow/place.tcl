@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build/3_grid.odb
 read_sdc $::env(FLOW_SDC)
+layout_timer
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+layout_timer
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -44,6 +44,14 @@ foreach corner $corners {
   }
 }
 
+# the timer's own settings, read after the constraints in every stage that
+# repairs
+proc layout_timer {} {
+  if {[info exists ::env(FLOW_LAYOUT_TIMER)] && $::env(FLOW_LAYOUT_TIMER) ne ""} {
+    source $::env(FLOW_LAYOUT_TIMER)
+  }
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
 }

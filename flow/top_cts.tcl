@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build/4_place.odb
 read_sdc $::env(FLOW_SDC)
+layout_timer
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -26,6 +27,7 @@ set_dont_touch [get_cells spare_g*_dff_*]
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+layout_timer
 estimate_parasitics -placement
 
 repair_design
