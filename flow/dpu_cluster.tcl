@@ -82,7 +82,13 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
-set hold_margin 10
+set early_clock_ports {op_valid op_kind op_data[*] res_ready}
+
+# the constraints' 8 ps of hold uncertainty is all that sign-off asks for. from
+# the tree's placement estimate to the routed extraction, the hold slack of
+# register paths moved by -3.6 ps at the 5th percentile and -0.1 ps on average,
+# so 4 ps leaves few endpoints for the post-route repair
+set hold_margin 4
 
 # routing
 # hold is repaired after the tree and on the routed database. a repair on
@@ -96,7 +102,11 @@ set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 
 # post-route repair
 set eco_setup_margin 5
-set eco_hold_margin 10
+# the post-route repair reads hold on sign-off's extraction, and its last
+# reading at the fast corner came within 0.3 ps of sign-off's in both grades.
+# flat timing read the top's paths up to 1.4 ps worse than the top alone at
+# base revision 2, so 4 ps leaves both in hand
+set eco_hold_margin 4
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_step 8
 set eco_rounds 3
