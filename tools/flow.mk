@@ -42,3 +42,8 @@ LAYOUT_TIMER := tools/layout_timer.tcl
 define pnr
 	FLOW_LAYOUT_TIMER=$(LAYOUT_TIMER) $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
+
+# laypnr's hold repair also pads ends that already meet -hold_margin by a few
+# ps, unless -hold_missed_only is given. A level whose route stage mends only
+# the misses (route_hold_repair missed) takes the option from here.
+export FLOW_HOLD_MISSED_ONLY := -hold_missed_only
