@@ -247,13 +247,13 @@ $(BACK_END): private export FLOW_CORNERS = SS FF
 
 cts: $(TILE)/pnr/5_cts.odb
 
-$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl $(TILE_SDC) $(TILE_FLOW)
+$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl flow/macro_clock.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/cts.tcl,$(@D)/cts.log)
 	grep -E "^(worst slack|tns|Design area)" $(@D)/cts.log
 
 route: $(TILE)/pnr/6_route.odb
 
-$(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl $(TILE_SDC) $(TILE_FLOW)
+$(TILE)/pnr/6_route.odb: $(TILE)/pnr/5_cts.odb flow/route.tcl tools/flow.mk $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/route.tcl,$(@D)/route.log)
 	grep -E "^(worst slack|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(@D)/route.log || true
 

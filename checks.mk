@@ -15,7 +15,7 @@ PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum ch
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
   check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects check-extraction-rejects \
-  check-hold-count-rejects reg-map-rejects baseline-figures-rejects recovery-figures-rejects
+  check-hold-count-rejects reg-map-rejects baseline-figures-rejects recovery-figures-rejects check-macro-clock-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run signoff-top-run signoff-flat-timing project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
   $(CHECK_REJECTS)
@@ -191,6 +191,22 @@ check-hold-count-rejects:
 	! $(HOLD_CASE) FLOW_DEF=build/rejects/no_hold.def \
 	  $(PNR) -threads 1 -exit scripts/hold_count.tcl > build/rejects/no_hold.log 2>&1
 	grep "no hold buffers in hold_count" build/rejects/no_hold.log
+
+# a memory behind a clock gate three buffers from the clock port, a memory
+# clocked from the tree without a gate, and a gate one buffer from the port
+MACRO_CLOCK_CASE := FLOW_LEVEL=dpu_tile FLOW_BUILD=build/rejects FLOW_MACROS=build/macros/dpu_tile.macros \
+  FLOW_CORNERS=FF FLOW_MACRO_CLOCK_LEVEL=1
+macro_clock_case = $(MACRO_CLOCK_CASE) FLOW_DEF=tests/cases/macro_clock/$(1).def \
+  $(PNR) -threads 1 -exit tests/cases/macro_clock/advance.tcl > build/rejects/macro_clock_$(1).log 2>&1
+
+check-macro-clock-rejects: build/macros/dpu_tile.macros
+	mkdir -p build/rejects
+	$(call macro_clock_case,good)
+	grep "macro clocks: 1 clock gates on 1 buffers from tree level 1" build/rejects/macro_clock_good.log
+	! $(call macro_clock_case,no_gate)
+	grep "macro clocks: no clock gate drives a macro clock pin" build/rejects/macro_clock_no_gate.log
+	! $(call macro_clock_case,near_root)
+	grep "macro clocks: gate is too near the root for level 1" build/rejects/macro_clock_near_root.log
 
 checks-rejects: $(CHECK_REJECTS)
 

@@ -27,9 +27,14 @@ set_load 10 [all_outputs]
 # shift ports
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n bc_* wt_we dr_req dr_row[*] scan_in[*]}]
+set data_inputs [get_ports {rst_n bc_* wt_we dr_req dr_row[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set data_outputs [get_ports {wb_done dr_valid dr_data[*] scan_out[*]}]
-set_input_delay {*}$core -max 5000 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
+set_input_delay {*}$core -max 5000 [concat $data_inputs $scan_inputs]
+
+# the top's registers drive the pins through the same cells and clock tree in
+# shift, so the earliest inputs are those of the functional constraints
+set_input_delay {*}$core -min 10 $data_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 5000 $data_outputs
 set_output_delay {*}$core -min 0 $data_outputs

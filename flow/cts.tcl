@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/macro_clock.tcl
 read_db $build/4_place.odb
 read_sdc $::env(FLOW_SDC)
 layout_timer
@@ -17,6 +18,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # they left their gates as x1 cells that nothing sizes, with a 400 ps edge at
 # the macro and three times the hold buffers.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+
+# Memories clock early, for their 50 ps of hold at every input. This edit
+# must come before the first parasitic estimate of the session: estimated
+# first, the edited nets kept their old wires through the later estimate,
+# hold read 258 ps of TNS worse than a fresh read of the same database, and
+# the repair added 188 more hold buffers at 1 GHz.
+advance_macro_clocks $macro_clock_level $clock_buffer
 
 # spare registers could not be held while the tree took them as sinks; from
 # here on no repair may size or swap them

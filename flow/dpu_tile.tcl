@@ -68,10 +68,23 @@ set clock_layers M4-M6
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
-set hold_margin 10
+# Macro clock gates hang on buffers fed from this level of the tree, 0 being
+# the clock port's net and 1 the net that the root buffer drives. At 1 the
+# memories clock about 8 to 20 ps at FF before the registers that write them.
+set macro_clock_level 1
+# Hold is repaired to 5 ps beyond the 8 ps uncertainty, here and after
+# routing. Base revision 2 repaired to 10 ps and read +10.1 ps at sign-off and
+# +10.2 ps inside every tile copy of the flat cluster, so the tile's margin
+# reaches both intact. 5 ps is kept for the few ps between the flow's session
+# of two corners and sign-off's of one.
+set hold_margin 5
 
 # routing
-set route_hold_repair 1
+# The clock tree stage pads hold a few ps beyond the margin. Padding again on
+# the global routes took 500 buffers at 1 GHz and 352 at 850 MHz for the 5 and
+# 2 ends that missed it, so the route stage mends only the misses, and the
+# post-route stage holds the margin on extracted wires.
+set route_hold_repair missed
 set route_bottom M2
 set route_top M6
 set route_threads 8
@@ -80,7 +93,7 @@ set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 # post-route repair. a session with both corners loaded reads hold a few ps
 # better than sign-off's session of one corner
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 5
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_step 8
 set eco_rounds 3

@@ -13,10 +13,13 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-if {$route_hold_repair} {
-  repair_timing -setup -hold -hold_margin $hold_margin
-} else {
-  repair_timing -setup
+# the repair pads ends that meet the hold margin narrowly as well, unless
+# told to mend only the ends that miss it; that option is the router's own,
+# so it comes from the environment
+switch -- $route_hold_repair {
+  0 {repair_timing -setup}
+  missed {repair_timing -setup -hold -hold_margin $hold_margin {*}$::env(FLOW_HOLD_MISSED_ONLY)}
+  default {repair_timing -setup -hold -hold_margin $hold_margin}
 }
 detailed_placement
 global_route -end_incremental
