@@ -908,8 +908,9 @@ Base revision 2 meets timing in both grades, but much of its standard-cell
 area and power serves margins that the layout added and not the function.
 Release 1.4 removes that share at its causes, with the RTL's function, the
 bench, the floorplan and every locked limit unchanged. The figures below are
-those of base revision 2 (run record 013) at 850 MHz and 1 GHz, from the sign-off
-power run on the ``workload`` test at TT and from ``make baseline-figures``.
+those of base revision 2 (run record 013) at 850 MHz and 1 GHz, from the
+sign-off power run on the ``workload`` test at TT and from
+``make baseline-figures``.
 
 =========================================== ================= =================
 Figure                                      Base revision 2   Release 1.4 target
@@ -925,17 +926,20 @@ hold at FF, tile, top and flat              +8.6 ps or more   met
 =========================================== ================= =================
 
 The setup floor of 25 ps is kept for later metal-only changes, since one
-spare's wire took 24.7 ps of a bound at base revision 2 (R44).
+spare's wire took 24.7 ps of a bound at base revision 2 (R44). ``make
+recovery-figures`` compares a build's figures with base revision 2's, class by
+class, and ``make recovery-check`` fails on a missed target.
 
 Causes and levers
 -----------------
 
-Each row gives the class's cells or power at 850 MHz and 1 GHz, its cause as
-the reports show it, the lever, the gain expected per level, and the risk.
+Each row gives the class at 850 MHz and 1 GHz, its cause as the reports show
+it, the lever, the gain expected, and the risk to setup, hold, IR drop and the
+metal-only ECO plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 22 12 14
+   :widths: 14 11 25 24 12 14
 
    * - class
      - base 2
@@ -946,110 +950,137 @@ the reports show it, the lever, the gain expected per level, and the risk.
    * - tile hold buffers at the memories' inputs
      - 1,210 / 1,018
      - The placeholder views ask 50 ps of hold at every macro input at every
-       corner, and the macros' clock pins are balanced with the registers
-       that launch into them. 1,152 buffers (850 MHz) sit on the write data
-       from ``data1`` and from ``acc_store``.
-     - Clock the macros early. After the tree is built, each macro's clock
-       gate is taken off its leaf net onto a net nearer the root, so that the
-       macro's clock arrives ahead of the launching registers by about the
-       hold that the view asks.
-     - 900 buffers and 75 um2 a tile, 0.25 mW
-     - Setup of address, enable and write data into the macros loses the
-       skew. Read data leaves the macro earlier, which adds the skew to the
-       read paths' setup and takes it from their hold.
+       corner. The memories' clock pins, each behind its own clock gate, were
+       clocked with the registers that write them or up to 6 ps after them at
+       FF, while a register's clock-to-output and one inverter give about
+       57 ps. 1,152 buffers (850 MHz) sit on the write data from ``data1`` and
+       ``acc_store``.
+     - Clock the memories early. After the tree is built, the macro clock
+       gates leave their leaf nets for one buffer per branch, fed from the
+       tree's first level below the root buffer at 850 MHz and its second at
+       1 GHz, whose tree has one more level.
+     - 900 buffers a tile
+     - Address, enable and write data into the macros lose the skew, with
+       over 650 ps of setup in hand. Read data leaves the memories earlier,
+       which gains setup on the fakeram read path, the tile's nearest to
+       critical.
    * - tile hold buffers at the input ports
      - 504 / 787
      - The minimum input delay is 0 at the tile's mean clock arrival, while
-       every input is launched by a top register whose clock arrives within
-       the 30 ps skew budget of the tile's (Top-to-tile hold) and then passes
-       its clock-to-output and the channel wire.
-     - A minimum input delay derived from the top's launching registers and
-       wires at FF, with a margin, in both grades' tile constraints.
-     - 450 / 700 buffers a tile
+       every input is launched by a top register whose clock arrives with the
+       tile's (Top-to-tile hold) and passes its clock-to-output and a cell
+       before the pin. In base revision 2's flat cluster at FF no data input
+       arrived earlier than 32.4 ps (850 MHz) or 20.1 ps (1 GHz) after the
+       tile's mean, read at the top's driving cell, and no scan input earlier
+       than 15.1 ps or 7.4 ps.
+     - Minimum input delays of 22 ps and 10 ps on data inputs and 5 ps and
+       0 ps on scan inputs, 10 ps below those arrivals, in both modes.
+     - 450 / 350 buffers a tile
      - Hold across the hierarchy. Flat hold at FF in both grades proves the
-       value, and the top's tree keeps the tile's clock pin early as before.
+       values on every release.
+   * - tile hold buffers added at global route
+     - 483 / 646
+     - The hold repair pads ends that already meet its margin as well as
+       those that miss it. The tree's repair had padded them once, and the
+       route stage did it again: 500 buffers at 1 GHz for 5 ends below the
+       margin.
+     - The route stage mends only the ends that miss the margin. The
+       post-route stage mends what extraction then shows.
+     - 450 / 490 buffers a tile
+     - A few more repairs after routing, on sign-off's extraction.
    * - tile hold buffers on scan shift and others
      - 323 / 385
-     - Shift paths run Q to scan input between neighbours of a chain, so
-       their hold is set by clock skew alone.
-     - None beyond the repair margin below.
+     - Shift paths run from Q to the scan input of a neighbour, so their hold
+       is set by skew alone.
+     - The repair margin below.
      - small
      - none
    * - repair margin for hold
      - 10 ps
-     - The flow repairs hold to 10 ps above the constraints, whose hold
-       uncertainty is already 8 ps, and every repaired path then ends near
-       +10 ps at sign-off.
-     - Repair to the difference between a level's own hold reading and flat
-       timing's, which was 1.5 ps at base revision 2, with a few ps of
-       allowance: 5 ps.
-     - about a tenth of the remaining hold buffers
-     - Hold at the fast corner is checked flat at both grades.
+     - Each stage repaired hold to 10 ps beyond the constraints, whose 8 ps
+       of hold uncertainty already stands for what the layout does not model,
+       and sign-off then read about +10 ps at every level.
+     - 5 ps at the tile and 4 ps at the top. The tile's margin covers the
+       difference between the flow's session of two corners and sign-off's
+       of one, and was read intact inside every tile copy of base revision
+       2's flat cluster. At the top, hold after the tree moved by 3.6 ps at
+       the 5th percentile to the routed extraction, and flat timing read the
+       top's paths up to 1.4 ps below the top alone.
+     - a few hundred buffers a level
+     - Hold at FF at each level and flat, in both grades.
    * - top hold buffers at the link inputs
      - 821 / 698 (R33)
      - The links' minimum input delay of 0 is locked at the mean clock
-       arrival, so every link bit needs its full hold in front of the port
-       registers in ``op_rx``.
-     - An early clock branch for the port registers, within sign-off's
-       skew check of registers on port paths.
-     - 500 buffers
-     - Setup of the port registers' own outputs loses the skew. The skew
-       check binds the branch.
+       arrival, so every link bit needs its whole hold in front of the port
+       registers in ``op_rx``, about 13 ps more than the paths give.
+     - After the tree, the link's capture registers, and the memories that
+       they write, take a branch of their own from the net one level above
+       their leaf, which clocks them about 23 ps (850 MHz) and 15 ps (1 GHz)
+       early at FF.
+     - 600 buffers
+     - Sign-off's skew check of registers on port paths binds the branch
+       (5% of the period). Setup from the capture registers loses the skew.
    * - top hold buffers into ``act_buf`` and ``res_buf``
      - 592 / 550
      - The same 50 ps macro hold on the buffers' write data.
-     - Early macro clocks, as in the tile.
+     - The memories move early with or ahead of their writing registers.
      - 400 buffers
      - as in the tile
-   * - top setup repair and slew and load repair
-     - 1,785 and 2,667 / 1,781 and 2,403
-     - To be counted by net class: the broadcast to four tiles, the tiles'
-       result paths and the rest. The layout timer reads setup 17.8 ps and
-       34.0 ps below sign-off (R35), so the stages over-repair.
-     - Long top-to-tile nets on the upper layers with wire estimates to
-       match, and layout stages that time as sign-off does.
-     - half of them, 0.9 mW
-     - Setup and slew at sign-off; the top keeps more than 25 ps.
+   * - top slew and load repair
+     - 2,667 / 2,403
+     - The router's repair buffers nets into or over hardened blocks against
+       their neighbours' switching (2,040 such nets at 850 MHz), which no
+       limit asks for, because sign-off times no crosstalk. Only 30 nets
+       broke a slew limit.
+     - The layout stages turn that buffering off. On base revision 2's top
+       the global-route repair then inserted 96 buffers instead of 2,561.
+     - 2,400 cells, 200 um2, 0.9 mW
+     - Slew and capacitance at sign-off. A net over a tile is not checked for
+       crosstalk by any tool of the flow, before or after.
+   * - top setup repair
+     - 1,785 / 1,781
+     - Buffers that timing-driven placement adds (7.9% of the top's area at
+       placement), mostly on nets into ``u_bcast``.
+     - To be split by net class, then the upper layers for the long nets to
+       the tiles, with estimates to match.
+     - a share of them
+     - Setup at sign-off.
    * - top registers clocked while idle
-     - about 1,800 registers, 1.8 mW
-     - On ``workload`` the normalizer (1,069 registers), the result buffer
-       (340), the sequencer's counters (185), the broadcast's row registers
-       (92) and the register port (72) are clocked in every cycle while their
-       data changes in few of them.
+     - 1,834 registers, 1.84 mW
+     - On ``workload`` the normalizer (1,092 registers), the result buffer
+       (342), the sequencer's counters (190), the broadcast's row registers
+       (96) and the register port (72) are clocked in every cycle while their
+       outputs change in fewer than 5% of them. Their share of the top's tree
+       draws 1.4 mW more.
      - Clock gating in the RTL through the ``clock_gate`` wrapper with its
-       test enable, one gate per register group, with each enable from the
-       unit's own valid or load term.
-     - 1.3 mW and more on the tree
+       test enable, one gate per register group, each enable from the unit's
+       own valid or load term.
+     - 1.5 mW and part of the tree's
      - Function is held by the locked bench, mutants, coverage and
        equivalence. Scan shift passes the new gates with ``scan_en``, and the
        enables' setup into the gates is timed at SS.
    * - tile registers
      - 3.52 / 4.21 mW
      - The datapath is busy in about 95% of the ``workload`` cycles, and its
-       registers are already gated by unit and stage.
-     - None beyond the tile's idle groups that the duty table shows.
+       registers are already gated by unit and stage (435 registers idle,
+       0.43 mW).
+     - None beyond the idle groups that the duty table shows.
      - small
      - none
    * - logic resized and setup repair
-     - tile 1,195 + 917 / 7,142 + 1,102, top 867 + 1,785 / 1,987 + 1,781
-     - Upsizing for setup by a pessimistic timer, and sizes that later
-       repairs no longer need.
-     - A downsizing pass on cells off the critical paths after the tree and
-       its repair, with setup kept above the floor.
+     - tile 1,195 + 917 / 7,142 + 1,102
+     - Upsizing and buffering for setup against a timer that read the top's
+       setup 17.8 and 34.0 ps below sign-off (R35).
+     - Layout stages that time as sign-off does (below), and a downsizing pass
+       on cells off the critical paths.
      - a few percent of logic area and power
      - Setup at sign-off.
    * - tile tie cells
      - 492
      - To be traced by load.
-     - Fewer ties where one drives several loads within the limits.
+     - Ties of one kind that stand close share a cell.
      - up to 20 um2 a tile
      - none
-   * - clock network
-     - tile 1.34 / 1.53 mW, top 1.82 / 1.90 mW
-     - Mostly the tree's wires at 850 MHz.
-     - Gating at the top removes the switching below each new gate.
-     - part of the top's row above
-     - Skew and slew at the gated branches.
 
 Together the levers are expected to remove about 4.5 mW and 800 um2 from the
 cluster at 850 MHz, against the 4.3 mW and 664 um2 that the targets ask.
@@ -1057,17 +1088,21 @@ cluster at 850 MHz, against the 4.3 mW and 664 um2 that the targets ask.
 Layout timing
 -------------
 
-The layout stages repair against the open timer inside the router, which
-switches the inputs of a gate that carry one signal together and budgets an
-output port against the early clock arrival at its reference register (R35).
-Sign-off's timer does neither, so the stages read setup lower than sign-off
-and repair paths that already meet it. The stages are to time as sign-off
-does, or the difference is shown and kept as a margin.
+The layout stages repair against the open timer inside the router. At base
+revision 2 it switched the inputs of a gate that carry one signal together,
+buffered nets over the tiles against crosstalk and budgeted an output port
+against the early clock arrival at its reference register (R35). Sign-off's
+timer does none of these, so the stages read setup lower than sign-off and
+repaired paths that already met it. From release 1.4 every stage that repairs
+times inputs one by one and leaves out the crosstalk buffering, as the tools
+notes describe. The router has no setting for the output budgets, whose
+paths therefore still read about 40 ps low in the layout and keep that much
+in hand at sign-off.
 
 Hold is repaired at every stage to a margin above the constraints, whose hold
 uncertainty of 8 ps stands for the clock's jitter and skew that the layout does
-not model. The margin covers only the difference between a level's own
-reading and flat timing across the hierarchy.
+not model. The margin covers only the difference between a stage's reading and
+sign-off's or flat timing's, 5 ps at the tile and 4 ps at the top.
 
 Spare cells
 -----------
