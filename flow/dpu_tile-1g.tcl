@@ -5,6 +5,3 @@ set core_size {81.216 160.380}
 # the utilization is what the grade needs inside that outline, recorded and not
 # held to release 1.0's target
 set utilization_recorded 1
-# this grade's tree has one more level above the macro clock gates, and level
-# 1 left the accumulator memories clocked after their writing registers
-set macro_clock_level 2

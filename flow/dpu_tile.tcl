@@ -69,9 +69,11 @@ set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 # Macro clock gates hang on buffers fed from this level of the tree, 0 being
-# the clock port's net and 1 the net that the root buffer drives. At 1 the
-# memories clock about 8 to 20 ps at FF before the registers that write them.
-set macro_clock_level 1
+# the clock port's net and 1 the net that the root buffer drives. At level 1
+# the shared buffer's wire reached the accumulator memories 24 ps after their
+# writing registers at FF, and hold took 1,309 buffers at their inputs. At 2
+# both memories clock 6 to 20 ps before the registers that write them.
+set macro_clock_level 2
 # Hold is repaired to 5 ps beyond the 8 ps uncertainty, here and after
 # routing. Base revision 2 repaired to 10 ps and read +10.1 ps at sign-off and
 # +10.2 ps inside every tile copy of the flat cluster, so the tile's margin
