@@ -22,12 +22,13 @@ flat_tile_spef = $(firstword $(wildcard $(TILE_SIGNOFF)/parasitics/$(1).spef) $(
 flat_tile_view = $(TILE_VIEWS)/dpu_tile$(if $(filter SS,$(1)),,_$(call lower,$(1))).lib
 flat_tile_spefs = $(foreach tile,$(TILE_COPIES),$(tile) $(call flat_tile_spef,$(1)))
 
-# $(call flat_session,MODE,CORNER,OUT,TILE_SPEFS) times one level or the flat
-# design, prints its figures and fails where flat slack is negative
+# $(call flat_session,MODE,CORNER,OUT,TILE_SPEFS[,TOP_SDC,TILE_SDC]) times one
+# level or the flat design, prints its figures and fails where flat slack is
+# negative; the constraints are the functional mode's unless given
 define flat_session
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_MACROS=build/macros/dpu_tile.macros \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SDC=$(TOP_SDC) \
-	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) FLAT_TILE_SDC=$(TILE_SDC) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_SDC=$(or $(5),$(TOP_SDC)) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) FLAT_TILE_SDC=$(or $(6),$(TILE_SDC)) \
 	FLAT_TILE_SPEFS="$(4)" FLAT_TILE_VIEW=$(call flat_tile_view,$(2)) FLAT_TIMER_SETUP=tools/timer.tcl \
 	FLAT_TOP_RESULT=$(TOP_SIGNOFF)/report.json FLAT_TILE_RESULT=$(TILE_SIGNOFF)/report.json \
 	$(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
@@ -36,16 +37,24 @@ endef
 
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,tile top flat,flat-$(mode)-$(corner)))
 
-.PHONY: flat-timing flat-timing-bad flat-timing-rejects $(FLAT_SESSIONS)
+.PHONY: flat-timing flat-timing-bad flat-timing-rejects $(FLAT_SESSIONS) flat-shift-FF
 
 flat-timing:
 	@echo "top: $(FLAT_TOP_NETLIST) $(call flat_top_spef,SS)"
 	@echo "tile: $(FLAT_TILE_NETLIST) $(call flat_tile_spef,SS)"
-	$(MAKE) --no-print-directory -k $(FLAT_SESSIONS)
+	$(MAKE) --no-print-directory -k $(FLAT_SESSIONS) flat-shift-FF
 
 $(FLAT_SESSIONS): flat-%: $(call flat_top_spef,SS) $(call flat_tile_spef,SS)
 	mkdir -p $(FLAT)
 	$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT),$(call flat_tile_spefs,$(word 2,$(subst -, ,$*))))
+
+# hold across the hierarchy in the shift mode too, where the same top registers
+# and scan ports drive the tiles' inputs
+FLAT_SHIFT := $(FLAT)/shift
+
+flat-shift-FF: $(call flat_top_spef,FF) $(call flat_tile_spef,FF)
+	mkdir -p $(FLAT_SHIFT)
+	$(call flat_session,flat,FF,$(FLAT_SHIFT),$(call flat_tile_spefs,FF),constraints/dpu_cluster$(G).shift.sdc,constraints/dpu_tile$(G).shift.sdc)
 
 # u_tile2 with its clk net at five times the resistance and capacitance, which
 # clocks its registers about 120 ps late at FF; flat hold into it has to fail
