@@ -32,8 +32,8 @@ set scan_inputs [get_ports {scan_in[*]}]
 set data_outputs [get_ports {wb_done dr_valid dr_data[*] scan_out[*]}]
 set_input_delay {*}$core -max 5000 [concat $data_inputs $scan_inputs]
 
-# the top's registers drive the pins through the same cells and clock tree in
-# shift, so the earliest inputs are those of the functional constraints
+# the same top registers and scan ports drive the pins through the same cells
+# and clock tree in shift, so the earliest inputs are the functional mode's
 set_input_delay {*}$core -min 10 $data_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 5000 $data_outputs

@@ -39,14 +39,16 @@ set scan_inputs [get_ports {scan_in[*]}]
 set data_outputs [get_ports {wb_done dr_valid dr_data[*] scan_out[*]}]
 set_input_delay {*}$core -max $input_budget [concat $data_inputs $scan_inputs]
 
-# Earliest inputs. Every input leaves a register of the top and passes its
-# clock-to-output delay and an inverter or buffer before the pin. In the routed
-# cluster of base revision 2 at FF, read at the top's driving cell and against
-# the mean clock arrival at each tile copy's own registers, no data input
-# arrived earlier than 32.4 ps after that mean (u_tile2/bc_data[22]) and no
-# scan input earlier than 15.1 ps (u_tile0/scan_in[0]). The minimum delays keep
-# 10 ps of that for changes to the top's clock tree and placement, and never go
-# below 0. Flat hold at FF proves them.
+# Earliest inputs. Every data input leaves a register of the top's u_bcast
+# and passes its clock-to-output delay and an inverter or buffer before the
+# pin. The scan inputs come from the top's scan ports, whose minimum delay is 0
+# at the mean clock arrival, through the port buffers. In the routed cluster
+# of base revision 2 at FF, read at the top's driving cell and against the mean
+# clock arrival at each tile copy's own registers, no data input arrived
+# earlier than 32.4 ps after that mean (u_tile2/bc_data[22]) and no scan input
+# earlier than 15.1 ps (u_tile0/scan_in[0]). The minimum delays keep 10 ps of that
+# for changes to the top's clock tree and placement, and never go below 0.
+# Flat hold at FF in both modes proves them.
 set_input_delay {*}$core -min 22 $data_inputs
 set_input_delay {*}$core -min 5 $scan_inputs
 set_output_delay {*}$core -max $output_budget $data_outputs

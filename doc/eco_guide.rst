@@ -67,6 +67,15 @@ around the group. At the top, a group where ``cfg_clk`` holds at least a
 quarter of the 25 nearest registers has one flip-flop on each clock. Spare
 flip-flops have no reset and no scan input, and stay out of the scan chains.
 
+From release 1.4 the top's link capture registers, and the memories that they
+write, hang on an early branch of the clock tree, and the spare flip-flops do
+not. At 850 MHz the spares are clocked 216.8 to 228.4 ps after the clock
+port at FF, the early registers 185.3 to 189.5 ps, and the earliest
+``op_data`` bit reaches its port buffer's output at 206.1 ps. A spare that
+takes a link input therefore misses hold by about 22 ps before any wire, and
+needs that much delay in front of it, from spare buffers and inverters, for
+the stage's hold check to pass.
+
 Metal revision
 --------------
 
