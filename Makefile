@@ -247,7 +247,7 @@ $(BACK_END): private export FLOW_CORNERS = SS FF
 
 cts: $(TILE)/pnr/5_cts.odb
 
-$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl flow/macro_clock.tcl $(TILE_SDC) $(TILE_FLOW)
+$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl flow/macro_clock.tcl flow/ties.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/cts.tcl,$(@D)/cts.log)
 	grep -E "^(worst slack|tns|Design area)" $(@D)/cts.log
 
@@ -329,7 +329,7 @@ $(TOP)/pnr/4_place.odb $(TOP)/pnr/placed.def: private export FLOW_CORNERS = SS F
 
 top-cts: $(TOP)/pnr/5_cts.odb
 
-$(TOP)/pnr/5_cts.odb: $(TOP)/pnr/4_place.odb flow/top_cts.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
+$(TOP)/pnr/5_cts.odb: $(TOP)/pnr/4_place.odb flow/top_cts.tcl flow/ties.tcl $(TOP_SDC) $(TOP_FLOW) $(TILE_CORNER_VIEWS)
 	$(call pnr,flow/top_cts.tcl,$(@D)/cts.log)
 	grep -E "^(hold buffers|worst slack|tns|Design area)" $(@D)/cts.log
 

@@ -34,7 +34,8 @@ $(OUT)/pnr/7_final.odb $(OUT)/pnr/final.def $(OUT)/pnr/final.v $(OUT)/pnr/dpu_cl
 	python3 scripts/hold_nets.py $(@D)/eco_edit.def --plan $< --tech-lef $(word 1,$(TILE_LEFS)) --out $(@D)/eco_held.def
 	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_MACROS=$(ECO_MACROS) FLOW_DEF=$(@D)/eco_held.def \
 	  FLOW_ROUTED=$(@D)/eco_routed.def $(call pnr,flow/eco_route.tcl,$(@D)/eco_route.log)
-	python3 scripts/splice_nets.py $(@D)/eco_edit.def $(@D)/eco_routed.def --plan $< --out $(@D)/final.def
+	python3 scripts/splice_nets.py $(@D)/eco_edit.def $(@D)/eco_routed.def --plan $< --tech-lef $(word 1,$(TILE_LEFS)) \
+	  --out $(@D)/final.def
 	FLOW_LEVEL=dpu_cluster FLOW_BUILD=$(@D) FLOW_PLAN=$< FLOW_MACROS=$(ECO_MACROS) FLOW_SDC=$(ECO_SDC) \
 	  FLOW_CORNERS="SS FF" $(call pnr,flow/eco_check.tcl,$(@D)/eco_check.log)
 	python3 scripts/eco_compare.py $(BASE)/pnr/final.def $(@D)/final.def --plan $< \
@@ -111,3 +112,9 @@ check-eco-hold-rejects:
 	python3 scripts/hold_nets.py tests/cases/eco_hold/edited.def --plan tests/cases/eco_hold/eco.plan \
 	  --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/held.def
 	grep -q "+ RECT M3 ( 3291 1291 ) ( 3309 1809 )" build/eco_cases/held.def
+	if python3 scripts/splice_nets.py tests/cases/eco_rule/edited.def tests/cases/eco_rule/close.def \
+	  --plan tests/cases/eco_rule/eco.plan --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/close.def \
+	  > build/eco_cases/rule.log 2>&1; then echo "the splice passed a wire inside a clock net's rule"; exit 1; fi
+	grep "touched net moved runs 27 units from clock on M2, where its rule CTS_NDR_0 asks 36" build/eco_cases/rule.log
+	python3 scripts/splice_nets.py tests/cases/eco_rule/edited.def tests/cases/eco_rule/clear.def \
+	  --plan tests/cases/eco_rule/eco.plan --tech-lef $(word 1,$(TILE_LEFS)) --out build/eco_cases/clear.def

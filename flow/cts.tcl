@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/ties.tcl
 source [file dirname [info script]]/macro_clock.tcl
 read_db $build/4_place.odb
 read_sdc $::env(FLOW_SDC)
@@ -38,6 +39,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+merge_ties $tie_reach $tie_fanout
 detailed_placement
 check_placement -verbose
 

@@ -73,6 +73,23 @@ set spare_cells {
   buf BUFx2_ASAP7_75t_L 1
 }
 set spare_tie TIELOx1_ASAP7_75t_L
+# richer groups beside the register port's read multiplexer (the cells that
+# drive read_hold) and beside read_hold, where release 1.3's change found no
+# single group large enough
+set spare_anchors {
+  drivers u_reg_port.read_hold*
+  cells u_reg_port.read_hold*
+}
+set spare_anchor_cells {
+  dff DFFHQNx1_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 4
+  nor2 NOR2x1_ASAP7_75t_L 4
+  aoi22 AOI22x1_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 2
+  xor2 XOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1
+}
 set spare_sample 4000
 set spare_rounds 30
 set spare_clock_vote 25
@@ -82,6 +99,9 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
+# constant loads within this many um of each other share a tie cell
+set tie_reach 5.0
+set tie_fanout 16
 set early_clock_ports {op_valid op_kind op_data[*] res_ready}
 
 # the constraints' 8 ps of hold uncertainty is all that sign-off asks for. from

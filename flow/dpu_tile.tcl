@@ -68,6 +68,9 @@ set clock_layers M4-M6
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
+# constant loads within this many um of each other share a tie cell
+set tie_reach 5.0
+set tie_fanout 16
 # Macro clock gates hang on buffers fed from this level of the tree, 0 being
 # the clock port's net and 1 the net that the root buffer drives. At level 1
 # the shared buffer's wire reached the accumulator memories 24 ps after their

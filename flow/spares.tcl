@@ -142,12 +142,10 @@ proc row_at {y} {
   return ""
 }
 
-# cells in two rows about the centre; detailed placement legalizes them
-set group 0
-set spare_count 0
-set spare_area 0
-foreach centre $centres {
-  set prefix [format "spare_g%02d" $group]
+# a group's cells in two rows about the centre; detailed placement legalizes
+# them
+proc place_group {prefix centre kinds} {
+  global block db dbu spare_tie spare_count spare_area
   set clocks [group_clocks $centre]
 
   # a cell and a net of one name stop netlist readers, so the tie cell is tie_0
@@ -160,7 +158,7 @@ foreach centre $centres {
   }
   set cells [list $tie]
 
-  foreach {kind master count} $spare_cells {
+  foreach {kind master count} $kinds {
     for {set k 0} {$k < $count} {incr k} {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$k]
       foreach iterm [$inst getITerms] {
@@ -209,6 +207,62 @@ foreach centre $centres {
   incr spare_count [llength $cells]
   puts [format "spares: %s at (%.2f %.2f) on %s, %d cells" $prefix \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [join $clocks " and "] [llength $cells]]
+}
+
+# the middle of the cells that a name pattern matches, or of the cells that
+# drive their D pins
+proc anchor_centre {kind pattern} {
+  if {$kind ni {cells drivers}} {
+    error "spares: anchor kind $kind is neither cells nor drivers"
+  }
+  set points {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    if {$kind eq "cells"} {
+      lappend points [centre $inst]
+      continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [centre [$iterm getInst]]
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "spares: no $kind of $pattern to stand a group by"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+if {![info exists spare_anchors]} {
+  set spare_anchors {}
+}
+
+# the clustered groups, then the anchored ones, each at the logic cell
+# nearest its point
+set group 0
+set spare_count 0
+set spare_area 0
+foreach centre $centres {
+  place_group [format "spare_g%02d" $group] $centre $spare_cells
+  incr group
+}
+foreach {kind pattern} $spare_anchors {
+  set centre [anchor_centre $kind $pattern]
+  set centre [lindex $logic [lindex [nearest_centre $centre $logic] 0]]
+  place_group [format "spare_g%02d" $group] $centre $spare_anchor_cells
   incr group
 }
 puts [format "spares: %d groups, %d cells, %.2f um^2, %.2f%% of %d logic cells" $group $spare_count \
