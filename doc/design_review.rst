@@ -455,6 +455,77 @@ describe the fixed design. Bench runs are named as selected with
        condition. The project's other timing scripts run in the functional
        mode, where the enable toggles.
      - ``make shift-paths-rejects``, runs/013
+   * - R46
+     - medium
+     - The recovery plan's levers, as first built on base revision 2's
+       stages, left the top with 958 hold buffers at 850 MHz against the
+       target of 800 (517 at 1 GHz). The early branch moved the memories of
+       ``act_buf`` less than the registers that write them, and hold into
+       ``act_buf`` rose from 369 to 566 buffers.
+     - The crosstalk buffering that the layout stages added at the top is
+       turned off and hold is repaired to 4 ps. The integrated build carries
+       the counts of run record 014 at both grades.
+     - ``make recovery-check``, runs/014
+   * - R47
+     - medium
+     - The plan's rows for the tile's hold buffers mixed causes with a stage
+       ("added at global route") and summed to 2,520 and 2,836 against totals
+       of 2,037 and 2,190, so the expected gain overstated the 1 GHz grade's
+       by 397 buffers a tile.
+     - The rows are by cause only, as the hold report counts them, and the
+       route stage's padding is a cause of its own within them.
+     - ``make recovery-figures``
+   * - R48
+     - medium
+     - The plan gave its total gain at 850 MHz only. From the levers first
+       built, the cluster's standard-cell area came to 12,636.8 um2 at
+       850 MHz and 13,219.3 um2 at 1 GHz, over the targets of 12,608 and
+       13,029.
+     - The crosstalk buffering at the top (2,403 cells at 1 GHz) and the tile's
+       tie cells are recovered in both grades, and the plan's gains are given
+       per grade.
+     - ``make recovery-check`` and ``make recovery-check GRADE=1g``
+   * - R49
+     - medium
+     - The top's spare flip-flops stay on the balanced tree, while the link's
+       capture registers move to an early branch. At 850 MHz and FF the spares
+       are clocked 216.8 to 228.4 ps after the clock port and the earliest
+       ``op_data`` bit reaches its port buffer at 206.1 ps, so a spare that
+       takes a link input misses hold by about 22 ps before any wire.
+     - The metal-only ECO guide gives the delay that such a spare needs in
+       front of it, and the stage's hold check refuses the change without it.
+     - the metal-only stage's hold check, ``make check-eco-hold-rejects``
+   * - R50
+     - low
+     - The tile's constraints derived the scan inputs' minimum delay from
+       registers of the top, but the tiles' ``scan_in`` pins are driven from
+       the top's scan ports through buffers.
+     - The constraints and the plan say where the scan inputs come from. The
+       values stand: flat shift hold through the tiles' scan inputs read
+       +26.5 ps at 850 MHz and +22.6 ps at 1 GHz.
+     - ``make flat-timing`` (``flat-shift-FF``)
+   * - R51
+     - low
+     - The plan stated the early branch at 23 ps (850 MHz) and 15 ps (1 GHz)
+       at FF. Sign-off read 29.2 ps at FF and 49.1 ps at SS against the port
+       skew bound of 58.8 ps at 850 MHz, and at 1 GHz the branch also took the
+       128 ``res_data`` output registers (through ``res_ready``), where the
+       port skew rose from 8.2 to 36.3 ps of 50. Flat timing read only the
+       functional constraints.
+     - The plan gives the branch's reach at SS against the bound and names the
+       result registers. Flat timing adds a session in the shift mode at FF.
+     - sign-off ``clocks`` on each top, ``make flat-timing``
+   * - R52
+     - medium
+     - Release 1.3's metal-only change at 850 MHz ran two touched nets
+       (``_06715_`` and ``m1_start_lost_n``) 24 units from clock wires on M4
+       whose non-default rule asks 48 (R39). Sign-off's routing check holds
+       the technology's spacing only, so the change passed.
+     - The splice of a metal-only change measures every new wire against the
+       rules of the clock nets beside it and refuses a change inside them. The
+       held wires still carry no rule in the routing session, so such a change
+       is found, not avoided.
+     - ``make check-eco-hold-rejects``
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -465,8 +536,10 @@ of the rearranged tile floorplan on a trial route, made before the build of
 both levels. R27 comes from the drop maps of release 1.0 at the 1 GHz grade's
 macro power. R28 to R33 come from a reading of release 1.1 ahead of release
 1.2. R34 to R37 come from a reading of release 1.2 ahead of release 1.3,
-R38 to R42 from the work on release 1.3, and R43 to R45 from the work on base
-revision 2.
+R38 to R42 from the work on release 1.3, R43 to R45 from the work on base
+revision 2. R46 to R51 come from a review of the power and area recovery plan
+of release 1.4, worked on trial layouts of its levers, and R52 from the work
+on R39 for that release.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.
