@@ -39,6 +39,7 @@ module bcast
   // One register copy per tile keeps each copy next to its tile.
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic                 data_clk;
+    logic                 weight_clk;
     logic [BEAT_BITS-1:0] data_q;
 
     always_ff @(posedge clk) begin
@@ -73,7 +74,20 @@ module bcast
     );
 
     always_ff @(posedge data_clk) begin
-      data_q <= data_in;
+      data_q[VEC_BITS-1:0] <= data_in[VEC_BITS-1:0];
+    end
+
+    // the upper half carries only weights, so it holds while activations
+    // stream and its wires to the tile stay quiet
+    clock_gate u_cg_weight (
+      .clk     (clk),
+      .en      (wt_we[t] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      data_q[BEAT_BITS-1:VEC_BITS] <= data_in[BEAT_BITS-1:VEC_BITS];
     end
 
     assign tile_bc_data[t] = data_q;

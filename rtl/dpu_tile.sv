@@ -43,7 +43,9 @@ module dpu_tile
   logic [STAGES-2:0]             pass_first;
   logic [STAGES-1:0][ROW_BITS-1:0] row;
 
+  logic                          data0_clk;
   logic                          data1_clk;
+  logic                          weight1_clk;
   logic                          act2_clk;
   logic [BEAT_BITS-1:0]          data1;
   logic [VEC_BITS-1:0]           act2;
@@ -95,8 +97,21 @@ module dpu_tile
   always_ff @(posedge clk) begin
     row[0] <= bc_row;
     chunk0 <= bc_chunk;
-    data0 <= bc_data;
+    data0[VEC_BITS-1:0] <= bc_data[VEC_BITS-1:0];
     drain_row0 <= dr_row;
+  end
+
+  // The upper half of a beat carries only weights, so it is taken only with
+  // a weight write and holds while activations stream.
+  clock_gate u_cg_data0 (
+    .clk     (clk),
+    .en      (wt_we | rst),
+    .test_en (scan_en),
+    .gclk    (data0_clk)
+  );
+
+  always_ff @(posedge data0_clk) begin
+    data0[BEAT_BITS-1:VEC_BITS] <= bc_data[BEAT_BITS-1:VEC_BITS];
   end
 
   // stage flags
@@ -131,7 +146,18 @@ module dpu_tile
   );
 
   always_ff @(posedge data1_clk) begin
-    data1 <= data0;
+    data1[VEC_BITS-1:0] <= data0[VEC_BITS-1:0];
+  end
+
+  clock_gate u_cg_weight1 (
+    .clk     (clk),
+    .en      (weight_write0 | rst),
+    .test_en (scan_en),
+    .gclk    (weight1_clk)
+  );
+
+  always_ff @(posedge weight1_clk) begin
+    data1[BEAT_BITS-1:VEC_BITS] <= data0[BEAT_BITS-1:VEC_BITS];
   end
 
   clock_gate u_cg_act2 (
