@@ -18,7 +18,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # macro, so the macros stay on the register tree while it is built. taken off,
 # they left their gates as x1 cells that nothing sizes, with a 400 ps edge at
 # the macro and three times the hold buffers.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # Memories clock early, for their 50 ps of hold at every input. This edit
 # must come before the first parasitic estimate of the session: estimated
