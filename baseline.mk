@@ -80,3 +80,33 @@ recovery-figures-rejects:
 	  --out $(RECOVERY_BAD)/unpowered.rst > $(RECOVERY_BAD)/unpowered.log 2>&1
 	grep "dpu_cluster_unpowered.json has no 'power'" $(RECOVERY_BAD)/unpowered.log
 	test ! -e $(RECOVERY_BAD)/unpowered.rst
+
+# register and clock power of each unit, with each clock gate's enable duty,
+# from the sign-off runs' power tables and activity
+CLOCK_POWER_TITLE = register and clock power, $(if $(GRADE),1 GHz,850 MHz)
+
+.PHONY: clock-power-tables clock-power-tables-rejects
+
+clock-power-tables:
+	python3 scripts/clock_power_table.py --level dpu_tile --signoff $(BASELINE_TILE_RUN) \
+	  --def $(BASELINE_TILE_RUN)/layout/final.def --title "dpu_tile $(CLOCK_POWER_TITLE)" \
+	  --out $(BASELINE)/dpu_tile_clock_power.rst
+	python3 scripts/clock_power_table.py --level dpu_cluster --signoff $(BASELINE_TOP_RUN) \
+	  --def $(BASELINE_TOP_RUN)/layout/final.def --title "dpu_cluster $(CLOCK_POWER_TITLE)" \
+	  --out $(BASELINE)/dpu_cluster_clock_power.rst
+
+# a register without activity, and a power table of another layout
+CLOCK_POWER_CASE := tests/cases/clock_power_table
+CLOCK_POWER_BAD := build/rejects/clock_power_table
+clock_power_case = python3 scripts/clock_power_table.py --level dpu_cluster --def $(CLOCK_POWER_CASE)/layout.def --title case
+
+clock-power-tables-rejects:
+	rm -rf $(CLOCK_POWER_BAD)
+	mkdir -p $(CLOCK_POWER_BAD)
+	$(clock_power_case) --signoff $(CLOCK_POWER_CASE)/good --out $(CLOCK_POWER_BAD)/good.rst
+	! $(clock_power_case) --signoff $(CLOCK_POWER_CASE)/bad --out $(CLOCK_POWER_BAD)/bad.rst > $(CLOCK_POWER_BAD)/bad.log 2>&1
+	grep "no activity for the pins of u_job_seq.phase" $(CLOCK_POWER_BAD)/bad.log
+	! python3 scripts/clock_power_table.py --level dpu_cluster --def tests/cases/baseline_figures/tiny.def --title case \
+	  --signoff $(CLOCK_POWER_CASE)/good --out $(CLOCK_POWER_BAD)/other.rst > $(CLOCK_POWER_BAD)/other.log 2>&1
+	grep "instances of the power table are not in the DEF" $(CLOCK_POWER_BAD)/other.log
+	test ! -e $(CLOCK_POWER_BAD)/bad.rst -a ! -e $(CLOCK_POWER_BAD)/other.rst

@@ -15,7 +15,8 @@ PROJECT_CHECKS := check-routed-targets check-slvt check-channels check-ir-sum ch
 CHECK_REJECTS := check-routed-targets-rejects check-slvt-rejects check-channels-rejects check-ir-sum-rejects \
   check-latency-rejects check-reset-paths-rejects check-tile-power-rejects handoff-rejects \
   check-release-abstract-rejects check-ir-scaled-rejects check-spares-rejects check-extraction-rejects \
-  check-hold-count-rejects reg-map-rejects baseline-figures-rejects recovery-figures-rejects check-macro-clock-rejects
+  check-hold-count-rejects reg-map-rejects baseline-figures-rejects recovery-figures-rejects check-macro-clock-rejects \
+  clock-power-tables-rejects
 
 .PHONY: signoff signoff-steps signoff-tile-run signoff-top-run signoff-flat-timing project-checks checks-rejects check-spares-tile $(PROJECT_CHECKS) \
   $(CHECK_REJECTS)

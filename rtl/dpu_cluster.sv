@@ -76,6 +76,7 @@ module dpu_cluster
     .clk            (clk),
     .rst_n          (core_rst_n),
     .cfg_rst_core_n (cfg_rst_core_n),
+    .scan_en        (scan_en),
     .start          (start),
     .rows_m1        (rows_m1),
     .chunks_m1      (chunks_m1),
@@ -133,6 +134,7 @@ module dpu_cluster
   job_seq u_job_seq (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start         (start),
     .rows_m1       (rows_m1),
     .chunks_m1     (chunks_m1),

@@ -109,7 +109,36 @@ module drain_norm
     end
   end
 
+  // The datapath below is clocked from a capture until the second sum of the
+  // pair has loaded sum_data, 14 cycles, and holds between drains. The valid,
+  // column and last flags stay on the free clock. One enable serves a gate for
+  // each stage group.
+  localparam int PIPE_CYCLES = 13;
+
+  logic [3:0] pipe_count;
+  logic       pipe_on;
+  logic       front_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_count <= '0;
+    end else if (cap_valid) begin
+      pipe_count <= 4'(PIPE_CYCLES);
+    end else if (pipe_count != '0) begin
+      pipe_count <= pipe_count - 1'b1;
+    end
+  end
+
+  assign pipe_on = cap_valid | (pipe_count != '0);
+
+  clock_gate u_cg_front (
+    .clk     (clk),
+    .en      (pipe_on | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
     a_rec <= cap_second ? cap_data[ROW_REC_BITS-1:REC_BITS] : cap_data[REC_BITS-1:0];
   end
 
@@ -133,7 +162,7 @@ module drain_norm
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     b_flags <= a_rec[REC_NAN:REC_NZERO];
     b_exp <= a_rec[REC_E_LSB +: EXP_BITS];
     b_value <= a_rec[REC_S_LSB +: WORD_BITS] + a_rec[REC_C_LSB +: WORD_BITS];
@@ -161,7 +190,7 @@ module drain_norm
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     c_flags <= b_flags;
     c_sign <= b_value[WORD_BITS-1];
     c_zero <= b_value == '0;
@@ -180,6 +209,17 @@ module drain_norm
   logic [30:0]          lane_bits [2];
   logic                 lane_zero [2];
   logic                 lane_over [2];
+
+  // both lanes on one gate, since lane_bits, lane_zero and lane_over are
+  // written from both lanes and must stay on one clock
+  logic lane_clk;
+
+  clock_gate u_cg_lanes (
+    .clk     (clk),
+    .en      (pipe_on | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (lane_clk)
+  );
 
   assign lane_mag[0] = c_mag;
   assign lane_unit[0] = c_unit;
@@ -211,7 +251,7 @@ module drain_norm
     logic                 normal;
 
     // leading one; gap is the shift that puts the unit at 2^-149
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       mag1 <= lane_mag[lane];
       unit1 <= lane_unit[lane];
       msb1 <= msb_index(lane_mag[lane]);
@@ -229,7 +269,7 @@ module drain_norm
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       mag2 <= mag1;
       shift2 <= shift;
       quantum2 <= unit1 + shift;
@@ -239,7 +279,7 @@ module drain_norm
     assign spread = (WORD_BITS+24)'({mag2, {WORD_BITS{1'b0}}} >> shift2[5:0]);
     assign left = 5'(-shift2);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       if (shift2[11]) begin
         kept3 <= 24'(mag2 << left);
         dropped3 <= '0;
@@ -253,7 +293,7 @@ module drain_norm
     // round up only above half; the remainder changes sign when rounded up
     assign up = dropped3[WORD_BITS-1] & (|dropped3[WORD_BITS-2:0]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       mant4 <= {1'b0, kept3} + {24'd0, up};
       quantum4 <= quantum3;
       up4 <= up;
@@ -277,7 +317,7 @@ module drain_norm
 
     assign normal = mant[23];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       lane_bits[lane] <= {normal ? exponent[7:0] : 8'd0, mant[22:0]};
       lane_zero[lane] <= mant4 == '0;
       lane_over[lane] <= normal & (exponent > 12'sd254);
@@ -295,6 +335,7 @@ module drain_norm
   logic                 head_zero [TAIL_DONE-HEAD_DONE];
   logic                 head_over [TAIL_DONE-HEAD_DONE];
   logic                 head_up [TAIL_DONE-HEAD_DONE+1];
+  logic                 side_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,7 +349,14 @@ module drain_norm
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_side (
+    .clk     (clk),
+    .en      (pipe_on | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
     side_sign <= {side_sign[TAIL_DONE-2:0], c_sign};
     side_zero <= {side_zero[TAIL_DONE-2:0], c_zero};
     side_flags[0] <= c_flags;
@@ -337,6 +385,7 @@ module drain_norm
   logic        f_sign;
   logic [31:0] head;
   logic [31:0] tail;
+  logic        sum_clk;
 
   assign f_nan = side_flags[TAIL_DONE-1][3];
   assign f_pinf = side_flags[TAIL_DONE-1][2];
@@ -378,11 +427,24 @@ module drain_norm
       sum_valid <= 1'b0;
       sum_col <= 1'b0;
       sum_last <= 1'b0;
-      sum_data <= '0;
     end else begin
       sum_valid <= side_valid[TAIL_DONE-1];
       sum_col <= side_col[TAIL_DONE-1];
       sum_last <= side_last[TAIL_DONE-1];
+    end
+  end
+
+  clock_gate u_cg_sum (
+    .clk     (clk),
+    .en      (pipe_on | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (!rst_n) begin
+      sum_data <= '0;
+    end else begin
       sum_data <= {tail, head};
     end
   end
@@ -409,6 +471,8 @@ module drain_norm
       assert (any_valid == tag_valid[RETURN_DELAY-1]) else $error("drain_norm: drain data out of step with its request");
       assert ($countones(tile_dr_valid) <= 1) else $error("drain_norm: two tiles return drain data in one cycle");
       assert (!(any_valid && cap_valid)) else $error("drain_norm: drain data in two successive cycles");
+      assert (pipe_on || !(cap_second || a_valid || b_valid || c_valid || side_valid != '0))
+        else $error("drain_norm: a sum in the pipeline with its clock off");
     end
   end
 

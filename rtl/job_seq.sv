@@ -3,6 +3,7 @@ module job_seq
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic [ROW_BITS-1:0]   rows_m1,
@@ -65,6 +66,7 @@ module job_seq
   logic [PASS_BITS-1:0]       pass;
   logic [PASS_BITS-1:0]       pass_next;
   logic                       last_pass;
+  logic                       job_clk;
 
   logic [WT_COUNT_BITS-1:0]   wt_count;
   logic [BEAT_COUNT_BITS-1:0] wr_beat;
@@ -169,22 +171,38 @@ module job_seq
     if (!rst_n) begin
       state <= IDLE;
       pass <= '0;
-      job_rows_m1 <= '0;
-      job_chunks_m1 <= '0;
-      job_passes_m1 <= '0;
     end else begin
       state <= state_next;
       pass <= pass_next;
-      if (state == IDLE && start) begin
-        job_rows_m1 <= rows_m1;
-        job_chunks_m1 <= chunks_m1;
-        job_passes_m1 <= passes_m1;
-      end
+    end
+  end
+
+  // The job's sizes and their products are clocked at a START and through
+  // WEIGHT, which lasts far longer than the two cycles that the products take.
+  // Outside that they hold. Before the first START they keep their reset value
+  // where an always-clocked register would hold the product of zeros, which
+  // nothing reads before ACT.
+  clock_gate u_cg_job (
+    .clk     (clk),
+    .en      ((state == IDLE & start) | (state == WEIGHT) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    if (!rst_n) begin
+      job_rows_m1 <= '0;
+      job_chunks_m1 <= '0;
+      job_passes_m1 <= '0;
+    end else if (state == IDLE && start) begin
+      job_rows_m1 <= rows_m1;
+      job_chunks_m1 <= chunks_m1;
+      job_passes_m1 <= passes_m1;
     end
   end
 
   // Both products settle during the weight load of the first pass.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       vec_total <= '0;
       beat_last <= '0;

@@ -13,6 +13,7 @@ module reg_port
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  cfg_rst_core_n,
+  input  logic                  scan_en,
 
   output logic                  start,
   output logic [ROW_BITS-1:0]   rows_m1,
@@ -51,6 +52,8 @@ module reg_port
   logic [3:0]  addr_held;
   logic [31:0] wdata_held;
   logic [7:0]  metal_revision;
+  logic        hold_clk;
+  logic        config_clk;
 
   // The request and its address and data are registered in cfg_clk before
   // they cross, so the core reads flops that are stable for as long as the
@@ -89,14 +92,28 @@ module reg_port
   always_ff @(posedge clk) begin
     if (!cfg_rst_core_n) begin
       ack_flag <= 1'b0;
-      read_hold <= '0;
     end else begin
       if (access) begin
         ack_flag <= 1'b1;
-        read_hold <= read_value;
       end else if (!req_sync) begin
         ack_flag <= 1'b0;
       end
+    end
+  end
+
+  // read data, clocked by an access
+  clock_gate u_cg_hold (
+    .clk     (clk),
+    .en      (access | ~cfg_rst_core_n),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (!cfg_rst_core_n) begin
+      read_hold <= '0;
+    end else begin
+      read_hold <= read_value;
     end
   end
 
@@ -121,24 +138,38 @@ module reg_port
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // job registers, clocked by a write
+  clock_gate u_cg_config (
+    .clk     (clk),
+    .en      (write | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       rows_m1 <= '0;
       chunks_m1 <= '0;
       passes_m1 <= '0;
+    end else begin
+      if (addr_held == ADDR_ROWS) begin
+        rows_m1 <= wdata_held[ROW_BITS-1:0];
+      end
+      if (addr_held == ADDR_CHUNKS) begin
+        chunks_m1 <= wdata_held[CHUNK_BITS-1:0];
+      end
+      if (addr_held == ADDR_PASSES) begin
+        passes_m1 <= wdata_held[PASS_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       kind_sticky <= 1'b0;
       start_lost <= 1'b0;
       jobs <= '0;
     end else begin
-      if (write && addr_held == ADDR_ROWS) begin
-        rows_m1 <= wdata_held[ROW_BITS-1:0];
-      end
-      if (write && addr_held == ADDR_CHUNKS) begin
-        chunks_m1 <= wdata_held[CHUNK_BITS-1:0];
-      end
-      if (write && addr_held == ADDR_PASSES) begin
-        passes_m1 <= wdata_held[PASS_BITS-1:0];
-      end
       // a new error wins over a clear in the same cycle
       if (kind_error) begin
         kind_sticky <= 1'b1;

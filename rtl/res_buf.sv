@@ -32,12 +32,20 @@ module res_buf
   logic [RES_BITS-1:0] skid_data;
   logic                load_out;
   logic [1:0]          held;
+  logic                low_clk;
+  logic                skid_clk;
+  logic                out_clk;
 
   // pairs of sums
-  always_ff @(posedge clk) begin
-    if (sum_valid && !sum_col) begin
-      pair_low <= sum_data;
-    end
+  clock_gate u_cg_low (
+    .clk     (clk),
+    .en      ((sum_valid & ~sum_col) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    pair_low <= sum_data;
   end
 
   assign write = sum_valid & sum_col;
@@ -98,12 +106,10 @@ module res_buf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      res_data <= '0;
       skid_valid <= 1'b0;
     end else begin
       if (load_out) begin
         out_valid <= skid_valid | in_flight;
-        res_data <= skid_valid ? skid_data : {odd_data, even_data};
         skid_valid <= skid_valid & in_flight;
       end else begin
         skid_valid <= skid_valid | in_flight;
@@ -111,10 +117,34 @@ module res_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_flight) begin
-      skid_data <= {odd_data, even_data};
+  // The output data is clocked only while a beat waits in the skid entry or
+  // arrives from the buffer, and holds the last beat otherwise. The buffer's
+  // read data between reads is not a result, so res_data differs from an
+  // always-clocked register only while res_valid is low.
+  clock_gate u_cg_out (
+    .clk     (clk),
+    .en      (skid_valid | in_flight | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else if (load_out) begin
+      res_data <= skid_valid ? skid_data : {odd_data, even_data};
     end
+  end
+
+  clock_gate u_cg_skid (
+    .clk     (clk),
+    .en      (in_flight | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= {odd_data, even_data};
   end
 
   // The checks start once the reset has been held for four cycles, and never
