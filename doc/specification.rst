@@ -823,7 +823,13 @@ at 0 its output is a constant and the raw reset reaches nothing but the first
 register (finding R16 of the design review). The ``clock_gate`` wrapper
 places an ASAP7 ICG with its test enable on ``scan_en``, and it gates the
 weight store, the datapath of an idle tile, the accumulators and the buffers.
-Macro clocks are gated with the macro enables.
+Macro clocks are gated with the macro enables. From release 1.4 it also gates
+the normalizer's datapath from a capture until the pair's second sum is
+loaded, the result buffer's pair, skid and output registers, the sequencer's
+job sizes, the register port's read and job registers, and the upper half of
+a beat in the broadcast registers and the tile's input and data registers,
+which carries only weights and is taken only with a weight write. Each enable
+includes its domain's reset.
 
 1 GHz grade
 -----------
