@@ -13,7 +13,7 @@ GUARD_BENCH := tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv tb/c
   tb/dpu_tb.sv
 
 .PHONY: mutant-guards mutant-guards-rejects mutant-guard-5-rejects mutant-guard-5-tile-rejects \
-  mutant-guard-25-rejects mutant-guard-101-rejects mutant-guard-103-rejects
+  mutant-guard-25-rejects mutant-guard-101-rejects mutant-guard-103-rejects mutant-guard-pipe-rejects
 
 mutant-checks: mutant-guards
 mutant-rejects: mutant-guards-rejects
@@ -95,8 +95,17 @@ $(GUARDS)/103/res_buf.sv: rtl/res_buf.sv scripts/mutant_copy.py
 mutant-guard-103-rejects: $(GUARDS)/103/res_buf.sv $(GUARD_RTL) $(GUARD_BENCH)
 	$(call guard_bites,$(GUARDS)/103,rtl/res_buf.sv,$(GUARDS)/103/res_buf.sv,reset_core,res_buf_checks: result beat offered before)
 
+# the normalizer's clock gate shut one cycle early, before the pair's second
+# sum reaches sum_data; the assertion in drain_norm.sv has to fire
+$(GUARDS)/pipe/drain_norm.sv: rtl/drain_norm.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "localparam int PIPE_CYCLES" --old "= 13;" --new "= 12;"
+
+mutant-guard-pipe-rejects: $(GUARDS)/pipe/drain_norm.sv $(GUARD_RTL) $(GUARD_BENCH)
+	$(call guard_bites,$(GUARDS)/pipe,rtl/drain_norm.sv,$(GUARDS)/pipe/drain_norm.sv,workload,drain_norm: a sum in the pipeline with its clock off)
+
 mutant-guards-rejects: mutant-guard-5-rejects mutant-guard-5-tile-rejects mutant-guard-25-rejects \
-  mutant-guard-101-rejects mutant-guard-103-rejects
+  mutant-guard-101-rejects mutant-guard-103-rejects mutant-guard-pipe-rejects
 
 # START_LOST's checks over every run of the bench and the START_LOST tests
 # alone, on the RTL at its own metal revision and on a copy of the package at
