@@ -104,6 +104,30 @@ set tie_reach 5.0
 set tie_fanout 16
 set early_clock_ports {op_valid op_kind op_data[*] res_ready}
 
+# The latest capture register is clocked this far ahead of the mean arrival at
+# the fast corner (ps). With 30 ps the link inputs held with 13.4 ps to spare
+# after the tree, 9 ps over the repair's margin, so 25 ps leaves about 4 ps.
+set early_clock_lead 25
+
+# Each memory is clocked this far ahead of the earliest capture register. At
+# 15 ps the register's clock-to-output and the write-data select still left 35
+# to 120 write-data bits inside the repair's margin of the memory's 50 ps hold.
+# At 30 ps none were left, and setup into the memories kept 99 ps at the slow
+# corner at 1 GHz.
+set early_memory_lead 30
+
+# Sign-off holds the registers on port paths within 5% of the period of the mean
+# arrival at every corner, which binds at the slow one. After the tree the
+# estimate put the earliest capture register 2.3 ps nearer the mean than the
+# routed extraction did (66.8 against 69.1 ps), so the branch keeps 4 ps inside
+# the bound. Where the bound and the lead cannot both be met, the bound is kept
+# and the link inputs take hold buffers.
+set early_skew_share 0.05
+set early_skew_margin 4
+
+# capture registers whose leaves lie this close (um) share one early branch
+set early_share_distance 50
+
 # the constraints' 8 ps of hold uncertainty is all that sign-off asks for. from
 # the tree's placement estimate to the routed extraction, the hold slack of
 # register paths moved by -3.6 ps at the 5th percentile and -0.1 ps on average,

@@ -25,11 +25,12 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $
 #
 # The link inputs keep a minimum input delay of 0 at the mean clock arrival,
 # so a capture register on the balanced tree needs about 13 ps of hold delay at
-# the fast corner on every input bit. Each capture register, and each memory
-# that these registers write, is moved from its tree buffer to a buffer of its
-# own on the net one level further up. The memories move too because they hold
-# for 50 ps and would otherwise take the buffers that the ports no longer need.
-# An ICG moves in place of the registers that it gates.
+# the fast corner on every input bit. The capture registers that fall short of
+# hold, and the buffer memories, are moved from their tree buffers to branches
+# of their own, tapped higher up the tree. The memories move because they hold
+# for 50 ps, and a memory clocked after the registers that write it takes one
+# or two buffers on every write-data bit. An ICG moves in place of the
+# registers that it gates.
 set block [ord::get_db_block]
 set early_master [[ord::get_db] findMaster $clock_buffer]
 
@@ -69,58 +70,249 @@ proc tree_sink {iterm} {
   }
 }
 
+# the tree buffer that drives a buffer's input, or NULL at the root or at a gate
+proc tree_parent {inst} {
+  set driver [clock_driver [$inst findITerm A]]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_buffer} {
+    return NULL
+  }
+  $driver getInst
+}
+
+# distance between two leaf buffers, in microns
+proc leaf_distance {a b} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  expr {(abs([[$a getBBox] xMin] - [[$b getBBox] xMin]) + abs([[$a getBBox] yMin] - [[$b getBBox] yMin])) / double($dbu)}
+}
+
+# earliest and latest arrival at a corner, the fast one by default, each midway
+# between early and late
+proc arrival_range {pins {scene ff}} {
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "early clock: no arrival at [get_full_name $pin]"
+    }
+    lappend times [expr {($early + $late) / 2}]
+  }
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# a buffer of the early branch amid the leaves, driving the net
+proc early_buffer {leaves net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::early_master clkbuf_early_$::early_count]
+  set x [expr {round([tcl::mathop::+ {*}[lmap leaf $leaves {[$leaf getBBox] xMin}]] / double([llength $leaves]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap leaf $leaves {[$leaf getBBox] yMin}]] / double([llength $leaves]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $net
+  incr ::early_count
+  return $inst
+}
+
+# Moves the sinks of one or more leaves to a branch of their own and returns
+# the earliest and latest arrival at their pins. The tree's levels differ by 15
+# to 60 ps, so a tap on the next level alone overshot by up to 60 ps, which
+# costs setup, hold from these registers and the port skew at the slow corner.
+# The branch is tried at each level from the leaf's parent up to one level past
+# the first that meets the target, with one to five buffers in series, and the
+# timer reads every choice. The climb passes through plain tree buffers only,
+# so that no sink leaves a clock gate above it. Of the choices whose earliest
+# pin lies at or above the floor at the slow corner, the one whose latest pin
+# arrives by the target and nearest to it is kept, or else the one that misses
+# it by the least.
+proc move_early {leaves sinks pins target {floor ""}} {
+  set leaf [lindex $leaves 0]
+  set before [arrival_range $pins]
+  if {[lindex $before 1] <= $target} {
+    puts [format "early clock: %s stays, %.1f to %.1f ps" [lmap leaf $leaves {$leaf getName}] {*}$before]
+    return $before
+  }
+
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block clknet_early_$::early_count]
+  $net setSigType CLOCK
+  set chain [list [early_buffer $leaves $net]]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+
+  set choices {}
+  set level [tree_parent $leaf]
+  set past 0
+  while {$level ne "NULL" && $past < 2} {
+    set tap [[$level findITerm A] getNet]
+    set chain [early_chain $leaves $chain 1 $tap]
+    for {set stages 1} {$stages <= 5} {incr stages} {
+      set chain [early_chain $leaves $chain $stages $tap]
+      estimate_parasitics -placement
+      set range [arrival_range $pins]
+      set slow [expr {$floor eq "" ? 0 : [lindex [arrival_range $pins ss] 0]}]
+      lappend choices [list $level $stages {*}$range $slow]
+      if {$stages == 1 && [lindex $range 1] <= $target} {
+        incr past
+      }
+      if {[lindex $range 1] > $target && ($floor eq "" || $slow >= $floor)} {
+        break
+      }
+    }
+    set level [tree_parent $level]
+  }
+
+  set allowed [lmap choice $choices {expr {$floor eq "" || [lindex $choice 4] >= $floor ? $choice : [continue]}}]
+  if {![llength $allowed]} {
+    set allowed [list [lindex [lsort -real -decreasing -index 4 $choices] 0]]
+  }
+  set met [lmap choice $allowed {expr {[lindex $choice 3] <= $target ? $choice : [continue]}}]
+  if {[llength $met]} {
+    set pick [lindex [lsort -real -decreasing -index 3 $met] 0]
+  } else {
+    set pick [lindex [lsort -real -index 3 $allowed] 0]
+  }
+  lassign $pick level stages
+  set chain [early_chain $leaves $chain $stages [[$level findITerm A] getNet]]
+  estimate_parasitics -placement
+  set after [arrival_range $pins]
+  puts [format "early clock: %d buffers beside %s take %d sinks of %s, %.1f to %.1f ps from %.1f to %.1f ps, %.1f ps at the slow corner, %d choices" \
+    $stages [$level getName] [llength $sinks] [lmap leaf $leaves {$leaf getName}] {*}$after {*}$before \
+    [lindex [arrival_range $pins ss] 0] [llength $choices]]
+  return $after
+}
+
+# sets the branch to the number of buffers in series, the first of which drives
+# the sinks and the last of which is fed from the tap
+proc early_chain {leaves chain stages tap} {
+  set block [ord::get_db_block]
+  set top [lindex $chain end]
+  if {[[$top findITerm A] getNet] ne "NULL"} {
+    [$top findITerm A] disconnect
+  }
+  while {[llength $chain] < $stages} {
+    set link [odb::dbNet_create $block clknet_early_$::early_count]
+    $link setSigType CLOCK
+    [$top findITerm A] connect $link
+    set top [early_buffer $leaves $link]
+    lappend chain $top
+  }
+  while {[llength $chain] > $stages} {
+    set link [[$top findITerm Y] getNet]
+    odb::dbInst_destroy $top
+    set chain [lrange $chain 0 end-1]
+    set top [lindex $chain end]
+    [$top findITerm A] disconnect
+    odb::dbNet_destroy $link
+  }
+  [$top findITerm A] connect $tap
+  return $chain
+}
+
+# capture registers short of hold on the tree as built, with the port budgets
+# that follow it. Registers that the ports reach through logic (res_ready) hold
+# without help and stay, since every early register also makes its scan
+# successor on the normal tree short of hold.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+layout_timer
+
 set captures [get_fanout -from [get_ports $early_clock_ports] -endpoints_only -flat]
 set registers {}
+set held {}
 foreach pin $captures {
   set cell [$pin instance]
-  if {$cell ne "NULL" && ![get_property $cell is_macro] && [[[$block findInst [get_full_name $cell]] getMaster] isSequential]} {
+  if {$cell eq "NULL" || [get_property $cell is_macro] || ![[[$block findInst [get_full_name $cell]] getMaster] isSequential]} {
+    continue
+  }
+  if {[get_property $pin slack_min] < $hold_margin} {
     dict set registers [get_full_name $cell] $cell
+  } else {
+    dict set held [get_full_name $cell] 1
   }
 }
-set outputs [lmap cell [dict values $registers] {get_pins -of_objects $cell -filter "direction == output"}]
+foreach name [dict keys $registers] {
+  dict unset held $name
+}
+puts "early clock: [dict size $held] capture registers hold without help"
+# every buffer memory, also those that registers on the normal tree write
+# (u_res_buf), since a memory on the tree holds its write data 50 ps past the
+# edge and takes a buffer or two on every bit that a register writes
 set memories {}
-foreach pin [get_fanout -from [concat {*}$outputs] -endpoints_only -flat] {
-  set cell [$pin instance]
-  if {$cell ne "NULL" && [string match $buffer_macro [get_property $cell ref_name]]} {
-    dict set memories [get_full_name $cell] 1
+foreach inst [$block getInsts] {
+  if {[string match $buffer_macro [[$inst getMaster] getName]]} {
+    dict set memories [$inst getName] 1
   }
 }
 
+# the clock pins under each tree sink, by leaf, for registers and memories
 set groups {}
-foreach {names pin} [list [dict keys $registers] CLK [dict keys $memories] clk] {
+set ends {}
+foreach {kind names pin} [list register [dict keys $registers] CLK memory [dict keys $memories] clk] {
   foreach name $names {
     set sink [tree_sink [[$block findInst $name] findITerm $pin]]
     if {$sink eq "NULL"} {
       continue
     }
-    set leaf [clock_driver $sink]
-    set parent [clock_driver [[$leaf getInst] findITerm A]]
-    if {$parent eq "NULL"} {
+    set leaf [[clock_driver $sink] getInst]
+    if {[tree_parent $leaf] eq "NULL"} {
       continue
     }
-    dict set groups [$leaf getInst] $sink 1
+    dict set groups $kind $leaf $sink 1
+    dict lappend ends $sink [get_pins "$name/$pin"]
   }
 }
 
-set count 0
-dict for {leaf sinks} $groups {
-  set parent [[clock_driver [$leaf findITerm A]] getInst]
-  set source [[$parent findITerm A] getNet]
-  set inst [odb::dbInst_create $block $early_master clkbuf_early_$count]
-  set net [odb::dbNet_create $block clknet_early_$count]
-  $net setSigType CLOCK
-  $inst setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $source
-  [$inst findITerm Y] connect $net
-  foreach sink [dict keys $sinks] {
-    $sink disconnect
-    $sink connect $net
+# targets at the fast corner, the registers' from the mean arrival and the
+# memories' from the earliest register after the move, and the registers' floor
+# at the slow corner from sign-off's bound on registers on port paths
+set early_count 0
+set target [expr {[mean_clock_arrival clk ff] - $early_clock_lead}]
+set period [get_property [get_clocks clk] period]
+set floor [expr {[mean_clock_arrival clk ss] - $early_skew_share * $period + $early_skew_margin}]
+puts [format "early clock: registers from %.1f ps at the slow corner" $floor]
+set earliest $target
+foreach kind {register memory} {
+  if {$kind eq "memory"} {
+    set target [expr {$earliest - $early_memory_lead}]
   }
-  puts "early clock: [$inst getName] beside [$parent getName] takes [dict size $sinks] sinks of [$leaf getName]"
-  incr count
+  puts [format "early clock: %s target %.1f ps at the fast corner" $kind $target]
+  if {![dict exists $groups $kind]} {
+    continue
+  }
+  # registers on leaves near each other share one branch, since the scan chain
+  # runs from one to the next and a skew between their branches is a hold
+  # check of its own
+  set clusters {}
+  dict for {leaf sinks} [dict get $groups $kind] {
+    set home ""
+    if {$kind eq "register"} {
+      foreach cluster $clusters {
+        foreach other $cluster {
+          if {[leaf_distance $leaf $other] <= $early_share_distance} {
+            set home $cluster
+          }
+        }
+      }
+    }
+    if {$home eq ""} {
+      lappend clusters [list $leaf]
+    } else {
+      set at [lsearch -exact $clusters $home]
+      lset clusters $at [concat $home [list $leaf]]
+    }
+  }
+  foreach leaves $clusters {
+    set sinks [concat {*}[lmap leaf $leaves {dict keys [dict get $groups $kind $leaf]}]]
+    set pins [concat {*}[lmap sink $sinks {dict get $ends $sink}]]
+    set range [move_early $leaves $sinks $pins $target [expr {$kind eq "register" ? $floor : ""}]]
+    set earliest [expr {min($earliest, [lindex $range 0])}]
+  }
 }
-puts "early clock: [dict size $registers] capture registers, [dict size $memories] memories, $count buffers"
+estimate_parasitics -placement
+set names [lmap inst [$block getInsts] {$inst getName}]
+puts "early clock: [dict size $registers] capture registers, [dict size $memories] memories, [llength [lsearch -all -glob $names clkbuf_early_*]] buffers"
 
 # spare registers could not be held while the tree took them as sinks; from
 # here on no repair may size or swap them
