@@ -936,12 +936,48 @@ spare's wire took 24.7 ps of a bound at base revision 2 (R44). ``make
 recovery-figures`` compares a build's figures with base revision 2's, class by
 class, and ``make recovery-check`` fails on a missed target.
 
+Register and clock power
+------------------------
+
+``make clock-power-tables`` gives each unit's registers, their power, the
+share of the clock tree below them and the duty of each clock gate's enable on
+``workload``. At base revision 2 and 850 MHz it reads as follows (power in uW at
+TT). A register is idle when it is clocked in every cycle and its output
+changes in fewer than 5% of them.
+
+================ ========= ======== ======== ========== =======================
+Unit             Registers Register Idle     Tree share Enable duty
+                           power    (power)
+================ ========= ======== ======== ========== =======================
+``u_mul``        720       1,081    0        307        0.949
+``u_align_csa``  516       905      0        254        0.949
+``u_acc_loop``   408       296      0        111        0.004 to 0.949
+``u_acc_store``  599       35       16 (16)  68         0.001 to 0.004
+``u_wt_store``   10        14       6 (6)    67         0.956
+tile's own       732       1,145    88 (85)  414        0.949, 0.956
+``u_bcast``      1,136     1,671    96 (93)  559        0.956
+``u_drain_norm`` 1,285     1,102    1,092    531        0.015
+                                    (1,097)
+``u_res_buf``    342       340      342      187        0.030
+                                    (340)
+``u_op_rx``      519       277      0        105        0.25
+``u_job_seq``    208       225      190      123        none
+                                    (189)
+``u_reg_port``   121       80       72 (74)  68         none
+================ ========= ======== ======== ========== =======================
+
+The tile's datapath is busy in about 95% of the cycles, so its gates stay open
+as long, while five units of the top hold 1,834 registers that are clocked in
+vain.
+
 Causes and levers
 -----------------
 
-Each row gives the class at 850 MHz and 1 GHz, its cause as the reports show
-it, the lever, the gain expected, and the risk to setup, hold, IR drop and the
-metal-only ECO plan.
+Each row gives a class at 850 MHz and 1 GHz, its cause as the reports show it,
+the lever, the gain expected at each grade, and the risk to setup, hold, IR
+drop and the metal-only ECO plan. Hold buffers are counted by the paths that
+they serve, each buffer once, as ``make tile-hold`` and ``make top-hold``
+count them.
 
 .. list-table::
    :header-rows: 1
@@ -963,75 +999,71 @@ metal-only ECO plan.
        ``acc_store``.
      - Clock the memories early. After the tree is built, the macro clock
        gates leave their leaf nets for one buffer per branch, fed from the
-       tree's first level below the root buffer at 850 MHz and its second at
-       1 GHz, whose tree has one more level.
-     - 900 buffers a tile
+       tree's second level below the clock port at both grades.
+     - 900 / 700 buffers a tile
      - Address, enable and write data into the macros lose the skew, with
-       over 650 ps of setup in hand. Read data leaves the memories earlier,
-       which gains setup on the fakeram read path, the tile's nearest to
-       critical.
+       over 450 ps of setup in hand at both grades. Read data leaves the
+       memories earlier, which gains setup on the fakeram read path, the
+       tile's nearest to critical.
    * - tile hold buffers at the input ports
      - 504 / 787
      - The minimum input delay is 0 at the tile's mean clock arrival, while
-       every input is launched by a top register whose clock arrives with the
-       tile's (Top-to-tile hold) and passes its clock-to-output and a cell
-       before the pin. In base revision 2's flat cluster at FF no data input
-       arrived earlier than 32.4 ps (850 MHz) or 20.1 ps (1 GHz) after the
-       tile's mean, read at the top's driving cell, and no scan input earlier
-       than 15.1 ps or 7.4 ps.
+       every data input is launched by a register of ``u_bcast`` whose clock
+       arrives with the tile's (Top-to-tile hold), and every scan input comes
+       from a scan port of the top through its buffers. In base revision 2's
+       flat cluster at FF no data input arrived earlier than 32.4 ps (850 MHz)
+       or 20.1 ps (1 GHz) after the tile's mean, read at the top's driving
+       cell, and no scan input earlier than 15.1 ps or 7.4 ps.
      - Minimum input delays of 22 ps and 10 ps on data inputs and 5 ps and
        0 ps on scan inputs, 10 ps below those arrivals, in both modes.
      - 450 / 350 buffers a tile
-     - Hold across the hierarchy. Flat hold at FF in both grades proves the
-       values on every release.
-   * - tile hold buffers added at global route
-     - 483 / 646
-     - The hold repair pads ends that already meet its margin as well as
-       those that miss it. The tree's repair had padded them once, and the
-       route stage did it again: 500 buffers at 1 GHz for 5 ends below the
-       margin.
-     - The route stage mends only the ends that miss the margin. The
-       post-route stage mends what extraction then shows.
-     - 450 / 490 buffers a tile
-     - A few more repairs after routing, on sign-off's extraction.
+     - Hold across the hierarchy. Flat hold at FF in both modes and grades
+       proves the values on every release.
    * - tile hold buffers on scan shift and others
      - 323 / 385
      - Shift paths run from Q to the scan input of a neighbour, so their hold
        is set by skew alone.
-     - The repair margin below.
-     - small
+     - The margins below.
+     - 150 / 200 buffers a tile
      - none
-   * - repair margin for hold
-     - 10 ps
-     - Each stage repaired hold to 10 ps beyond the constraints, whose 8 ps
-       of hold uncertainty already stands for what the layout does not model,
-       and sign-off then read about +10 ps at every level.
+   * - hold repair margins and padding
+     - every class
+     - Each stage repaired hold to 10 ps beyond the constraints, whose 8 ps of
+       hold uncertainty already stands for what the layout does not model.
+       The repair also pads ends that already meet its margin, so the tile's
+       route stage padded again what the tree's repair had padded: 500 buffers
+       at 1 GHz for 5 ends below the margin.
      - 5 ps at the tile and 4 ps at the top. The tile's margin covers the
        difference between the flow's session of two corners and sign-off's
        of one, and was read intact inside every tile copy of base revision
        2's flat cluster. At the top, hold after the tree moved by 3.6 ps at
        the 5th percentile to the routed extraction, and flat timing read the
-       top's paths up to 1.4 ps below the top alone.
-     - a few hundred buffers a level
+       top's paths up to 1.4 ps below the top alone. The tile's route stage
+       mends only the ends that miss the margin.
+     - included in the rows above
      - Hold at FF at each level and flat, in both grades.
    * - top hold buffers at the link inputs
      - 821 / 698 (R33)
      - The links' minimum input delay of 0 is locked at the mean clock
        arrival, so every link bit needs its whole hold in front of the port
        registers in ``op_rx``, about 13 ps more than the paths give.
-     - After the tree, the link's capture registers, and the memories that
-       they write, take a branch of their own from the net one level above
-       their leaf, which clocks them about 23 ps (850 MHz) and 15 ps (1 GHz)
-       early at FF.
-     - 600 buffers
-     - Sign-off's skew check of registers on port paths binds the branch
-       (5% of the period). Setup from the capture registers loses the skew.
+     - After the tree, the capture registers whose port hold needs it, and
+       the memories of ``act_buf`` and ``res_buf``, take branches of their own
+       from a tap that the timer picks, so that the registers are clocked
+       25 ps (22 ps at 1 GHz) ahead of the mean at FF and the memories 30 ps
+       ahead of the registers. Nearby registers share a branch, so that the
+       scan chains through them stay on one clock arrival.
+     - 650 / 350 buffers
+     - Sign-off's skew check of registers on port paths (5% of the period at
+       every corner) binds the branch at SS, where it is kept 4 ps inside the
+       bound. Where bound and lead conflict the bound is kept and the link
+       inputs take buffers. Setup from the moved registers loses the skew.
    * - top hold buffers into ``act_buf`` and ``res_buf``
      - 592 / 550
      - The same 50 ps macro hold on the buffers' write data.
-     - The memories move early with or ahead of their writing registers.
-     - 400 buffers
-     - as in the tile
+     - The memories' move above.
+     - 550 / 500 buffers
+     - Setup into the memories keeps over 99 ps at SS.
    * - top slew and load repair
      - 2,667 / 2,403
      - The router's repair buffers nets into or over hardened blocks against
@@ -1040,56 +1072,79 @@ metal-only ECO plan.
        broke a slew limit.
      - The layout stages turn that buffering off. On base revision 2's top
        the global-route repair then inserted 96 buffers instead of 2,561.
-     - 2,400 cells, 200 um2, 0.9 mW
+     - 2,400 / 2,300 cells, 200 um2, 0.4 mW
      - Slew and capacitance at sign-off. A net over a tile is not checked for
        crosstalk by any tool of the flow, before or after.
    * - top setup repair
      - 1,785 / 1,781
-     - Buffers that timing-driven placement adds (7.9% of the top's area at
-       placement), mostly on nets into ``u_bcast``.
-     - To be split by net class, then the upper layers for the long nets to
-       the tiles, with estimates to match.
-     - a share of them
-     - Setup at sign-off.
+     - The timing-driven placer's own repair, run at about 0.3 overflow on
+       wires about twice their final length: 612 / 552 cells on the tiles'
+       ``dr_data`` into the drain logic, 362 / 410 into the broadcast
+       registers, 258 / 255 on ``head_data``, the rest logic to logic and
+       ``scan_en``.
+     - None. Placement without that repair took 1,468 repair buffers, 658
+       hold buffers and 4,736 threshold swaps later at 850 MHz.
+     - none
+     - none
    * - top registers clocked while idle
      - 1,834 registers, 1.84 mW
      - On ``workload`` the normalizer (1,092 registers), the result buffer
        (342), the sequencer's counters (190), the broadcast's row registers
        (96) and the register port (72) are clocked in every cycle while their
        outputs change in fewer than 5% of them. Their share of the top's tree
-       draws 1.4 mW more.
+       draws 0.9 mW more.
      - Clock gating in the RTL through the ``clock_gate`` wrapper with its
        test enable, one gate per register group, each enable from the unit's
-       own valid or load term.
-     - 1.5 mW and part of the tree's
+       own capture, valid or access term and the reset: 10 gates on 1,467
+       registers. The broadcast's row registers stay, because their enable
+       would be on in 95% of the cycles.
+     - 2.0 / 2.4 mW
      - Function is held by the locked bench, mutants, coverage and
-       equivalence. Scan shift passes the new gates with ``scan_en``, and the
-       enables' setup into the gates is timed at SS.
-   * - tile registers
-     - 3.52 / 4.21 mW
+       equivalence, and the normalizer asserts that no sum is in its pipeline
+       while its clock is off. Scan shift passes the new gates with
+       ``scan_en``, and the enables' setup into the gates is timed at SS.
+   * - the weight half of each beat
+     - 512 top and 384 tile registers a level
+     - The upper 128 bits of a beat carry only weights, but the broadcast
+       registers took the link's data there with every activation beat, so
+       those registers, their wires to the tiles and the tiles' input and
+       data registers switched in about 95% of the cycles.
+     - Operand isolation: the upper half of the broadcast registers, the
+       tile's input register and its data register are clocked only with a
+       weight write (three gates a tile copy at the top, two in the tile).
+     - 0.5 mW a tile, 0.5 mW at the top
+     - The weight write takes the upper half in the same cycle as before.
+       The bench and the equivalence check hold the function.
+   * - tile registers and tree
+     - 3.52 / 4.21 mW and 1.34 / 1.53 mW
      - The datapath is busy in about 95% of the ``workload`` cycles, and its
-       registers are already gated by unit and stage (435 registers idle,
-       0.43 mW).
-     - None beyond the idle groups that the duty table shows.
-     - small
-     - none
+       registers are already gated by unit and stage (150 registers idle).
+       The tree used BUFx12 cells alone.
+     - The tree may use BUFx6f, BUFx8 and BUFx10 where their loads allow.
+     - 0.15 mW a tile
+     - Clock slew and skew at sign-off, and the tile's insertion delay in its
+       views, which the top's tree balances.
    * - logic resized and setup repair
      - tile 1,195 + 917 / 7,142 + 1,102
-     - Upsizing and buffering for setup against a timer that read the top's
-       setup 17.8 and 34.0 ps below sign-off (R35).
-     - Layout stages that time as sign-off does (below), and a downsizing pass
-       on cells off the critical paths.
-     - a few percent of logic area and power
+     - Upsizing and buffering against a timer that read setup 17.8 and
+       34.0 ps below sign-off (R35).
+     - Layout stages that time as sign-off does (below). A downsizing pass by
+       slack was tried and gave 9 to 22 um2 a level, which the route stage's
+       own sizing then undid, so it is not used.
+     - a few percent of logic area
      - Setup at sign-off.
    * - tile tie cells
      - 492
-     - To be traced by load.
-     - Ties of one kind that stand close share a cell.
-     - up to 20 um2 a tile
+     - Placement's repair gives each constant load its own tie: 384 on the
+       accumulator memories' write masks and 108 on constant scan registers.
+     - After the tree's repair, ties of one kind within 5 um share one cell,
+       up to 16 loads.
+     - 440 ties, 19 um2 a tile
      - none
 
-Together the levers are expected to remove about 4.5 mW and 800 um2 from the
-cluster at 850 MHz, against the 4.3 mW and 664 um2 that the targets ask.
+Together the levers are expected to remove about 6 mW and 850 um2 from the
+cluster at 850 MHz and about 6 mW and 800 um2 at 1 GHz, against the 4.3 and
+5.1 mW and the 664 and 686 um2 that the targets ask.
 
 Layout timing
 -------------
