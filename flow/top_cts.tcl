@@ -259,7 +259,14 @@ foreach {kind names pin} [list register [dict keys $registers] CLK memory [dict 
     if {[tree_parent $leaf] eq "NULL"} {
       continue
     }
-    dict set groups $kind $leaf $sink 1
+    # a clock gate's registers sit a gate and a subtree below its pin, so the
+    # tree reaches the gate earlier than a register beside it, and each gate
+    # takes a branch of its own, apart from the registers
+    set class $kind
+    if {$kind eq "register" && [regexp {^ICG} [[[$sink getInst] getMaster] getName]]} {
+      set class gated
+    }
+    dict set groups $class $leaf $sink 1
     dict lappend ends $sink [get_pins "$name/$pin"]
   }
 }
@@ -273,7 +280,7 @@ set period [get_property [get_clocks clk] period]
 set floor [expr {[mean_clock_arrival clk ss] - $early_skew_share * $period + $early_skew_margin}]
 puts [format "early clock: registers from %.1f ps at the slow corner" $floor]
 set earliest $target
-foreach kind {register memory} {
+foreach kind {gated register memory} {
   if {$kind eq "memory"} {
     set target [expr {$earliest - $early_memory_lead}]
   }
@@ -306,7 +313,7 @@ foreach kind {register memory} {
   foreach leaves $clusters {
     set sinks [concat {*}[lmap leaf $leaves {dict keys [dict get $groups $kind $leaf]}]]
     set pins [concat {*}[lmap sink $sinks {dict get $ends $sink}]]
-    set range [move_early $leaves $sinks $pins $target [expr {$kind eq "register" ? $floor : ""}]]
+    set range [move_early $leaves $sinks $pins $target [expr {$kind ne "memory" ? $floor : ""}]]
     set earliest [expr {min($earliest, [lindex $range 0])}]
   }
 }
