@@ -49,6 +49,11 @@ chosen for a status bit, a read-multiplexer bit, a compare or a counter bit.
 The kit has no two-input multiplexer, so the AOI22 stands in for a read-mux
 bit. The tile has 20 groups and the top 18, placed at the centres of a
 clustering of the placed logic, so that no logic cell is far from a group.
+From release 1.4 the top adds two richer groups, one beside the cells that
+drive the register port's read register ``read_hold`` and one beside that
+register, where release 1.3's change found no single group large enough
+(R37). Each holds two flip-flops, four NAND2, four NOR2, two AOI22, two
+``AO22x1_ASAP7_75t_L``, an XOR2, two inverters, a buffer and a tie cell.
 The spare map of each level (``LEVEL.spares.txt`` and ``LEVEL.spares.json`` in
 the hand-off) gives every group's centre and every spare's cell and place,
 and ``make check-spares`` holds each group to its mix, its inputs to the tie
@@ -68,13 +73,13 @@ quarter of the 25 nearest registers has one flip-flop on each clock. Spare
 flip-flops have no reset and no scan input, and stay out of the scan chains.
 
 From release 1.4 the top's link capture registers, and the memories that they
-write, hang on an early branch of the clock tree, and the spare flip-flops do
-not. At 850 MHz the spares are clocked 216.8 to 228.4 ps after the clock
-port at FF, the early registers 185.3 to 189.5 ps, and the earliest
-``op_data`` bit reaches its port buffer's output at 206.1 ps. A spare that
-takes a link input therefore misses hold by about 22 ps before any wire, and
-needs that much delay in front of it, from spare buffers and inverters, for
-the stage's hold check to pass.
+write, hang on early branches of the clock tree, and the spare flip-flops do
+not. On a trial layout at 850 MHz (run record 014, round 1) the spares were
+clocked 216.8 to 228.4 ps after the clock port at FF, the early registers
+185.3 to 189.5 ps, and the earliest ``op_data`` bit reached its port buffer's
+output at 206.1 ps (R49). A spare that takes a link input therefore misses
+hold by about 22 ps before any wire, and needs that much delay in front of it,
+from spare buffers and inverters, for the stage's hold check to pass.
 
 Metal revision
 --------------
