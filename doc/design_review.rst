@@ -330,9 +330,11 @@ describe the fixed design. Bench runs are named as selected with
      - The top carries 2,236 hold buffers at 1 GHz in release 1.1, 1,140 of
        them on the link inputs into ``u_op_rx``, because the links' minimum
        input delay is 0 at the mean clock arrival.
-     - Open. Release 1.2 keeps the link budget. The stage's corrected hold
-       reading removes the extra margin that added buffers at 1 GHz.
-     - ``make top-hold``, runs/011
+     - Release 1.2 keeps the link budget. The stage's corrected hold
+       reading removes the extra margin that added buffers at 1 GHz. From
+       release 1.4 the capture registers that need it take early branches of
+       the tree, within sign-off's port skew bound.
+     - ``make top-hold``, sign-off ``clocks``, runs/011, runs/014
    * - R34
      - medium
      - The hand-off's parasitics, the top's clock and hold reports and the
@@ -355,18 +357,22 @@ describe the fixed design. Bench runs are named as selected with
        at its reference register. The stage, the timing reports and the
        hand-off read slack in the open timer that sign-off runs, which equals
        sign-off on the 20 worst endpoints of both grades. Flat timing turns the
-       joint switching off and still reads outputs about 40 ps low. The layout
-       stages keep their timer until the next base.
-     - ``make top-timing``, ``make check-eco-slack-rejects``, runs/012
+       joint switching off and still reads outputs about 40 ps low. From
+       release 1.4 the layout stages time a gate's inputs one by one and no
+       longer buffer nets against crosstalk. The output budgets' difference
+       stays, since the router has no setting for it.
+     - ``make top-timing``, ``make check-eco-slack-rejects``, runs/012,
+       runs/014
    * - R36
      - medium
      - The tile carries 2,037 hold buffers at 850 MHz and 2,190 at 1 GHz,
        about 11% of its cells, with no count by cause.
      - Counted by the paths they serve. 1,210 and 1,018 of them sit on the
        write data of the weight and accumulator memories, whose placeholder
-       views ask 50 ps of hold at every input. Open: the recovery is a later
-       job.
-     - ``make tile-hold``, ``make check-hold-count-rejects``
+       views ask 50 ps of hold at every input. Release 1.4 clocks the
+       memories early, derives the input delays from the top and repairs to
+       5 ps, mending only the misses on global routes.
+     - ``make tile-hold``, ``make check-hold-count-rejects``, runs/014
    * - R37
      - medium
      - The spare plan had not been tried on a functional change. A spare
@@ -377,8 +383,9 @@ describe the fixed design. Bench runs are named as selected with
        its read register, and the read term's new wire is 108 um long. The
        next base should place a richer group (more NAND2, NOR2 and AOI22 or
        AO22 cells) at the register port's read multiplexer and one at its
-       read register.
-     - release 1.3's ``eco/m1`` and ``make m1-paths`` (``f775a6e``), runs/012
+       read register. Release 1.4 places both.
+     - release 1.3's ``eco/m1`` and ``make m1-paths`` (``f775a6e``), runs/012,
+       ``make check-spares``
    * - R38
      - high
      - In a metal-only change the detailed router ripped up and rerouted
@@ -394,8 +401,10 @@ describe the fixed design. Bench runs are named as selected with
      - Held wires carry the base's shapes but not the clock nets' non-default
        rule, so a new wire may come closer to a clock wire than that rule
        asks, though no closer than the technology allows.
-     - Open. Sign-off's routing check holds the technology's rules.
-     - sign-off ``routing``
+     - Open. Sign-off's routing check holds the technology's rules. From
+       release 1.4 the splice refuses a new wire inside a clock net's rule
+       (R52).
+     - sign-off ``routing``, ``make check-eco-hold-rejects``
    * - R40
      - medium
      - A START in the cycle in which BUSY falls had a free order, and a START
