@@ -16,12 +16,34 @@ sdc = ["constraints/dpu_tile-1g.shift.sdc"]
 
 # Every tile port runs flop to flop with one register at each end, so the
 # period is shared with the top's side of each path: 60% of it for the top's
-# clock-to-output and wire on inputs, 50% for the tile's own outputs.
+# clock-to-output and wire on inputs, 50% for the tile's own outputs. The
+# earliest inputs follow from the top: the scan inputs come from the top's scan
+# ports through their buffers and every other input from a register of the
+# top, whose arrivals at FF less 10 ps give the minimum input delays in both
+# modes (specification, "Power and area recovery"). Flat hold at FF proves them.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.010, 0.600]
 output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.010, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
