@@ -760,7 +760,12 @@ clocked with the cluster's. The tiles' registers are balanced against the
 top's, and the last column gives how far they lie from the mean of the top's
 registers. The Liberty views give the tree delay against the transition at the
 pin (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's
-timing takes from them.
+timing takes from them. From release 1.4 the registers that capture the
+operand link, and the buffer memories that they write, hang on early branches
+of the tree. At FF they are clocked about 25 ps (22 ps at 1 GHz) ahead of the
+mean, and at every corner they stay within 5% of the period of it, so the link's
+inputs hold with a minimum input delay of 0 at the mean arrival and the budgets
+above are unchanged.
 
 .. include:: integration/clocks.rst
 
