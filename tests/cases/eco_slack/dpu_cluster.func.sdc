@@ -1,7 +1,7 @@
-# the top's constraints with the core clock at 1050 ps, 126 ps short of the
-# 1176 ps that base revision 2's top meets by 96 ps, so setup is negative
+# the top's constraints with the core clock at 1000 ps, 176 ps short of the
+# 1176 ps that release 1.4's top meets by about 152 ps, so setup is negative
 # core clock
-create_clock -name clk -period 1050 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
