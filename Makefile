@@ -247,7 +247,7 @@ $(BACK_END): private export FLOW_CORNERS = SS FF
 
 cts: $(TILE)/pnr/5_cts.odb
 
-$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl flow/macro_clock.tcl flow/ties.tcl $(TILE_SDC) $(TILE_FLOW)
+$(TILE)/pnr/5_cts.odb: $(TILE)/pnr/4_place.odb flow/cts.tcl flow/macro_clock.tcl flow/clock_rails.tcl flow/ties.tcl $(TILE_SDC) $(TILE_FLOW)
 	$(call pnr,flow/cts.tcl,$(@D)/cts.log)
 	grep -E "^(worst slack|tns|Design area)" $(@D)/cts.log
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/ties.tcl
 source [file dirname [info script]]/macro_clock.tcl
+source [file dirname [info script]]/clock_rails.tcl
 read_db $build/4_place.odb
 read_sdc $::env(FLOW_SDC)
 layout_timer
@@ -40,6 +41,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 merge_ties $tie_reach $tie_fanout
+# clock cells off the rail ends that only one strap feeds, for static IR
+# drop, moved once the repair is done so that it works on the tree's own
+# placement, and legalized with everything else
+clock_cells_to_straps $clock_rail_reach $macro_halo
 detailed_placement
 check_placement -verbose
 

@@ -80,6 +80,9 @@ set tie_fanout 16
 # writing registers at FF, and hold took 1,309 buffers at their inputs. At 2
 # both memories clock 6 to 20 ps before the registers that write them.
 set macro_clock_level 2
+# clock cells stand no farther than this many um outside the outermost M5
+# straps of their row (flow/clock_rails.tcl)
+set clock_rail_reach 0.5
 # Hold is repaired to 5 ps beyond the 8 ps uncertainty, here and after
 # routing. Base revision 2 repaired to 10 ps and read +10.1 ps at sign-off and
 # +10.2 ps inside every tile copy of the flat cluster, so the tile's margin
