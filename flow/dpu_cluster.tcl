@@ -119,11 +119,14 @@ set early_memory_lead 30
 # Sign-off holds the registers on port paths within 5% of the period of the mean
 # arrival at every corner, which binds at the slow one. After the tree the
 # estimate put the earliest capture register 2.3 ps nearer the mean than the
-# routed extraction did (66.8 against 69.1 ps), so the branch keeps 4 ps inside
-# the bound. Where the bound and the lead cannot both be met, the bound is kept
-# and the link inputs take hold buffers.
+# routed extraction did on a trial (66.8 against 69.1 ps), and 8.9 ps in the
+# first release build at 850 MHz (290.4 against 281.5 ps, with the mean within
+# 0.4 ps), where sign-off read 61.6 ps against 58.8. The branch keeps 14 ps
+# inside the bound: that error and 4 ps more, rounded up. Where the bound and
+# the lead cannot both be met, the bound is kept and the link inputs take hold
+# buffers.
 set early_skew_share 0.05
-set early_skew_margin 4
+set early_skew_margin 14
 
 # capture registers whose leaves lie this close (um) share one early branch
 set early_share_distance 50
