@@ -535,6 +535,23 @@ describe the fixed design. Bench runs are named as selected with
        held wires still carry no rule in the routing session, so such a change
        is found, not avoided.
      - ``make check-eco-hold-rejects``
+   * - R53
+     - high
+     - The first release build of the 1 GHz tile put the root buffer of
+       weight memory 0's gated clock, a BUFx12 that switches in every enabled
+       cycle, at the end of a row beside the memory's halo, 2.6 um from the
+       nearest M5 strap. The core grid's straps stop at the macros' halos, so
+       such a row stretch is fed along its M1 and M2 rails from one side
+       only. The tile's worst drop rose to 0.437% at sign-off and to 0.514%
+       at the grade's macro power, over the 0.5% limit; away from the macro
+       clock cells it was 0.25%. Sign-off passed, since it charges the 850 MHz
+       macro figures, and ``make check-ir-scaled`` failed.
+     - The tree stage moves every clock cell whose centre stands more than
+       0.5 um outside the outermost straps of its row onto them, after its
+       repair and before its legalization (``flow/clock_rails.tcl``). Straps
+       over a macro and its halo, which feed only the macro's bars, do not
+       count.
+     - sign-off ``ir``, ``make check-ir-scaled``, runs/014
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -547,8 +564,8 @@ macro power. R28 to R33 come from a reading of release 1.1 ahead of release
 1.2. R34 to R37 come from a reading of release 1.2 ahead of release 1.3,
 R38 to R42 from the work on release 1.3, R43 to R45 from the work on base
 revision 2. R46 to R51 come from a review of the power and area recovery plan
-of release 1.4, worked on trial layouts of its levers, and R52 from the work
-on R39 for that release.
+of release 1.4, worked on trial layouts of its levers, R52 from the work
+on R39 for that release, and R53 from its first release build.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

@@ -1165,6 +1165,21 @@ uncertainty of 8 ps stands for the clock's jitter and skew that the layout does
 not model. The margin covers only the difference between a stage's reading and
 sign-off's or flat timing's, 5 ps at the tile and 4 ps at the top.
 
+Static drop
+-----------
+
+The core grid's M5 straps stop at the macros' halos, so the row stretches
+between a macro and the outermost strap are fed along their M1 and M2 rails
+from one side only, at about 35 ohm per um. The early macro clocks put the
+memories' clock gates and the root buffers of their gated clocks beside the
+memories, and a clock cell switches in every enabled cycle. In the first
+release build at 1 GHz one such buffer, 2.6 um from the strap, gave the tile's
+worst drop, 0.437% at sign-off and 0.514% at the grade's macro power (R53).
+The tree stage therefore moves every clock cell whose centre stands more than
+0.5 um outside the outermost straps of its row onto them, after its repair and
+before its legalization. The limit of 0.5% at the tile is kept, and the 1 GHz
+bound at the grade's macro power must stay below base revision 2's 0.491%.
+
 Spare cells
 -----------
 
