@@ -163,3 +163,92 @@ buffers and 4,736 threshold swaps later, and a lower overflow threshold added
 cells, so nothing was changed. The router offers no range of layers per net
 other than a non-default rule, and the upper layers for the long nets to the
 tiles were not tried.
+
+Static drop at the first release build
+--------------------------------------
+
+Fresh clones of ``41c7599`` were built from empty on 8 threads, one for each
+grade, and ``make signoff`` ran in each with ``--record``. Sign-off passed at
+all four levels, and the notes check failed as expected, but at 1 GHz ``make
+check-ir-scaled`` failed::
+
+  ir_scaled: dpu_tile VDD: sign-off 0.426% (2.980 mV), at the scaled macro power at most 0.501% (limit 0.5%)
+  ir_scaled: dpu_tile VSS: sign-off 0.437% (3.060 mV), at the scaled macro power at most 0.514% (limit 0.5%)
+
+Sign-off charges the memories at the 850 MHz figures, and the check bounds the
+drop at the grade's. Both of the tile's worst points were at
+``clkbuf_0__03647_`` (21.438, 43.47), the BUFx12 root of weight memory 0's
+gated clock, 17.2 uW, at the west end of a row beside the memory's halo. The
+first M5 strap of that row is at x = 24.06 um, since the core grid's straps
+stop at the halos, so the rails there are fed from one side only. Along the row
+the VSS drop fell from 3.06 mV at the buffer to 1.31 mV 2.5 um further east.
+Away from the macros' clock cells the tile's worst drop was 0.25% at both
+grades. At 850 MHz the worst point was weight memory 1's clock gate at
+(17.66, 88.29), on a stretch fed only from the same strap, at 0.425% (VDD),
+inside the limit.
+
+The tree stage now moves each clock cell whose centre stands more than 0.5 um
+outside the outermost straps of its row onto them (``flow/clock_rails.tcl``).
+Straps over a macro and its halo feed only the macro's bars and do not count;
+the first version counted them and left the root buffer of weight memory 1 at
+its rail end. Two placements of the move were tried on 4 threads:
+
+=================================== =============== ===============
+Trial, 4 threads                    after the tree  before the tree
+                                    and again       stage's
+                                    before the      legalization
+                                    legalization    only
+=================================== =============== ===============
+clock cells moved, 850 / 1 GHz      9 / 9           9 / 9
+tile drop at 1 GHz (VDD / VSS)      0.23% / 0.25%   see below
+tile setup, post-route stage, 850   +75.5 ps        +55.2 ps
+tile setup, post-route stage, 1 GHz +25.6 ps        +43.4 ps
+tile hold buffers, 850 / 1 GHz                      642 / 673
+top hold buffers, 850 / 1 GHz       66 / 575        546 / 481
+=================================== =============== ===============
+
+Moved before the repair, the cells changed what the repair built, and the
+1 GHz tile read 18 ps less setup, on ``u_mul`` to ``u_align_csa`` in column 1,
+than a first trial that moved 4 cells once after the tree (+43.1 ps) and than
+the release build without the move (+46.8 ps on 8 threads). Moved once, after the
+repair, the tile kept its setup, so that version is the flow's. The top is
+resynthesized on every change of the tile's views, and its layout moved
+widely with them: the 1 GHz top's post-route stage read +11.0 ps for the
+second version, where the timing report on sign-off's extraction read
++52.7 ps, on the output budget of ``scan_out[8]``. The stage's own timer still
+reads output budgets low (R35).
+
+Port skew at the second release build
+-------------------------------------
+
+Fresh clones of ``95bda6d``, with the clock cells moved, were built from empty
+on 8 threads. Their layouts equal the 4-thread trials above figure for figure.
+Both tiles passed sign-off, and the 1 GHz tile's drop fell to 0.236% (VDD) and
+0.246% (VSS), at ``u_cg_data1`` and a leaf buffer away from the rail ends. The
+850 MHz top failed sign-off's clock check::
+
+  fail port_skew/func/SS/clk: 0.061608 ns (at most 0.0588), u_op_rx.data1[104]$_DFF_P_/CLK at 0.2815, mean 0.3432; 144 of 650 port registers over
+
+The tree stage had picked the tap of that group's early branch at an estimated
+290.4 ps at SS, 2.4 ps above its floor of 288.0 ps (the bound less 4 ps below
+an estimated mean of 342.8 ps). The mean came out within 0.4 ps, but the
+branch 8.9 ps earlier than estimated. A trial on base revision 2's stages had
+seen 2.3 ps. The branch now keeps 14 ps inside the bound at both grades, that
+error and 4 ps more, rounded up. On the same tile views:
+
+================================= =============== ===============
+Top, floor 14 ps inside the bound 850 MHz         1 GHz
+================================= =============== ===============
+estimated branch at SS (floor)    300.0 (298.0)   348.3 (346.2)
+                                  ps              ps
+sign-off port skew at SS (bound)  39.9 (58.8) ps  see below
+hold buffers after the tree       569             740
+post-route stage, setup / hold    +124.1 / +4.2   +43.8 / +4.1
+                                  ps              ps
+================================= =============== ===============
+
+At 850 MHz the branch came out 6.8 ps later than estimated, so the estimate's
+error runs both ways. At 1 GHz the 14 ps floor moved one of the two branches
+of capture registers to a later tap, and the layout's hold buffers after the
+tree rose from 481 to 740, with 28 more after routing, within the target of
+800.
