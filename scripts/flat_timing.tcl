@@ -53,10 +53,88 @@ proc read_parasitics {} {
   }
 }
 
+# Port budgets. The constraints set each port's budget against the register
+# that sign-off's helper finds nearest the mean clock arrival. The top's own
+# session, where the tiles are views, takes it among the top's registers, as
+# the top's sign-off does. In the flat design the helper averages over the
+# tiles' registers as well, three quarters of the cluster's, and the budgets
+# move with the tiles' insertion delay: at release 1.4's 850 MHz top it took a
+# register 13.8 ps earlier at FF and read the link inputs' hold at -8.7 ps,
+# where the top's session and sign-off read +5.0 and +4.2 ps. So the top's
+# session writes its reference register of each clock to FLAT_REFERENCES, and
+# the flat session sets the same budgets against them and names the
+# register that the helper would have taken instead.
+set references_file [expr {[info exists ::env(FLAT_REFERENCES)] ? $::env(FLAT_REFERENCES) : ""}]
+set references {}
+set recorded {}
+set helper_picks {}
+if {$mode eq "flat"} {
+  if {$references_file eq "" || ![file exists $references_file]} {
+    puts "flat $corner: no reference registers of the top's session in '$references_file'"
+    exit 1
+  }
+  set stream [open $references_file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[llength $line] != 2} {
+      puts "flat $corner: cannot read '$line' in $references_file"
+      exit 1
+    }
+    dict set references {*}$line
+  }
+  close $stream
+}
+
+proc object_name {object} {
+  if {[catch {get_full_name $object} name]} {
+    return $object
+  }
+  return $name
+}
+
+proc budget_reference {command args} {
+  set at [lsearch -exact $args -reference_pin]
+  set by [lsearch -exact $args -clock]
+  if {$at >= 0 && $by >= 0} {
+    set clock [object_name [lindex [get_clocks [lindex $args $by+1]] 0]]
+    set pin [object_name [lindex $args $at+1]]
+    if {$::mode eq "top"} {
+      dict set ::recorded $clock $pin
+    } elseif {$::mode eq "flat"} {
+      if {![dict exists $::references $clock]} {
+        error "no reference register of the top's session for clock $clock"
+      }
+      dict set ::helper_picks $clock $pin
+      lset args $at+1 [get_pins [dict get $::references $clock]]
+    }
+  }
+  uplevel 1 [list ::flat_budget_$command {*}$args]
+}
+
 # parasitics before and after the constraints, as in sign-off
 read_parasitics
 set ::clock_tree_built 1
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::flat_budget_$command
+  interp alias {} ::$command {} budget_reference $command
+}
 read_sdc $sdc
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} ::$command {}
+  rename ::flat_budget_$command ::$command
+}
+if {$mode eq "top" && $references_file ne ""} {
+  set stream [open $references_file w]
+  dict for {clock pin} $recorded {
+    puts $stream [list $clock $pin]
+  }
+  close $stream
+}
+dict for {clock pin} $recorded {
+  puts "$mode $corner budgets: $clock at $pin"
+}
+dict for {clock pin} $references {
+  puts "$mode $corner budgets: $clock at $pin as in the top's session, where the flat design's mean would take [dict get $helper_picks $clock]"
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 report_parasitic_annotation

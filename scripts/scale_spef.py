@@ -5,11 +5,14 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description="copy a SPEF file with the resistance and capacitance of some nets scaled")
-    parser.add_argument("--net", action="append", required=True, help="net name, as the SPEF gives it")
+    parser.add_argument("--net", action="append", default=[], help="net name, as the SPEF gives it")
+    parser.add_argument("--net-prefix", action="append", default=[], help="every net whose name starts so")
     parser.add_argument("--factor", type=float, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("spef")
     args = parser.parse_args()
+    if not args.net and not args.net_prefix:
+        parser.error("name a net with --net or --net-prefix")
 
     wanted = set(args.net)
     mapped = set(wanted)
@@ -29,7 +32,8 @@ def main():
                         line = " ".join(fields) + "\n"
                 elif section == "*END":
                     inside = False
-            elif section == "*NAME_MAP" and len(fields) == 2 and fields[1] in wanted:
+            elif section == "*NAME_MAP" and len(fields) == 2 and (
+                    fields[1] in wanted or fields[1].startswith(tuple(args.net_prefix) or ("\0",))):
                 mapped.add(fields[0])
             elif inside and section in ("*CAP", "*RES") and len(fields) >= 3:
                 fields[-1] = f"{float(fields[-1]) * args.factor:.6g}"
@@ -37,7 +41,7 @@ def main():
             target.write(line)
 
     if not scaled:
-        sys.exit(f"no net of {', '.join(sorted(wanted))} in {args.spef}")
+        sys.exit(f"no net of {', '.join(sorted(wanted) + [p + '*' for p in args.net_prefix])} in {args.spef}")
     print(f"scaled {len(scaled)} net(s) by {args.factor:g} into {args.out}")
 
 
