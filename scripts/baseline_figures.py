@@ -32,7 +32,9 @@ CLASS_GROUP = {key: group for key, _, group in CLASSES}
 CORNER_ORDER = {"SS": 0, "TT": 1, "FF": 2}
 
 REGISTER_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|clkinv|clone_clk)_")
+# the tree's own cells, and the tile's buffers that feed the memories' clock
+# gates from the tree's second level (flow/macro_clock.tcl)
+CLOCK_TREE_NAME = re.compile(r"^((clkbuf|clkload|clkinv|clone_clk)_|macro_clkbuf\d+$)")
 HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
 SETUP_NAME = re.compile(r"^(rebuffer|split|remap|clone|gate_clone)\d+$")
