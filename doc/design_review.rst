@@ -552,6 +552,25 @@ describe the fixed design. Bench runs are named as selected with
        over a macro and its halo, which feed only the macro's bars, do not
        count.
      - sign-off ``ir``, ``make check-ir-scaled``, runs/014
+   * - R54
+     - medium
+     - Flat timing read the 850 MHz top's link inputs' hold at -8.7 ps at FF,
+       where the top's sign-off read +4.2 ps. The top's constraints set each
+       port budget against the register that sign-off's helper finds nearest
+       the mean clock arrival; in the flat design the helper averaged over the
+       tiles' registers too, three quarters of the cluster's, and took a
+       register 13.8 ps earlier at FF and a tile register at SS and TT. The
+       flat figures of port paths thus followed the tiles' insertion delay,
+       not the budgets that the specification gives at the top's own mean.
+       The case that was to show flat timing failing (u_tile2's clock port
+       net at five times its RC) no longer failed, since the new tile's root
+       buffer sits at its clock pin.
+     - The top's session of flat timing at each corner and in the shift mode
+       hands its reference registers to the flat session, which sets the same
+       budgets against them and prints the register that the flat mean would
+       have taken. The bad case scales u_tile2's whole clock tree, and a flat
+       session without the top's references fails.
+     - ``make flat-timing``, ``make flat-timing-rejects``, runs/014
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -565,7 +584,7 @@ macro power. R28 to R33 come from a reading of release 1.1 ahead of release
 R38 to R42 from the work on release 1.3, R43 to R45 from the work on base
 revision 2. R46 to R51 come from a review of the power and area recovery plan
 of release 1.4, worked on trial layouts of its levers, R52 from the work
-on R39 for that release, and R53 from its first release build.
+on R39 for that release, and R53 and R54 from its release builds.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

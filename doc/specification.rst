@@ -671,7 +671,10 @@ insertion delay at each corner, as its timing view gives it. The residual skew
 between a top register and a tile input register is budgeted at 30 ps at each
 corner, and hold buffers at the top are budgeted at one for every ten
 top-to-tile wires. Flat timing across the hierarchy at the fast corner checks
-both.
+both. In flat timing the top's port budgets keep the reference register that
+the top alone gives them, at the mean clock arrival of the top's own
+registers, since the mean of the flat design would follow the tiles'
+registers (R54).
 
 
 Floorplan
