@@ -14,19 +14,19 @@ dpu_cluster,synth_cells,10133
 dpu_cluster,timed_endpoints,18060
 dpu_cluster,wire_length_um,264900
 dpu_cluster-1g,bench_pass_cycles,32812
-dpu_cluster-1g,cell_area_um2,2381.85
+dpu_cluster-1g,cell_area_um2,2315.25
 dpu_cluster-1g,core_area_um2,26675.2
 dpu_cluster-1g,die_area_um2,93014.5
 dpu_cluster-1g,excepted_endpoints,698
 dpu_cluster-1g,exceptions,16
-dpu_cluster-1g,hold_slack_ns,0.004204
+dpu_cluster-1g,hold_slack_ns,0.004006
 dpu_cluster-1g,max_delays_ns,1
 dpu_cluster-1g,period_ns,1
-dpu_cluster-1g,power_mw,205.259
-dpu_cluster-1g,setup_slack_ns,0.044032
+dpu_cluster-1g,power_mw,205.038
+dpu_cluster-1g,setup_slack_ns,0.052748
 dpu_cluster-1g,synth_cells,10406
 dpu_cluster-1g,timed_endpoints,18060
-dpu_cluster-1g,wire_length_um,259335
+dpu_cluster-1g,wire_length_um,258973
 dpu_cluster-1g-m1,bench_pass_cycles,32812
 dpu_cluster-1g-m1,cell_area_um2,2550.95
 dpu_cluster-1g-m1,core_area_um2,26675.2
