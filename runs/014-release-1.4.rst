@@ -249,6 +249,145 @@ post-route stage, setup / hold    +124.1 / +4.2   +43.8 / +4.1
 
 At 850 MHz the branch came out 6.8 ps later than estimated, so the estimate's
 error runs both ways. At 1 GHz the 14 ps floor moved one of the two branches
-of capture registers to a later tap, and the layout's hold buffers after the
-tree rose from 481 to 740, with 28 more after routing, within the target of
-800.
+of capture registers to a later tap, and the hold buffers after the tree rose
+from 481 to 740. The route stage then read the link inputs' hold down to
+-26.2 ps at global route and padded 565 of them until its buffer limit::
+
+  [INFO RSZ-0046] Found 505 endpoints with hold violations.
+  [WARNING RSZ-0066] Unable to repair all hold violations.
+  [INFO RSZ-0032] Inserted 552 hold buffers.
+
+The post-route stage, on sign-off's extraction, then read -1.0 ps and added
+28. The layout held 1,335 hold buffers by ``make baseline-figures``, against
+the target of 800. The 1 GHz grade therefore keeps 4 ps: its build with 4 ps
+passed sign-off's port skew check at 45.5 ps of 50.
+Both grades run the check on every build.
+
+Flat timing and the port budgets
+--------------------------------
+
+On the 850 MHz top with the 14 ps floor, ``make flat-timing`` failed at TT and
+FF (hold -2.7 and -8.7 ps), on the link inputs into ``u_op_rx``, where the
+top's own session in the same timer and sign-off read +5.0 and +4.2 ps::
+
+  flat FF hold: wns -8.7 ps, tns -894.7 ps; sign-off top +4.2 ps, tile +6.2 ps
+  flat FF hold into tiles: wns +52.0 ps, tns 0.0 ps, 0 failing
+
+The constraints set the link budgets against the register that sign-off's
+helper finds nearest the mean clock arrival. In the flat design that mean
+runs over the tiles' registers as well, and the helper took
+``u_op_rx.data1[151]`` at FF, 13.8 ps earlier than the top's own pick
+``u_res_buf.skid_data[9]``, and a tile register (``u_tile0/u_acc_store.read_q[124]``)
+at SS. The flat figures of the top's port paths thus followed the tiles'
+insertion delay rather than the specification's budgets (R54). The top's
+session now hands its reference registers to the flat session at each corner
+and in the shift mode. On the same layouts the flat hold at FF read +4.2 ps in
+both modes, equal to the top's. The bad case of ``make flat-timing-rejects``,
+u_tile2's clock port net at five times its RC, no longer failed, because the
+tile's root buffer now stands at its clock pin; it scales u_tile2's whole tree
+now and fails with -269.0 ps into the tiles, and a flat session without the
+top's references fails as well.
+
+The 1 GHz shift-mode bound
+--------------------------
+
+Base revision 2's 1 GHz top met the register port's bound in the shift mode
+(``set_max_delay 1000`` from ``cfg_clk`` to ``clk``) by +236.6 ps, on
+``addr_held[2]`` to ``job_seq.row[5]``. On release 1.4's 1 GHz layout ``make
+shift-paths GRADE=1g`` reads +352.9 ps, on ``addr_held[2]`` through the read
+address decode (nine cells, 619.7 ps at SS) to ``reg_port.read_hold[7]``. The
+worst path into the sequencer's row counter, read in a session of the open
+timer on the same sign-off layout, parasitics and shift constraints, ends at
+``job_seq.row[1]`` with +392.4 ps (573.0 ps). At 850 MHz the bound reads
++357.4 ps, on ``addr_held[2]`` to ``job_seq.wr_beat[8]``.
+
+Against base revision 2
+-----------------------
+
+``make baseline-figures`` and ``make recovery-figures`` on the release
+layouts and sign-off runs (``doc/baseline/recovery.rst`` and
+``doc/baseline/1g/recovery.rst`` hold the full tables); cells by class, base
+revision 2 / release 1.4:
+
+======================================  =================  =================  =================  =================
+Cells, base 2 / 1.4                     tile 850           top 850            tile 1 GHz         top 1 GHz
+======================================  =================  =================  =================  =================
+spare cells (spare_g*)                  240 / 240          216 / 254          240 / 240          216 / 254
+tie cells (TIEHI, TIELO)                492 / 53           17 / 17            492 / 53           17 / 18
+clock gates (ICG)                       27 / 29            13 / 27            27 / 29            13 / 27
+clock tree buffers and inverters        145 / 153          192 / 192          113 / 170          141 / 195
+hold buffers                            2,037 / 642        1,592 / 570        2,190 / 681        1,352 / 510
+registers                               2,985 / 2,985      3,622 / 3,626      2,985 / 2,985      3,622 / 3,626
+input port buffers                      287 / 287          448 / 453          287 / 287          449 / 453
+setup repair buffers and rebuilt logic  917 / 754          1,785 / 2,693      1,102 / 754        1,781 / 2,490
+slew and load repair buffers            1 / 0              2,667 / 138        0 / 0              2,403 / 274
+logic resized in layout                 1,195 / 1,915      867 / 625          7,142 / 7,356      1,987 / 1,359
+logic as synthesized                    10,474 / 9,807     5,993 / 5,811      5,181 / 5,294      4,511 / 5,308
+total                                   18,800 / 16,865    17,412 / 14,406    19,759 / 17,849    16,492 / 14,514
+======================================  =================  =================  =================  =================
+
+==========================  ======================  ======================  ======================  ======================
+Base 2 / 1.4                tile 850                top 850                 tile 1 GHz              top 1 GHz
+==========================  ======================  ======================  ======================  ======================
+area (um2)                  2,676.7 / 2,533.1       2,565.2 / 2,280.6       2,802.0 / 2,639.2       2,507.1 / 2,315.2
+clock network (mW)          1.339 / 1.180 (-11.9%)  1.818 / 1.168 (-35.8%)  1.528 / 1.408 (-7.8%)   1.899 / 1.376 (-27.5%)
+registers (mW)              3.517 / 3.225 (-8.3%)   3.743 / 1.836 (-50.9%)  4.213 / 3.793 (-10.0%)  4.451 / 2.183 (-51.0%)
+combinational logic (mW)    3.697 / 3.314 (-10.4%)  2.804 / 2.448 (-12.7%)  4.675 / 4.201 (-10.1%)  3.183 / 2.660 (-16.4%)
+standard cells (mW)         8.553 / 7.720           8.365 / 5.452           10.415 / 9.402          9.532 / 6.219
+==========================  ======================  ======================  ======================  ======================
+
+``make recovery-check`` passed in both grades: cluster standard-cell power
+36.33 mW (850 MHz, target 38.32) and 43.83 mW (1 GHz, 46.07), area 12,413 and
+12,872 um2 (12,608 and 13,029), hold buffers 642 and 681 a tile and 570 and
+510 at the top. The setup repair at the top grew by 908 and 709 cells. At
+global route the router's timer read a few endpoints failing, where sign-off
+later read the top at +124.1 and +52.7 ps: 3 endpoints from -49.7 ps on
+``u_bcast.g_tile[3].data_q[93]`` at 850 MHz, where the repair resized 564
+cells, and 2 from -31.2 ps on ``u_tile3/scan_in[0]`` at 1 GHz, where it
+resized 934 cells and inserted 203 buffers. How much of the growth comes from
+those repairs was not traced. The flat timing of that output budget, +14.0 ps at
+1 GHz, is the one target missed.
+
+Release runs
+------------
+
+The figures and notes were recorded from the builds above: the tiles from the
+fresh clones of ``95bda6d`` (``make signoff --record``), the 850 MHz top with
+the 14 ps floor and the 1 GHz top with 4 ps from sign-off runs with
+``--record`` on those builds, and the notes by ``make integration-notes`` in
+the same folders. The 1 GHz top rebuilt after ``2b419f5`` equals the build of
+``95bda6d`` line for line, and a rebuild of it on 8 threads equals the one on
+4 threads.
+
+Fresh clones were then built from empty on 8 threads: ``0a5f4af`` for
+850 MHz and ``88e67e7`` for 1 GHz. Their final DEFs equal those of the
+recording builds line for line. ``make signoff`` exited 0 after 3,936 s at
+850 MHz, and ``make signoff GRADE=1g`` after 3,485 s at 1 GHz, with SIGNOFF
+PASS and the release bars at all four levels, ``record`` within tolerance,
+every project check, the hand-off, the notes check, flat timing at SS, TT and
+FF and in the shift mode, the gate-level runs and the shift paths.
+``signoff/pending`` was empty in both. The sign-off lines of the 850 MHz
+run::
+
+  figures: bench_pass_cycles=32813 synth_cells=14792 die_area_um2=14088 core_area_um2=13025 cell_area_um2=2533.1 wire_length_um=1.4942e+05 power_mw=41.929 period_ns=1.176 setup_slack_ns=0.055214 hold_slack_ns=0.006244 timed_endpoints=13702 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS dpu_tile: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  figures: bench_pass_cycles=32813 synth_cells=10133 die_area_um2=93014 core_area_um2=26675 cell_area_um2=2280.6 wire_length_um=2.649e+05 power_mw=197.3 period_ns=1.176 setup_slack_ns=0.12412 hold_slack_ns=0.00424 timed_endpoints=18060 exceptions=16 excepted_endpoints=698 max_delays_ns=1.176
+  SIGNOFF PASS dpu_cluster: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+and of the 1 GHz run::
+
+  figures: bench_pass_cycles=32812 synth_cells=15892 die_area_um2=14088 core_area_um2=13025 cell_area_um2=2639.2 wire_length_um=1.5338e+05 power_mw=43.665 period_ns=1 setup_slack_ns=0.043437 hold_slack_ns=0.004341 timed_endpoints=13702 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS dpu_tile-1g: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  figures: bench_pass_cycles=32812 synth_cells=10406 die_area_um2=93014 core_area_um2=26675 cell_area_um2=2315.2 wire_length_um=2.5897e+05 power_mw=205.04 period_ns=1 setup_slack_ns=0.052748 hold_slack_ns=0.004006 timed_endpoints=18060 exceptions=16 excepted_endpoints=698 max_delays_ns=1
+  SIGNOFF PASS dpu_cluster-1g: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The 1 GHz flat timing read setup +14.0 ps at SS, on the output budget of
+``scan_out[8]`` (R35), and hold +4.0 ps at FF. That setup misses the target
+of +25 ps and stands in ``signoff/pending`` as a row of the project's own,
+added after the release runs.
+
+In the 850 MHz release clone ``make check-eco-slack-rejects`` saw the
+metal-only stage refuse the slack case, the core clock at 1000 ps, at setup
+-51.9 ps (-23.7 ps on the first release build's top).
+CI passed 23 of 23 steps in 1,144 s in a fresh clone of ``69b2ce3`` and in
+759 s in one of ``4bdc31a``, both while release runs were going on.

@@ -106,6 +106,31 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
 013 cluster  flat timing,   +37.9    0        +10.0    n/a       n/a    n/a
     (base 2, PASS
     1 GHz)
+014 dpu_tile GDS, project    +46.8    0        +5.0     0         0      2,639
+    (first,  check FAIL
+    1 GHz)   (drop bound)
+014 top      GDS, sign-off  n/a      n/a      n/a      0         n/a    n/a
+    (second) FAIL (port
+             skew), run
+             stopped
+014 dpu_tile GDS, release   +55.2    0        +6.2     0         0      2,533
+    (release sign-off PASS
+    1.4)
+014 top      GDS, release   +124.1   0        +4.2     0         0      2,281
+    (release sign-off PASS
+    1.4)
+014 cluster  flat timing,   +55.2    0        +4.2     n/a       n/a    n/a
+    (release PASS
+    1.4)
+014 dpu_tile GDS, release   +43.4    0        +4.3     0         0      2,639
+    (1.4,    sign-off PASS
+    1 GHz)
+014 top      GDS, release   +52.7    0        +4.0     0         0      2,315
+    (1.4,    sign-off PASS
+    1 GHz)
+014 cluster  flat timing,   +14.0    0        +4.0     n/a       n/a    n/a
+    (1.4,    PASS, target
+    1 GHz)   missed
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
