@@ -216,7 +216,7 @@ Release 1.2's rehearsal, which set metal revision 1 on the routed cluster at
 850 MHz with bit 0's pair alone, is retired. Its description remains a test
 case of the description check and of the stage's slack refusal (``make
 check-eco-slack-rejects``, on the 850 MHz routed top under a core clock of
-1000 ps, 176 ps short; at release 1.4 it read setup -23.7 ps and was
+1000 ps, 176 ps short; on release 1.4's top it read setup -51.9 ps and was
 refused), and its figures remain in the release 1.2 run record.
 
 Limits

@@ -2,6 +2,102 @@
 Release notes
 =====================
 
+Release 1.4
+===========
+
+Release 1.4 is base revision 2 with its standard-cell power and area
+recovered, in both grades. It reads REV 32'h0000_0200 (base revision 2, metal
+revision 0) and keeps release 1.2's outline, pins, pin order and macro places
+at both levels and its cluster floorplan. The bench is base revision 2's,
+unchanged. The RTL changes are for power alone: clock gates and operand
+isolation, each through the existing ``clock_gate`` wrapper with its test
+enable. Release 1.4 is commit ``88e67e7``. Plain ``make`` builds it at 850 MHz
+and ``make GRADE=1g`` its 1 GHz grade. Release 1.3 (``f775a6e``) and base
+revision 2 (``812f46b``) build from their own commits.
+
+Contents
+--------
+
+``make handoff`` and ``make handoff GRADE=1g`` write each grade's hand-off
+with the files and checks of release 1.3. The integration notes of each grade
+are regenerated from the release layouts. The tile's constraints carry
+minimum input delays (22 ps on data inputs and 5 ps on scan inputs at
+850 MHz, 10 ps and 0 ps at 1 GHz), which the top's broadcast registers and
+scan buffers give with margin (flat hold at FF in both grades).
+
+Changes from base revision 2
+----------------------------
+
+- Ten clock gates at the top cover 1,467 registers that were clocked in every
+  cycle while idle: the normalizer's pipeline (four gates, with an assertion
+  that no sum is in the pipeline while its clock is off), the result buffer
+  (three), the sequencer's counters (one) and the register port (two). The
+  broadcast's weight half and the tiles' weight-half input and data
+  registers are clocked only with a weight write.
+- The layout stages time a gate's inputs one by one and do not buffer nets
+  against their neighbours' switching, as sign-off times them. The 850 MHz
+  top's slew and load repair fell from 2,667 cells to 138.
+- The tile's memories clock ahead of the registers that write them, from the
+  tree's second level, and the tile's input ports carry minimum input delays
+  derived from the top's launching registers. Hold is repaired to 5 ps at the
+  tile and 4 ps at the top beyond the 8 ps uncertainty, and the tile's
+  post-route stage mends only the ends below the margin.
+- The top's link capture registers whose port hold needs it, and the
+  memories of ``act_buf`` and ``res_buf``, take early branches of the tree,
+  within sign-off's skew bound at port registers.
+- The tile's tree may use BUFx6f, BUFx8 and BUFx10 beside BUFx12; ties within
+  5 um share one cell; clock cells beside the macros stand on the outermost
+  supply straps of their rows.
+- Flat timing sets the top's port budgets against the reference registers of
+  the top's own mean clock arrival (R54).
+- The top's spare groups at the register port's read multiplexer and read
+  register carry more NAND2, NOR2 and AOI22 cells, and the metal-only stage
+  refuses a change whose wires come inside the clock nets' non-default
+  spacing.
+
+What was run
+------------
+
+From a clean checkout, ``make signoff`` and ``make signoff GRADE=1g`` build and
+sign off both grades with the release bars, run the project's checks, write
+both hand-offs, check that the integration notes match the build, time the
+cluster flat at SS, TT and FF, run the gate-level simulations and time the
+shift mode's paths. ``make baseline-figures`` and ``make recovery-check``
+compare each grade with base revision 2 against the targets, and ``make
+clock-power-tables`` gives each unit's register and clock power with its
+clock enables' duty on ``workload``. The release run and its figures are in
+the run records (runs/014).
+
+What was not run
+----------------
+
+- No tool of the flow or of sign-off times crosstalk. The layout stages no
+  longer buffer nets over the tiles against their neighbours' switching.
+- The early branches of the top's tree are placed by the tree stage's own
+  estimate, which has erred by up to 8.9 ps at the slow corner against
+  sign-off's extraction; the branch keeps 14 ps inside the port skew bound.
+- The top is resynthesized whenever the tile's views change, and its layout
+  figures move widely with them: across four 1 GHz builds with the same RTL
+  and small changes to the tile or the tree, the top's post-route stage read
+  setup from +11.0 to +43.8 ps, and the tree stage inserted 339 to 740 hold
+  buffers.
+- Two of the cluster's control mutants that survive are stuck-at faults of the
+  new clock enables (``drain_norm``'s front gate and the sequencer's gate). A
+  gate held open changes power and not function, so the locked bench cannot
+  see them, and no test outside it was written.
+- No equivalence check of release 1.4's RTL against base revision 2's was
+  completed. Function is held by the locked bench, mutants and coverage at
+  both levels, and by each netlist's equivalence with its RTL.
+- Power is sign-off's, from the activity of a zero-delay simulation of
+  ``workload``.
+- A downsizing pass and the upper routing layers for the long nets to the
+  tiles were tried or considered and are not used (runs/014).
+- The metal-only stage finds a change inside the clock nets' non-default
+  spacing and refuses it, but the held wires carry no rule while routing
+  (R39, R52).
+- Everything listed for releases 1.3 and earlier below still applies, except
+  the points that this release closes.
+
 Release 1.3
 ===========
 
