@@ -390,4 +390,5 @@ In the 850 MHz release clone ``make check-eco-slack-rejects`` saw the
 metal-only stage refuse the slack case, the core clock at 1000 ps, at setup
 -51.9 ps (-23.7 ps on the first release build's top).
 CI passed 23 of 23 steps in 1,144 s in a fresh clone of ``69b2ce3`` and in
-759 s in one of ``4bdc31a``, both while release runs were going on.
+759 s in one of ``4bdc31a``, both while release runs were going on, and in
+467 s in one of ``401e7ea``.
