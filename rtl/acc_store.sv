@@ -180,11 +180,25 @@ module acc_store
     end
   end
 
+  // A check that looks k cycles back waits until the reset has been low for
+  // k cycles, because a short reset clears the pipeline but not the history.
+  logic [2:0] run_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || scan_en) begin
+      run_cycles <= '0;
+    end else begin
+      run_cycles <= run_cycles + 3'(run_cycles != 3'd7);
+    end
+  end
+
   // read port hazards
   always_ff @(posedge clk) begin
     if (!rst && checked) begin
       assert (!(switch_read && drain_read))
         else $error("drain read in a beat with a row-switch read");
+    end
+    if (!rst && checked && run_cycles >= 3'd4) begin
       assert (parked_use == $past(switch1, 4))
         else $error("row-switch read not used exactly 4 cycles after its issue");
     end
@@ -195,7 +209,7 @@ module acc_store
   // the read has overtaken.
   for (genvar k = 1; k <= 5; k++) begin : g_overtake
     always_ff @(posedge clk) begin
-      if (!rst && checked) begin
+      if (!rst && checked && run_cycles >= 3'(k)) begin
         assert (!(write7 && $past(switch1, k) && $past(read_row1, k) == write_row7))
           else $error("row-switch read of row %0d overtook its write-back by %0d cycles", write_row7, k);
       end

@@ -29,6 +29,7 @@ module dpu_cluster
 );
 
   // resets
+  logic core_rst_sync_n;
   logic core_rst_n;
   logic cfg_rst_sync_n;
   logic cfg_rst_core_n;
@@ -37,8 +38,19 @@ module dpu_cluster
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_sync_n)
   );
+
+  // The tiles take the reset through two more registers. The top's units are
+  // held in reset until the tiles leave it, so that no drain data or
+  // write-back that a tile returns from before its reset reaches them.
+  logic [1:0] core_rst_tail;
+
+  always_ff @(posedge clk) begin
+    core_rst_tail <= {core_rst_tail[0], core_rst_sync_n};
+  end
+
+  assign core_rst_n = core_rst_sync_n & core_rst_tail[1];
 
   reset_sync u_rst_cfg (
     .clk       (cfg_clk),
@@ -47,9 +59,11 @@ module dpu_cluster
     .rst_n_out (cfg_rst_sync_n)
   );
 
+  // The copy in clk is released only after the cfg_clk side has been cleared,
+  // so a request still held there when the reset ends is never taken.
   reset_sync u_rst_cfg_core (
     .clk       (clk),
-    .rst_n_in  (cfg_rst_n),
+    .rst_n_in  (cfg_rst_n & cfg_rst_sync_n),
     .test_mode (test_mode),
     .rst_n_out (cfg_rst_core_n)
   );
@@ -232,7 +246,7 @@ module dpu_cluster
   logic [TILES-1:0] tile_rst_n;
 
   always_ff @(posedge clk) begin
-    tile_rst_n <= {TILES{core_rst_n}};
+    tile_rst_n <= {TILES{core_rst_sync_n}};
   end
 
   // tiles, west to east

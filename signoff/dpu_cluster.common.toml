@@ -28,6 +28,12 @@ from = ["cfg_rst_n"]
 to = ["u_rst_cfg.stage1", "u_rst_cfg_core.stage1"]
 reason = "the register-port reset is asserted and released through u_rst_cfg in cfg_clk and through u_rst_cfg_core in clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_cfg.stage2"]
+to = ["u_rst_cfg_core.stage1"]
+reason = "the copy of the register-port reset in clk is released through the two registers of u_rst_cfg_core only after the cfg_clk side has left reset, so a request still held there is never taken"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -52,3 +58,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# resets of the least length, in a bench of their own since the main bench has
+# its full count of runs
+[[extra_bench]]
+top = "short_reset_tb"
+files = ["tests/reset/short_reset_tb.sv"]
+plusargs = ["+test=core_drain", "+test=cfg_request", "+test=core_pass"]
