@@ -40,10 +40,10 @@ METAL_REV ?= $(shell sed -n "s/.*METAL_REV = 8'd\([0-9][0-9]*\);.*/\1/p" $(REV_P
 REV_ARGS = $(if $(METAL_REV),+metal_rev=$(METAL_REV))
 
 .PHONY: gate-sims scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top lost-sim-top \
-  scan-sim-tile-bad reset-sim-top-bad rev-sim-top-bad rev-sim-top-ties lost-sim-top-bad \
+  scan-sim-tile-bad reset-sim-top-bad rev-sim-top-bad rev-sim-top-ties lost-sim-top-bad short-reset-sim-top \
   scan-sim-rejects reset-sim-rejects rev-sim-rejects lost-sim-rejects rev-rtl rev-rtl-rejects
 
-gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top lost-sim-top \
+gate-sims: scan-sim-tile scan-sim-top reset-sim-tile reset-sim-top rev-sim-top lost-sim-top short-reset-sim-top \
   scan-sim-rejects reset-sim-rejects rev-sim-rejects lost-sim-rejects
 
 # $(call cell_models,FOLDER,NETLISTS) writes the models of the cells that the
@@ -221,5 +221,81 @@ rev-rtl-rejects: $(GUARD_RTL) $(GUARD_BENCH) $(REV_METAL_1_PKG) $(REV_UNSET_PKG)
 	$(call rev_rtl_sim,$(REV_METAL_1_PKG),+metal_rev=$(METAL_REV),$(REV_RTL)/metal_1_bad.log) || true
 	test "$$(tail -1 $(REV_RTL)/metal_1_bad.log)" != "BENCH PASS" || { echo "the bench passed metal revision 1 as $(METAL_REV)"; exit 1; }
 	grep -m 1 "REV after reset" $(REV_RTL)/metal_1_bad.log
+
+# resets of the least length on the RTL at both grades' periods, in a bench of
+# their own, and copies of the RTL with one repair each undone, which that
+# repair's test has to fail
+SHORT_RESET := build/short_reset
+SHORT_RESET_BENCH := $(filter-out tb/dpu_checks.sv tb/dpu_tb.sv,$(GUARD_BENCH)) tests/reset/short_reset_tb.sv
+SHORT_RESET_TESTS := core_drain cfg_request core_pass
+SHORT_RESET_PERIODS := 1.176 1.0
+
+.PHONY: short-reset short-reset-rejects short-reset-drain-rejects short-reset-cfg-rejects short-reset-pass-rejects
+
+# $(call short_reset_sim,FILES,TEST,PERIOD,LOG) passes on exit 0 with the pass
+# line last
+define short_reset_sim
+$(POPPY) sim --top short_reset_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 -I rtl $(1) \
+  +test=$(2) +period_ns=$(3) > $(4) 2>&1 && test "$$(tail -1 $(4))" = "BENCH PASS"
+endef
+
+short-reset: $(GUARD_RTL) $(SHORT_RESET_BENCH)
+	mkdir -p $(SHORT_RESET)/rtl
+	for period in $(SHORT_RESET_PERIODS); do for test in $(SHORT_RESET_TESTS); do \
+	  log=$(SHORT_RESET)/rtl/$$test.$$period.log; \
+	  $(call short_reset_sim,$(GUARD_RTL) $(SHORT_RESET_BENCH),$$test,$$period,$$log) || { tail -5 $$log; exit 1; }; \
+	  echo "$$test at $$period ns: BENCH PASS"; \
+	done; done
+
+# $(call short_reset_bites,FOLDER,ORIGINAL,COPY,TEST,MESSAGE) passes only when
+# the run on the copy fails with the message
+define short_reset_bites
+	if $(call short_reset_sim,$(patsubst $(2),$(3),$(GUARD_RTL)) $(SHORT_RESET_BENCH),$(4),$(GUARD_PERIOD),$(1)/sim.log); then \
+	  echo "the bench passed the copy in $(1)"; exit 1; fi
+	grep -m 1 "$(5)" $(1)/sim.log
+endef
+
+# the top's units released with the synchronizer, two cycles before the tiles
+$(SHORT_RESET)/drain/dpu_cluster.sv: rtl/dpu_cluster.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "logic [1:0] core_rst_tail;" --old "core_rst_sync_n & core_rst_tail[1]" \
+	  --new "core_rst_sync_n"
+
+short-reset-drain-rejects: $(SHORT_RESET)/drain/dpu_cluster.sv $(GUARD_RTL) $(SHORT_RESET_BENCH)
+	$(call short_reset_bites,$(SHORT_RESET)/drain,rtl/dpu_cluster.sv,$<,core_drain,with no job started since the core reset)
+
+# the register-port reset's copy in clk taken from the pin alone
+$(SHORT_RESET)/cfg/dpu_cluster.sv: rtl/dpu_cluster.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $@ --after "reset_sync u_rst_cfg_core" --old "(cfg_rst_n & cfg_rst_sync_n)" \
+	  --new "(cfg_rst_n)"
+
+short-reset-cfg-rejects: $(SHORT_RESET)/cfg/dpu_cluster.sv $(GUARD_RTL) $(SHORT_RESET_BENCH)
+	$(call short_reset_bites,$(SHORT_RESET)/cfg,rtl/dpu_cluster.sv,$<,cfg_request,input B)
+	grep -m 1 "input A" $(SHORT_RESET)/cfg/sim.log
+
+# the row-switch checks judged from the first cycle after a reset
+$(SHORT_RESET)/pass/acc_store.sv: rtl/acc_store.sv scripts/mutant_copy.py
+	mkdir -p $(@D)
+	python3 scripts/mutant_copy.py $< $(@D)/acc_store_use.sv --after "read port hazards" --old " && run_cycles >= 3'd4" \
+	  --new ""
+	python3 scripts/mutant_copy.py $(@D)/acc_store_use.sv $@ --after "g_overtake" --old " && run_cycles >= 3'(k)" --new ""
+
+short-reset-pass-rejects: $(SHORT_RESET)/pass/acc_store.sv $(GUARD_RTL) $(SHORT_RESET_BENCH)
+	$(call short_reset_bites,$(SHORT_RESET)/pass,rtl/acc_store.sv,$<,core_pass,row-switch read not used exactly 4 cycles)
+
+short-reset-rejects: short-reset-drain-rejects short-reset-cfg-rejects short-reset-pass-rejects
+
+# the same bench on the routed netlists, at the grade's clock period
+SHORT_RESET_GATE_PERIOD = $(lastword $(subst =, ,$(call clock_period,$(TOP_SDC),clk)))
+
+short-reset-sim-top: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py tests/reset/short_reset_tb.sv
+	$(call cell_models,$(SIM)/top_short_reset,$(TILE_GATES) $(TOP_GATES))
+	for test in $(SHORT_RESET_TESTS); do \
+	  log=$(SIM)/top_short_reset/$$test.log; \
+	  $(call short_reset_sim,$(SIM)/top_short_reset/cells.v $(MACRO_MODELS) $(TILE_GATES) $(TOP_GATES) \
+	    tests/reset/short_reset_tb.sv,$$test,$(SHORT_RESET_GATE_PERIOD),$$log) || { tail -20 $$log; exit 1; }; \
+	  echo "$$test on the routed netlists at $(SHORT_RESET_GATE_PERIOD) ns: BENCH PASS"; \
+	done
 
 endif
