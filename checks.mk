@@ -223,7 +223,7 @@ signoff:
 
 .NOTPARALLEL: signoff-steps
 signoff-steps: signoff-tile-run signoff-top-run $(PROJECT_CHECKS) handoff integration-notes-check \
-  signoff-flat-timing gate-sims shift-paths $(if $(GRADE),,shift-paths-rejects)
+  signoff-flat-timing gate-sims short-reset short-reset-rejects shift-paths $(if $(GRADE),,shift-paths-rejects)
 
 # flat timing reads the sign-off runs' netlists and parasitics, which exist
 # only once the runs above are done

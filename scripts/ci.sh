@@ -64,6 +64,7 @@ lane_checks() {
   step rev_rtl make rev-rtl rev-rtl-rejects
   step start_lost make lost-guards lost-guards-rejects
   step mutant_survivors make mutant-checks mutant-rejects
+  step short_resets make short-reset short-reset-rejects
 }
 
 lane_layout &
@@ -76,7 +77,7 @@ wait
 steps="prepare tile_flow tile_equivalence tile_spares top_early top_reset_paths targets_check_rejects
   equivalence_rejects project_checks_reject tile_scan_and_reset tile_function grade_tile_config grade_top_config
   grade_tile_flow top_function model_tests vectors_current withdrawn_check_rejects eco_plan eco_checks_reject
-  rev_rtl start_lost mutant_survivors"
+  rev_rtl start_lost mutant_survivors short_resets"
 passed=0
 failed=0
 failures=()
