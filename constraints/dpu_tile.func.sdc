@@ -24,11 +24,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # every port runs register to register between the top and the tile, with one
-# register at each end. of the 1,141 ps left after uncertainty, the top gets 60%
-# of an input crossing (its register, the channel and the tile's pin row) and the
-# tile 40% from its pin to the input register. drain and write-back outputs leave
-# from registers next to the accumulator macros and run down the spine, so an
-# output crossing is split evenly.
+# register at each end. of the 1,176 ps period, the top gets 60% (706 ps) of an
+# input crossing (its register, the channel and the tile's pin row), and the tile
+# the other 40%, less uncertainty, from its pin to the input register. drain and
+# write-back outputs leave from registers next to the accumulator macros and run
+# down the spine, so an output crossing is split evenly.
 source /opt/signoff/sdc.tcl
 set period 1176
 set input_budget [expr {round(0.60 * $period)}]
