@@ -329,9 +329,12 @@ internal state only, so there is no path from ``op_valid`` or ``op_kind`` to
 ``op_ready``. The sender need not hold ``op_valid`` until a transfer, and
 ``op_kind`` and ``op_data`` are sampled only at a transfer.
 
-``op_ready`` is low while the core is in reset and while the cluster is idle,
-from reset or from the end of a job's last beat until the next START. While a
-job expects further beats, ``op_ready`` may still be low for a while, for
+``op_ready`` is low while the core is in reset and from reset until the first
+START. After a job's last beat it falls once that beat has been written into
+``act_buf``, which takes up to three cycles, or longer while the job's first
+broadcast waits for the previous drain. It falls in the cycle after one more
+beat has been transferred, and it stays low until the next START. While a job
+expects further beats, ``op_ready`` may still be low for a while, for
 example when ``act_buf`` is full, or when the weight beats of the next pass
 wait until the last vector of the current pass has been broadcast.
 
@@ -363,7 +366,8 @@ A vector is eight BF16 values, element j in bits [16j+15:16j].
 Throughout a job the cluster expects beats in a fixed order (see `Job
 sequence`_). A beat whose ``op_kind`` is not the kind expected next is
 transferred and discarded. It sets STATUS.KIND_ERR and advances nothing, so the
-next beat is expected to be of the same kind as before.
+next beat is expected to be of the same kind as before. KIND_ERR is set when the
+beat leaves the skid buffer, after the beats ahead of it.
 
 
 Result link
@@ -419,6 +423,7 @@ The port uses a four-phase request and acknowledge on ``cfg_clk``.
    next request.
 
 ``cfg_rdata`` is unspecified after a write and while ``cfg_ack`` is low.
+``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are both low.
 
 Inside the port, ``cfg_req`` passes a two-register synchronizer into ``clk``.
 The core performs the access in the ``clk`` cycle in which the synchronized
@@ -552,7 +557,9 @@ Job sequence
    exactly 1,024 weight beats and then ceil(R x KC / 2) activation beats. The
    activations of pass p are multiplied by the weights of load p.
 3. BUSY falls once the last activation beat of the last pass has been
-   broadcast. A new START is accepted from then on.
+   broadcast. A new START is accepted from then on. When the job's first
+   broadcast did not wait for an earlier drain, BUSY falls within 128 cycles
+   of the transfer of its last beat (the lead-in bound of the specification).
 4. In the last pass each row is drained as soon as all four tiles have written
    it back, and its four result beats follow in row order. DRAIN falls when
    the drain has read the job's last row, and JOBS counts up when the job's
@@ -610,7 +617,10 @@ one resource or one row, or states that the order is free.
    * - ``res_ready`` low while rows finish
      - The result buffer fills, the drain stops and finished rows wait in the
        accumulator SRAM. The broadcast of the current job goes on, and only
-       the first broadcast of the next job waits.
+       the first broadcast of the next job waits. ``op_ready`` then falls
+       after the next job's weight load and at most 258 of its activation
+       beats, so the network interface must take result beats without waiting
+       for its operand beats to be accepted.
 
 
 Resets

@@ -177,7 +177,8 @@ Chunks
 ------
 
 For each column, ``align_csa`` takes the eight products i = 0 to 7 of one
-chunk and forms the chunk exponent E_c = max(pe_i). The steps are as follows,
+chunk, where product i is a[r][8c+i] x w[8c+i][g], from element i of the
+vector, and forms the chunk exponent E_c = max(pe_i). The steps are as follows,
 with every word 28 bits wide and every addition modulo 2^28::
 
     sh_i  = E_c - pe_i
@@ -286,8 +287,10 @@ Drain
 
 ``drain_norm`` reads a record as V = (S + C) modulo 2^41, taken as a signed
 41-bit number, and x = V x 2^(E - 275). RTZ(y) is the FP32 value nearest to y,
-subnormals included, with a tie going to the value of smaller magnitude. The
-first row of the table that applies gives the result.
+subnormals included, with a tie going to the value of smaller magnitude. RTZ
+rounds as if the exponent range were unbounded, so x overflows when
+\|x\| > 2^128 - 2^103. The first row of the table that applies gives the
+result.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +557,9 @@ Throughput
 ``pass_cycles`` runs from the first activation beat accepted to the last
 result beat accepted, for a job of one pass with 128 rows and K = 2,048
 (KC = 256), with ``op_valid`` and ``res_ready`` high throughout. Its bound is
-33,024 cycles.
+33,024 cycles. With ``op_valid`` and ``res_ready`` high, a job of one pass
+takes at most max(R x KC, 8R) + 256 cycles from its first activation beat to
+its last result beat.
 
 * Broadcast. 128 x 256 = 32,768 vectors at one per cycle with no bubble at a
   row switch. A bubble of 4 cycles per row would add 512 cycles and break the
@@ -579,9 +584,9 @@ Buffers
 ``act_buf`` holds 512 vectors in four 256x64 macros, two per 128-bit bank.
 Because one bank is read and the other written in every cycle, an accepted beat
 is stored in two cycles, one half per bank, so the fill rate is one beat per
-two cycles and matches the broadcast. The ring lets the link run up to 256
-beats ahead of the broadcast, for example while a new job's first pass waits
-for the previous drain.
+two cycles and matches the broadcast. The link can run up to 258 beats ahead
+of the broadcast, 256 of them in the ring and two in the skid buffer, for
+example while a new job's first pass waits for the previous drain.
 
 ``res_buf`` holds 256 beats, 64 rows of results, in two 256x64 macros, one for
 the even and one for the odd sum of each beat. It takes one sum per cycle from
