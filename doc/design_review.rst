@@ -571,6 +571,37 @@ describe the fixed design. Bench runs are named as selected with
        have taken. The bad case scales u_tile2's whole clock tree, and a flat
        session without the top's references fails.
      - ``make flat-timing``, ``make flat-timing-rejects``, runs/014
+   * - R55
+     - high
+     - After a core reset of two ``clk`` edges during a drain, a result beat
+       that belongs to no job left the cluster, and every later result was
+       one beat out of step. The top's units took the synchronized reset
+       directly and the tiles two registers later, so the two reset windows
+       did not overlap, and drain data that the tiles returned before their
+       own reset reached a top that had already left it.
+     - The top's units take the synchronizer's output AND its copy two
+       registers on, so they are held in reset until the tiles leave it.
+     - ``short_reset_tb`` (core_drain), ``make short-reset-rejects``, runs/015
+   * - R56
+     - high
+     - A register-port reset of two ``cfg_clk`` edges with ``cfg_req`` still
+       high at its second edge let the core perform the request: a START
+       already acknowledged was performed again and set START_LOST, and a
+       write that the reset's copy in ``clk`` should have dropped took effect.
+       That copy was released about two ``clk`` cycles after the pin, while
+       the ``cfg_clk`` side still held the request.
+     - The copy in ``clk`` takes the pin AND the ``cfg_clk`` copy, so it is
+       released two ``clk`` edges after the ``cfg_clk`` side leaves reset.
+     - ``short_reset_tb`` (cfg_request), ``make short-reset-rejects``, runs/015
+   * - R57
+     - medium
+     - A core reset of three or four edges during a later pass fired the
+       tiles' row-switch assertion, which compares with the broadcast four
+       and up to five cycles back, across a reset that had cleared the
+       pipeline in between. The function was correct.
+     - Each check that looks k cycles back waits until the reset has been
+       low for k cycles.
+     - ``short_reset_tb`` (core_pass), ``make short-reset-rejects``, runs/015
 
 R1 to R10 were found before design work started. R11 to R15 come from a second
 review of the plan against the requirements after the first full pass. R11 and
@@ -584,7 +615,9 @@ macro power. R28 to R33 come from a reading of release 1.1 ahead of release
 R38 to R42 from the work on release 1.3, R43 to R45 from the work on base
 revision 2. R46 to R51 come from a review of the power and area recovery plan
 of release 1.4, worked on trial layouts of its levers, R52 from the work
-on R39 for that release, and R53 and R54 from its release builds.
+on R39 for that release, and R53 and R54 from its release builds. R55 to R57
+come from resets of the least length that the interface allows, tried on
+release 1.4.
 
 A later change of the architecture is reviewed in the same way and added to
 this table.

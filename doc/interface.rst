@@ -628,18 +628,24 @@ Resets
 
 No port transfers anything while the logic behind it is in reset. Each reset
 enters each clock domain that uses it through two registers, for its assertion
-as well as its release, so every register of a domain sees the reset begin and
-end at the same edge. A reset must therefore be held low for at least two
-rising edges of every clock that samples it, and those clocks must run.
+as well as its release. The tiles take the core reset two registers later than
+the top's units, and the top's units stay in reset until the tiles leave it,
+so every register of a domain leaves reset at the same edge. A reset must be
+held low for at least two rising edges of every clock that samples it, and
+those clocks must run.
 
 Core reset alone
 ----------------
 
 Let edge k be the first rising edge of ``clk`` at which ``rst_n`` is sampled
-low. The synchronized core reset is asserted just after edge k+1. From then on
-``op_ready`` and ``res_valid`` are low, and at edge k+2 the job, ``act_buf``,
-``res_buf`` and the register file, START_LOST included, are cleared. The tiles are cleared at edge
-k+3 through their registered reset. Every beat of the interrupted job is lost,
+low, and edge j the first at which it is sampled high again. The synchronized
+core reset is asserted just after edge k+1. From then on ``op_ready`` and
+``res_valid`` are low, and from edge k+2 the job, ``act_buf``, ``res_buf`` and
+the register file, START_LOST included, are cleared. The tiles are cleared from
+edge k+4 on, through the top's reset register and their own input register. Every
+register of the core is cleared for the last time at edge j+3, or j+4 when edge
+j falls in the synchronizer's sampling window, and the core works normally from
+the edge after that. Every beat of the interrupted job is lost,
 including beats transferred at edges k and k+1, and so is every result beat
 not transferred by edge k+1. The network interface starts again with a new job.
 
@@ -660,17 +666,20 @@ Register-port reset alone
 -------------------------
 
 Let edge k be the first rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is
-sampled low. ``cfg_ack`` falls just after edge k+1, and the ``cfg_clk`` logic
-of the port is cleared at edge k+2. The copy of the reset in ``clk``, taken
-through its own two registers, clears the core-side acknowledge flag and
-holding register. The request in progress is
+sampled low, and edge j the first at which it is sampled high again.
+``cfg_ack`` falls just after edge k+1, and the ``cfg_clk`` logic of the port is
+cleared from edge k+2 to edge j+1, or j+2 when edge j falls in the
+synchronizer's sampling window. The copy of the reset in ``clk``, taken through
+its own two registers, clears the core-side acknowledge flag and holding
+register. It is asserted just after the second ``clk`` edge that samples
+``cfg_rst_n`` low, and released just after the second or third ``clk`` edge
+that follows the last of those ``cfg_clk`` edges, so a request registered
+before the reset is never taken after it. The request in progress is
 abandoned. The core takes a request no earlier than the second ``clk`` edge
 after the ``cfg_clk`` edge that samples ``cfg_req`` high. A register-port reset
 whose copy in ``clk`` is asserted before then drops the request, which is never
-performed. That copy is asserted just after the second ``clk`` edge that
-samples ``cfg_rst_n`` low. Once
-the core may have taken it, a write may or may not have taken effect, and read
-data is lost.
+performed. Once the core may have taken it, a write may or may not have taken
+effect, and read data is lost.
 The core, the register file and the job carry on, and both links are not
 affected. In particular KIND_ERR and START_LOST keep their values.
 
@@ -782,19 +791,20 @@ above are unchanged.
 Reset release
 -------------
 
-``rst_n`` is released inside the cluster at the second rising edge of ``clk``
-after it rises, or the third when the first edge falls in the synchronizer's
-sampling window, and the core works normally from the edge after that. The
-same count of edges applies to its assertion. The tiles follow two ``clk`` cycles later, through the top's
-reset register and their own input register. No broadcast can reach a tile in
-that time, because a job needs a START through the register port first.
-``cfg_rst_n`` is released at the second or third rising edge of ``cfg_clk``,
-and its copy in ``clk`` at the second or third edge of ``clk``. With
-``test_mode`` high the synchronizers are bypassed and both resets follow their
-pins as synchronous resets of their domains, so a reset pulse that spans no
-edge of a domain's clock does not reach that domain's registers. The ports
-gated by a reset (``op_ready``, ``res_valid`` and ``cfg_ack``) then follow its
-pin while it is low.
+The synchronizer releases ``rst_n`` at the second rising edge of ``clk``
+after it rises, or the third when the first edge falls in its sampling window.
+The same count of edges applies to its assertion. The tiles follow two ``clk``
+cycles later, through the top's reset register and their own input register,
+and the top's units are held in reset for those two cycles as well, so the
+whole core works normally from the third edge after the synchronizer's
+release. ``cfg_rst_n`` is released at the second or third rising edge of
+``cfg_clk``, and its copy in ``clk`` at the second or third edge of ``clk``
+after that. With ``test_mode`` high the synchronizers are bypassed and both
+resets follow their pins as synchronous resets of their domains, so a reset
+pulse that spans no edge of a domain's clock does not reach that domain's
+registers. The top's units and the tiles are then still cleared at the first
+two ``clk`` edges after ``rst_n`` rises. The ports gated by a reset (``op_ready``, ``res_valid`` and
+``cfg_ack``) then follow its pin while it is low.
 
 Scan chains
 -----------

@@ -808,7 +808,9 @@ sets START_LOST, and one in the next cycle starts a job.
 Each reset enters each domain that uses it through a ``reset_sync``, two
 registers without an asynchronous clear, for its assertion as well as its
 release. ``rst_n`` is synchronized in ``clk``, ``cfg_rst_n`` in ``cfg_clk`` and
-also in ``clk`` for the core-side flags of the register port. Every other
+also in ``clk`` for the core-side flags of the register port. That copy in
+``clk`` is released only after the one in ``cfg_clk``, so a request that the
+port holds when its reset ends is never performed. Every other
 register has a synchronous reset, so an asynchronous assertion would reach
 their D inputs as data that can change inside a setup window. Registers could
 then disagree about the cycle in which the reset began, and registered ports
@@ -816,7 +818,8 @@ could go metastable towards a network interface that is not in reset (finding
 R13 of the design review). The ports ``op_ready``, ``res_valid`` and ``cfg_ack``
 are gated with the synchronized reset of their domain, so they fall in the
 cycle in which it is asserted. The tiles get the core reset as a
-registered signal from the top. Reset opens every clock gate, so a synchronous
+registered signal from the top, two registers after the synchronizer, and the
+top's units are held in reset until the tiles leave it. Reset opens every clock gate, so a synchronous
 reset reaches registers whose functional enable is low. What each reset does at
 the ports is given in the interface document.
 
