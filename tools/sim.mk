@@ -117,11 +117,13 @@ scan-sim-tile-bad: $(TILE_GATES) scripts/liberty_cells.py scripts/scan_chains.py
 
 # a top copy in which the register behind op_ready loses its reset. The tile's
 # control outputs are register pipelines of its own idle inputs and settle
-# without a reset, so the case is at the top.
+# without a reset, so the case is at the top. The top's units take the
+# synchronizer's output and its copy two registers on, so both hold the
+# released reset.
 reset-sim-top-bad: $(TILE_GATES) $(TOP_GATES) scripts/liberty_cells.py scripts/netlist_fault.py tb/reset_tb.sv
 	$(call cell_models,$(SIM)/top_bad,$(TILE_GATES) $(TOP_GATES))
 	python3 scripts/netlist_fault.py drop-reset --output op_ready --register 'u_job_seq\.state\[0\]\$$.*' \
-	  --reset-register 'u_rst_.*stage2.*' \
+	  --reset-register 'u_rst_.*stage2.*' 'core_rst_tail.*' \
 	  --cells $(SIM)/top_bad/cells.v --netlist $(TOP_GATES) --top dpu_cluster --out $(SIM)/top_bad/dpu_cluster.v
 	$(call simulate,$(SIM)/top_bad,reset_tb,reset_tb,$(TILE_GATES) $(SIM)/top_bad/dpu_cluster.v,+define+CLUSTER,$(TOP_CLOCKS))
 
