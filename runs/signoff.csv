@@ -1,32 +1,32 @@
 name,figure,value
 dpu_cluster,bench_pass_cycles,32813
-dpu_cluster,cell_area_um2,2280.59
+dpu_cluster,cell_area_um2,2294.73
 dpu_cluster,core_area_um2,26675.2
 dpu_cluster,die_area_um2,93014.5
 dpu_cluster,excepted_endpoints,698
 dpu_cluster,exceptions,16
-dpu_cluster,hold_slack_ns,0.00424
+dpu_cluster,hold_slack_ns,0.005177
 dpu_cluster,max_delays_ns,1.176
 dpu_cluster,period_ns,1.176
-dpu_cluster,power_mw,197.3
-dpu_cluster,setup_slack_ns,0.124124
-dpu_cluster,synth_cells,10133
-dpu_cluster,timed_endpoints,18060
-dpu_cluster,wire_length_um,264900
+dpu_cluster,power_mw,197.178
+dpu_cluster,setup_slack_ns,0.144125
+dpu_cluster,synth_cells,10342
+dpu_cluster,timed_endpoints,18067
+dpu_cluster,wire_length_um,264571
 dpu_cluster-1g,bench_pass_cycles,32812
-dpu_cluster-1g,cell_area_um2,2315.25
+dpu_cluster-1g,cell_area_um2,2270.15
 dpu_cluster-1g,core_area_um2,26675.2
 dpu_cluster-1g,die_area_um2,93014.5
 dpu_cluster-1g,excepted_endpoints,698
 dpu_cluster-1g,exceptions,16
-dpu_cluster-1g,hold_slack_ns,0.004006
+dpu_cluster-1g,hold_slack_ns,0.005097
 dpu_cluster-1g,max_delays_ns,1
 dpu_cluster-1g,period_ns,1
-dpu_cluster-1g,power_mw,205.038
-dpu_cluster-1g,setup_slack_ns,0.052748
-dpu_cluster-1g,synth_cells,10406
-dpu_cluster-1g,timed_endpoints,18060
-dpu_cluster-1g,wire_length_um,258973
+dpu_cluster-1g,power_mw,205.154
+dpu_cluster-1g,setup_slack_ns,0.05921
+dpu_cluster-1g,synth_cells,10053
+dpu_cluster-1g,timed_endpoints,18067
+dpu_cluster-1g,wire_length_um,261847
 dpu_cluster-1g-m1,bench_pass_cycles,32812
 dpu_cluster-1g-m1,cell_area_um2,2550.95
 dpu_cluster-1g-m1,core_area_um2,26675.2
