@@ -784,9 +784,12 @@ Clocks, resets and test
 5% OCV, and hold also at FF. Every top-to-tile path is register to register,
 and the tile's clock is balanced as described under top-to-tile hold.
 
-The only clock-domain crossings are in ``reg_port``. The request and the
-acknowledge cross through ``sync_2ff``, and the address, write data and read
-data are held stable while the flag that qualifies them is high.
+The only clock-domain crossings are in ``reg_port`` and in the copy of the
+register-port reset in ``clk``. The request and the acknowledge cross through
+``sync_2ff``, and the address, write data and read data are held stable while
+the flag that qualifies them is high. The reset's copy in ``clk`` takes the
+``cfg_clk`` synchronizer's output with the pin, through a ``reset_sync`` of its
+own.
 
 A START reaches ``job_seq`` at the third ``clk`` edge after the ``cfg_clk``
 edge that registers the request, two edges through the request synchronizer and
