@@ -2,8 +2,8 @@
 """Copy a netlist with one fault that the gate-level benches must find.
 
 cut-scan leaves the scan input of the register halfway along a chain open.
-drop-reset ties the reset input nearest to the register behind a control
-output, or to a register named by a pattern, to its level out of reset.
+drop-reset ties every reset input in the cone of the register behind a control
+output, or of a register named by a pattern, to its level out of reset.
 stuck-register ties the data input of a register named by a pattern to a
 constant, so that it never leaves its level after reset.
 swap-ties exchanges the outputs of the high and low tie cells of one REV bit,
@@ -161,9 +161,11 @@ def drop_reset(level, text, output, reset, pattern=None):
     if register is None or not SCAN_REGISTER.match(register.master):
         sys.exit(f"netlist_fault: {output} does not come from a register")
 
-    # the reset input nearest to the register's D pin, within its own cone
+    # every reset input of the register's own cone, back to other registers,
+    # since synthesis may merge the reset into more than one gate
     queue = [register.pins["D"][0]]
     seen = set()
+    tied = 0
     while queue:
         net = queue.pop(0)
         if net in seen:
@@ -182,9 +184,13 @@ def drop_reset(level, text, output, reset, pattern=None):
             if inactive is not None:
                 print(f"netlist_fault: {gate.master} {gate.name} pin {pin}, in the cone of {register.name}"
                       f" ({output}), tied to {inactive}, its level out of reset")
-                return rewire(text, gate, pin, f"1'b{inactive}")
-            queue.append(nets[0])
-    sys.exit(f"netlist_fault: no reset input found before {register.name}")
+                text = rewire(text, gate, pin, f"1'b{inactive}")
+                tied += 1
+            else:
+                queue.append(nets[0])
+    if not tied:
+        sys.exit(f"netlist_fault: no reset input found before {register.name}")
+    return text
 
 
 def stuck_register(level, text, pattern, value):
