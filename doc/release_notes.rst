@@ -2,6 +2,51 @@
 Release notes
 =====================
 
+Release 1.4.1
+=============
+
+Release 1.4.1 is release 1.4 with three faults under resets of the least
+length repaired. It keeps release 1.4's tiles, outline, pins, pin order, macro
+places and floorplans, and reads REV 32'h0000_0200 like release 1.4, because
+the bench expects base revision 2. Plain ``make`` builds it at 850 MHz and
+``make GRADE=1g`` its 1 GHz grade.
+
+Changes from release 1.4
+------------------------
+
+- The top's units take the synchronized core reset AND its copy two registers
+  on, so they stay in reset until the tiles, which take the reset two
+  registers later, leave it. A core reset of two ``clk`` edges during a drain
+  no longer puts a result beat that belongs to no job on the result link
+  (R55).
+- The register port's copy of its reset in ``clk`` takes the pin AND the
+  ``cfg_clk`` synchronizer's output, so it is released two ``clk`` edges after
+  the ``cfg_clk`` side leaves reset. A request still held there when a short
+  register-port reset began is no longer performed (R56).
+- The tiles' row-switch assertions wait until the reset has been low for as
+  many cycles as they look back (R57). The tile's netlist is unchanged.
+- The interface states the reset timing of the repaired RTL, and the
+  specification and interface give the rules for ``op_ready`` after a job's
+  last beat, RTZ overflow, the product order in a chunk, a stopped
+  ``cfg_clk``, the 258 beats that the link may run ahead, KIND_ERR's timing,
+  BUSY's fall at the ports and the throughput of every shape.
+- ``tests/reset/short_reset_tb.sv`` tests the three resets, on the RTL, on
+  three copies with one repair each undone, and on the routed netlists.
+
+What was run
+------------
+
+Release 1.4.1 is commit ``d6b3a56``. In fresh clones of it, built from
+empty on 8 threads (850 MHz) and 7 threads (1 GHz), ``make signoff`` and
+``make signoff GRADE=1g`` exited 0: SIGNOFF PASS with the release bars for
+``dpu_tile``, ``dpu_cluster``, ``dpu_tile-1g`` and ``dpu_cluster-1g``, with
+``record`` within tolerance, every project check, the hand-off, the notes
+check, flat timing, the gate-level runs with their bad cases, the short-reset
+bench on the RTL with its rejects and on the routed netlists, and the shift
+paths. The tiles' final DEFs equal release 1.4's. The 1 GHz flat setup reads
++22.6 ps against the target of +25 ps and stands in ``signoff/pending``
+(runs/015).
+
 Release 1.4
 ===========
 

@@ -131,6 +131,18 @@ Run Level    Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC    Area (um
 014 cluster  flat timing,   +14.0    0        +4.0     n/a       n/a    n/a
     (1.4,    PASS, target
     1 GHz)   missed
+015 top      GDS, release   +144.1   0        +5.2     3         0      2,295
+    (release sign-off PASS
+    1.4.1)
+015 cluster  flat timing,   +55.2    0        +5.2     n/a       n/a    n/a
+    (release PASS
+    1.4.1)
+015 top      GDS, release   +59.2    0        +5.1     1         0      2,270
+    (1.4.1,  sign-off PASS
+    1 GHz)
+015 cluster  flat timing,   +22.6    0        +5.0     n/a       n/a    n/a
+    (1.4.1,  PASS, target
+    1 GHz)   missed
 === ======== ============== ======== ======== ======== ========= ====== ==========
 
 The records are ``NNN-name.rst`` in this folder, and ``signoff.csv`` holds the
