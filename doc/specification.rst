@@ -813,7 +813,7 @@ registers without an asynchronous clear, for its assertion as well as its
 release. ``rst_n`` is synchronized in ``clk``, ``cfg_rst_n`` in ``cfg_clk`` and
 also in ``clk`` for the core-side flags of the register port. That copy in
 ``clk`` is released only after the one in ``cfg_clk``, so a request that the
-port holds when its reset ends is never performed. Every other
+port registered before its reset is never performed after it. Every other
 register has a synchronous reset, so an asynchronous assertion would reach
 their D inputs as data that can change inside a setup window. Registers could
 then disagree about the cycle in which the reset began, and registered ports
